@@ -1,0 +1,120 @@
+Shelf-ACQ design review
+=======================
+
+The plan was reviewed against the requirements before design work, and again in a second round
+that worked concrete cases through it. Each row gives the failing case, its severity, the fix or the
+reason for none, and the test or run that covers it. Test names are the testbench's runs
+(``+test=NAME``) unless a script or a run record is named.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The occupancy budget counted only the reader's view. At 8 words of skew the earliest lane
+       held 15 to 17 words of 16, a hold timeout left lanes over-full, and the next attempt overran
+       the buffer.
+     - high
+     - Start level 2 as seen, real budget 2 + 3 + 9 + 1 = 15. Every reader runs the start rule before
+       every attempt, which discards a lap. Pointers step by one Gray code only.
+     - TBD_R1
+   * - R2
+     - The write side's overflow flag compared against a read pointer up to 3 words late, and fired at
+       legal skew and after a core or lane reset alone. The reset of the read pointer is not a Gray
+       step.
+     - medium
+     - Flag at a seen occupancy of 19, enabled only by the synchronized reader-running bit, and the
+       read pointer ignored while that bit is low. Slips are caught by the 256-word marker check.
+     - TBD_R2
+   * - R3
+     - Continuous mode reopened closed segments while a search or readout read them, and a record
+       could change between the register reads of its words.
+     - high
+     - Generation count and reopen pulse, overwritten flags on search results and segment readout, a
+       holding register for record reads. Single mode never reopens.
+     - TBD_R3
+   * - R4
+     - The port-1 pins were drawn on one edge. The LEF puts them on three edges, and the 0.04 ns
+       transition limit on address and mask pins needs the last driver within a few microns.
+     - medium
+     - Pin map redrawn from the LEF. Bottom-edge drivers in the facing channels, side-pin drivers in
+       the column channel of at least 60 um.
+     - floorplan check (``make check-floorplan``); slew on every SRAM address and mask pin after
+       routing (open until the design is routed)
+   * - R5
+     - A four-entry readout queue lost one or two beats when ``ro_ready`` fell, or issued at 67%.
+     - medium
+     - Eight-entry queue with credit-based issue.
+     - TBD_R5
+   * - R6
+     - Groups followed word-address parity, so one group could be written in two cycles in a row at a
+       segment change, taking readout's slot.
+     - medium
+     - The group follows cycle parity, a segment opens at its base plus the parity, and a cycle
+       without a valid word leaves a flagged hole.
+     - TBD_R6
+   * - R7
+     - SRAM reads were timed on a typical-only view with a 10% derate, while the kit's only hot view
+       of the compiler gives 5.9 to 7.8 ns of access, which no half-cycle capture meets.
+     - medium
+     - Search reads moved to a two-cycle capture (C1). Readout reads on port 0 keep the half-cycle
+       capture, because during acquisition the next write edge follows one cycle later. All SRAM
+       read figures are estimates, and readout during acquisition stays a listed weakness.
+     - timing report of every ``dout`` capture path at ss with the derate (open until the design is
+       routed)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - Search reads used a half-cycle capture that the only hot data rules out. Successive words
+       alternate between the groups, so each group's port 1 is needed only every second cycle.
+     - high
+     - Each group's port-1 clock is gated to rise only for a read, never in two cycles in a row, and
+       ``dout1`` is captured two cycles after the read edge. An RTL assertion guards the multicycle
+       exception. Port 0 keeps the half-cycle capture (R7).
+     - TBD_C1
+   * - C2
+     - After a lane reset the write pointer stops at zero, and against an old read pointer the seen
+       occupancy can read 2, so the reader starts on stale entries and stores old words as valid.
+     - high
+     - Every reader holds while any lane's reset status is active, and starts only after its
+       synchronized write pointer has stepped twice since the start rule began.
+     - TBD_C2
+   * - C3
+     - A 9-cycle hold timeout ended attempts just as the last lane arrived at 8 words of skew and a
+       phase, so the block failed to align until the phase drifted.
+     - medium
+     - An attempt ends only when the markers are still not all at the heads in a lane's tenth cycle
+       of holding.
+     - TBD_C3
+   * - C4
+     - Records kept no post count, so a search after a reconfiguration took its length from the
+       current registers.
+     - medium
+     - Records keep the pre and post counts, the configuration is latched at arm, and search and
+       segment readout use only the stored counts.
+     - TBD_C4
+   * - C5
+     - A search reaching a segment just after it was reopened read mixed data without a flag.
+     - medium
+     - The record's valid bit clears when the segment opens and sets when it closes. A segment whose
+       record is not valid at the start of its scan is not scanned.
+     - TBD_C5

@@ -1,0 +1,244 @@
+Shelf-ACQ interface
+===================
+
+This is what the ports and registers of ``shelf_acq`` show. Every input is sampled at the rising
+edge of its clock and every output changes after that edge. "Cycle t" is a core clock cycle unless a
+lane clock is named.
+
+Ports
+-----
+
+==============================  ====  ==============  ==============================================
+port                            dir   clock           function
+==============================  ====  ==============  ==============================================
+``lane_clk{k}`` (k = 0 to 3)    in                    lane k's recovered clock, 12.8 ns nominal
+``lane_rst_n{k}``               in    async           lane k's reset, active low
+``lane{k}_data[31:0]``          in    ``lane_clk{k}`` four samples, byte j is sample 4j+k of the word
+``lane{k}_frame``               in    ``lane_clk{k}`` frame marker, high on every 256th word
+``core_clk``                    in                    core clock, 12.8 ns
+``core_rst_n``                  in    async           core reset, active low
+``trig_in``                     in    ``core_clk``    trigger
+``trig_pos[3:0]``               in    ``core_clk``    sample of the trigger word that the trigger marks
+``trig_armed``                  out   ``core_clk``    a trigger in this cycle would be accepted
+``trig_seg_done``               out   ``core_clk``    one-cycle pulse when a segment closes
+``ro_data[127:0]``              out   ``core_clk``    readout beat
+``ro_valid``                    out   ``core_clk``    beat valid
+``ro_last``                     out   ``core_clk``    last beat of a transfer
+``ro_ready``                    in    ``core_clk``    sink takes the beat
+``reg_req``                     in    ``core_clk``    register request, held until ``reg_ack``
+``reg_write``                   in    ``core_clk``    1 write, 0 read
+``reg_addr[7:0]``               in    ``core_clk``    register address (word address)
+``reg_wdata[31:0]``             in    ``core_clk``    write data
+``reg_ack``                     out   ``core_clk``    one-cycle acknowledge
+``reg_rdata[31:0]``             out   ``core_clk``    read data, valid with ``reg_ack``, else zero
+``scan_en``                     in    static          scan shift enable, 0 in functional use
+``scan_mode``                   in    static          test mode, 0 in functional use
+``scan_in[11:0]``               in                    scan chain inputs
+``scan_out[11:0]``              out                   scan chain outputs (tied low in the RTL)
+==============================  ====  ==============  ==============================================
+
+Lanes
+-----
+
+Each lane delivers one 32-bit word and its frame marker every ``lane_clk{k}`` cycle. Byte ``j`` of
+lane ``k``'s word is sample ``4j+k`` of the core word, so the four lanes' words of one frame
+position form one 16-sample core word. The marker is high on the first word of every 256-word frame,
+at the same frame position on all four lanes. The lanes may be skewed against each other by up to
+eight words, and their clocks have arbitrary and drifting phase against ``core_clk``.
+
+The block aligns itself after every reset. ``ALIGN_STATUS.ALIGNED`` rises within three marker
+periods (768 core cycles) of the end of the last reset, when the lanes carry markers and lie within
+the skew. Words that arrive while a lane is in reset are dropped.
+
+Register port
+-------------
+
+A request is taken in the first cycle t in which ``reg_req`` is high, the port is idle and the core
+is out of reset. ``reg_ack`` is high in cycle t+4 exactly, with ``reg_rdata`` for a read. The host
+holds ``reg_req``, ``reg_write``, ``reg_addr`` and ``reg_wdata`` from t through t+4. In cycle t+5
+the port is idle again, and a request then present is taken in that cycle, so back-to-back requests
+take five cycles each.
+
+A request presented while ``core_rst_n`` is low, or in the two cycles after it rises, is not taken.
+It is taken in the first cycle after that, if still held. An address that names no register reads
+as zero, and a write to it is acknowledged and has no effect.
+
+Registers are word addressed. Bits not listed read as zero. "W1C" bits are sticky and are cleared
+by writing 1. Commands (CMD registers) are write-only and read as zero. A write takes effect two
+cycles after the request is taken, in cycle t+2.
+
+Register map
+~~~~~~~~~~~~
+
+=======  ================  ====  ================================================================
+address  name              type  fields
+=======  ================  ====  ================================================================
+0x00     ``ID``            RO    ``0x53414351``
+0x01     ``PARAM``         RO    [4:0] ``PATTERN_LENGTH``
+0x10     ``ALIGN_CTRL``    RW    [0] ``REALIGN_ON_ERROR`` (reset 1)
+0x11     ``ALIGN_STATUS``  RO,   [0] ``ALIGNED`` (live); [7:4] ``OVERFLOW`` per lane (W1C);
+                           W1C   [8] ``MARKER_MISS`` (W1C); [9] ``HOLD_TIMEOUT`` (W1C);
+                                 [15:12] ``LANE_RESET`` per lane (W1C);
+                                 [31:24] ``ATTEMPTS``, saturating at 255, cleared by writing
+                                 bit 24
+0x12     ``ALIGN_CMD``     CMD   [0] ``REALIGN``
+0x20     ``ACQ_CFG``       RW    [2:0] ``NSEG_LOG2`` (0 to 5, 1 to 32 segments);
+                                 [8] ``CONTINUOUS``
+0x21     ``ACQ_PRE``       RW    [9:0] pre-trigger words
+0x22     ``ACQ_POST``      RW    [10:0] post-trigger words
+0x23     ``ACQ_CMD``       CMD   [0] ``ARM``; [1] ``STOP``
+0x24     ``ACQ_STATUS``    RO,   [0] ``ACQUIRING``; [1] ``ARMED`` (as ``trig_armed``);
+                           W1C   [2] ``DONE`` (single mode finished, cleared by ``ARM``);
+                                 [12:8] current segment; [16] ``CFG_ERROR`` (W1C);
+                                 [17] ``CMD_IGNORED`` (W1C)
+0x25     ``REC_INDEX``     RW    [4:0] segment whose record ``REC_W0`` to ``REC_W2`` read
+0x26     ``REC_W0``        RO    [9:0] first address; [19:10] trigger address;
+                                 [23:20] trigger position; [24] gap; [25] valid
+0x27     ``REC_W1``        RO    [31:0] timestamp
+0x28     ``REC_W2``        RO    [9:0] pre count; [20:10] post count; [28:21] generation
+0x30     ``SEARCH_RANGE``  RW    [4:0] ``FIRST``; [12:8] ``LAST``
+0x31     ``SEARCH_CMD``    CMD   [0] ``START``
+0x32     ``SEARCH_STATUS`` RO,   [0] ``BUSY``; [1] ``DONE`` (cleared by ``START``);
+                           W1C   [2] ``CMD_IGNORED`` (W1C); [3] ``WRITE_IGNORED`` (W1C);
+                                 [4] ``RANGE_ERROR`` (W1C)
+0x33     ``RESULT_INDEX``  RW    [4:0] segment whose result ``RESULT`` reads
+0x34     ``RESULT``        RO    [15:0] match count, saturating; [29:16] first match index;
+                                 [30] ``OVERWRITTEN``; [31] ``SCANNED``
+0x40+i   ``PAT_LOWER[i]``  RW    i = 0 to 3: byte b is ``lower[4i+b]``, for ``4i+b < L``
+0x44+i   ``PAT_UPPER[i]``  RW    i = 0 to 3: byte b is ``upper[4i+b]``, for ``4i+b < L``
+0x50     ``RO_SOURCE``     RW    [1:0] 0 memory range, 1 segment, 2 display
+0x51     ``RO_START``      RW    [9:0] word address, segment index [4:0], or display word [7:0]
+0x52     ``RO_LENGTH``     RW    [10:0] beats, for memory range and display
+0x53     ``RO_CMD``        CMD   [0] ``START``
+0x54     ``RO_STATUS``     RO,   [0] ``BUSY``; [1] ``OVERWRITTEN`` (last transfer);
+                           W1C   [2] ``REFUSED`` (W1C); [3] ``CMD_IGNORED`` (W1C);
+                                 [4] ``WRITE_IGNORED`` (W1C)
+=======  ================  ====  ================================================================
+
+Reset values are zero except ``ALIGN_CTRL.REALIGN_ON_ERROR`` (1), ``ACQ_POST`` (1) and
+``PAT_UPPER`` (all ones), so that after reset every window matches. Pattern bytes at or beyond L
+read as zero and ignore writes.
+
+Reading ``REC_W0`` copies the whole record of ``REC_INDEX`` into a holding register, and
+``REC_W1`` and ``REC_W2`` read that copy, so the three words always belong together even if the
+segment is reopened between the reads.
+
+Alignment
+---------
+
+``ALIGNED`` is high while the deskew output is valid. ``OVERFLOW[k]`` sets when lane k's write side
+flags overflow, ``MARKER_MISS`` when a frame position that should carry a marker on all four lanes
+does not, or a marker appears anywhere else, and ``HOLD_TIMEOUT`` when an attempt ends because a
+lane held its marker for ten cycles without the others. ``LANE_RESET[k]`` sets when lane k's reset
+is seen. ``ATTEMPTS`` counts started alignment attempts. With ``REALIGN_ON_ERROR`` set, an overflow
+or a marker miss starts a new attempt. ``ALIGN_CMD.REALIGN`` always starts one.
+
+Acquisition
+-----------
+
+Writing ``ACQ_CMD.ARM`` latches ``ACQ_CFG``, ``ACQ_PRE`` and ``ACQ_POST``, clears every record's
+valid bit, clears ``DONE``, and starts acquisition into segment 0 with the next word. The segment
+size is ``S = 1024 >> NSEG_LOG2`` words. The configuration is legal when ``NSEG_LOG2 <= 5``,
+``1 <= ACQ_POST`` and ``ACQ_PRE + ACQ_POST <= S``. An ``ARM`` with an illegal configuration, or
+while acquiring, is ignored and sets ``CFG_ERROR`` or ``CMD_IGNORED``. ``STOP`` ends acquisition at
+once, and the open segment's record stays not valid.
+
+While acquiring, one word address is used every core cycle, so the stored words of a segment are
+consecutive samples, with a hole wherever the deskew output was not valid.
+
+Let the first word of a segment be on the deskew output in cycle o. ``trig_armed`` is high in cycle
+v when at least ``ACQ_PRE`` of the segment's words came before cycle v and no trigger has been
+accepted for the segment. A trigger (``trig_in`` high) in cycle v is accepted if and only if
+``trig_armed`` is high in v. It marks sample ``trig_pos`` of the word on the deskew output in cycle
+v, the trigger word. In cycle v+1 ``trig_armed`` still shows high, and a trigger then is ignored.
+From cycle v+2 on, ``trig_armed`` follows the rule above again, for the next segment once it has
+opened. The trigger word is the first of ``ACQ_POST`` post-trigger words. The segment's last word is the one in cycle
+L = v + ``ACQ_POST`` - 1, and the next segment's first word is the one in L+1. ``trig_seg_done`` is
+high in cycle L+2 only. The record's trigger fields are readable from cycle v+2.
+
+The timestamp is v - s, where s is the cycle of the acquisition's first word. The first address is
+the trigger address less ``ACQ_PRE``, wrapped inside the segment. A segment's words in time order
+are the ``ACQ_PRE + ACQ_POST`` words from the first address, wrapping inside the segment.
+
+In single mode ``DONE`` sets and acquisition stops when the last segment closes. In continuous mode
+the next segment after the last is segment 0, which is reopened: its valid bit clears and its
+generation steps.
+
+Search
+------
+
+``SEARCH_CMD.START`` latches ``SEARCH_RANGE`` and the pattern, clears ``DONE`` and every entry of
+the result table, and sets ``BUSY``. ``FIRST > LAST`` sets ``RANGE_ERROR`` and starts nothing. Each
+segment of the range in turn is scanned as the specification describes. A segment whose record is
+not valid when its scan starts gets ``SCANNED = 0``. A segment that is reopened between the start of
+its scan and its last read gets ``OVERWRITTEN = 1``, and its count and index describe whatever was
+read. For each scanned segment, the count is the number of windows ``(word, offset)`` that match and
+lie wholly inside the segment's ``pre + post`` words, saturating at 65535, and the index is the
+sample position of the first matching window from the segment's first sample (0 with a count of 0).
+``BUSY`` falls and ``DONE`` rises after the last segment's result is written. For one segment of
+1024 words, ``DONE`` is set within 1048 cycles of the cycle in which the ``START`` request is taken.
+
+The display banks then hold column c, for the c-th word of the pass: the minimum sample in display
+bank 0 and the maximum in display bank 1, byte c mod 4 of word c / 4. Columns beyond the pass's word
+count keep their old values.
+
+Readout
+-------
+
+``RO_CMD.START`` starts a transfer with the latched ``RO_SOURCE``, ``RO_START`` and
+``RO_LENGTH``:
+
+======  ==============  ==============================================================
+source  beats           beat n
+======  ==============  ==============================================================
+0       ``RO_LENGTH``   stored word at address (``RO_START`` + n) mod 1024
+1       pre + post      stored word n of the segment in time order (its record's words)
+2       ``RO_LENGTH``   bits [31:0] display bank 0 word (``RO_START`` + n) mod 256,
+                        bits [63:32] display bank 1 word, bits [127:64] zero
+======  ==============  ==============================================================
+
+A transfer with a length of 0, or from a segment whose record is not valid, sets ``REFUSED`` and
+sends nothing. A beat moves in a cycle in which ``ro_valid`` and ``ro_ready`` are both high.
+``ro_valid`` stays high with the beat unchanged until it moves, and ``ro_last`` is high with the last
+beat. While ``ro_ready`` is held high, beats follow every cycle after the first. ``OVERWRITTEN`` of a
+segment transfer sets if the segment is reopened before its last read. A memory-range transfer
+returns whatever the banks hold, including an open segment's words.
+
+Where requests meet
+-------------------
+
+===========================================  ==================================================
+case                                         outcome
+===========================================  ==================================================
+trigger while ``trig_armed`` is low          ignored (before the pre count is reached, and
+                                             between segments)
+trigger in the cycle after an accepted       ignored, even where the next segment has opened
+trigger                                      (``ACQ_POST = 1``)
+trigger in the cycle after a segment's       belongs to the next segment, accepted only if
+last word                                    ``trig_armed`` is high (``ACQ_PRE = 0``)
+``ARM`` while acquiring                      ignored, ``CMD_IGNORED``
+``ACQ_CFG``, ``ACQ_PRE``, ``ACQ_POST``       written at once, used from the next ``ARM``
+written while acquiring
+search over an open or reopened segment      not scanned, or flagged ``OVERWRITTEN``
+``START`` of a search while busy             ignored, ``SEARCH_STATUS.CMD_IGNORED``
+``SEARCH_RANGE`` or a pattern register       ignored, ``SEARCH_STATUS.WRITE_IGNORED``
+written while busy
+readout ``START`` while busy                 ignored, ``RO_STATUS.CMD_IGNORED``
+``RO_SOURCE``, ``RO_START``, ``RO_LENGTH``   ignored, ``RO_STATUS.WRITE_IGNORED``
+written while busy
+memory readout of an open segment            whatever the banks hold
+segment readout across a reopen              beats sent, ``OVERWRITTEN``
+record read across a reopen                  ``REC_W1`` and ``REC_W2`` give the copy taken at
+                                             ``REC_W0``
+a write and a read of one register in one    the port takes one request at a time, so the
+request sequence                             order of the requests is the order of effect
+search and readout at once                   free; each uses its own port
+register request in the first cycles after   not taken until two cycles after ``core_rst_n``
+``core_rst_n`` rises                         rises, then taken at once
+lane words during the lane's reset           dropped
+trigger during core reset                    ignored
+===========================================  ==================================================
+
+Core reset returns every register, table and flag to its reset value, stops every unit and drops
+``ro_valid``. A lane reset alone drops ``ALIGNED`` until the block realigns and leaves the
+registers as they were, apart from ``LANE_RESET`` and ``ATTEMPTS``.

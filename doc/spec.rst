@@ -1,0 +1,331 @@
+Shelf-ACQ specification
+=======================
+
+Shelf-ACQ is the segmented acquisition and search block of one scope channel. It takes the four
+deserialized lanes of a time-interleaved ADC, aligns them into 16 samples per core cycle, stores
+them in segmented memory of 16,384 samples, searches closed segments for a window pattern while it
+builds a min/max display record, and streams samples or display records out. It is one flat level,
+``shelf_acq``, in sky130hd with ten SRAM macros, clocked at 78.125 MHz (12.8 ns).
+
+What the ports and registers show is specified in the interface document (Shelf-ACQ interface).
+This document is the plan: units, clocks, resets, latencies, floorplan and the derivation of the
+main sizes and margins.
+
+Names
+-----
+
+============================  ==========================================================
+item                          name
+============================  ==========================================================
+level and top module          ``shelf_acq``
+clocks (SDC name = port)      ``core_clk``, ``lane_clk0`` to ``lane_clk3``
+modes                         ``func`` (every clock 12.8 ns), ``shift`` (every clock 50 ns)
+corners                       ss_100C_1v60 (setup), ff_n40C_1v95 (hold), tt_025C_1v80 (power)
+pattern length parameter      ``PATTERN_LENGTH``, 8 to 16
+============================  ==========================================================
+
+Data path
+---------
+
+=====  ====================  ======  ==========================================================
+stage  unit                  clock   function
+=====  ====================  ======  ==========================================================
+1      ``lane_buffer`` (x4)  lane,   16 x 33-bit elastic buffer, Gray pointers, read mux in the
+                             core    core domain
+2      ``deskew``            core    start rule, alignment on frame markers, sample order
+3      ``write_interleaver`` core    128-bit word a cycle into banks 0-3 or 4-7, port-0 schedule
+4      ``segment_ctrl``      core    segments, trigger, timestamp, 32-entry segment table
+5      ``search_fetch``,     core    scans closed segments on port 1, matches the pattern at all
+       ``pattern_match``,            16 offsets, writes min/max display columns
+       ``minmax``
+6      ``readout``           core    streams memory words, segments or display records
+7      ``reg_block``         core    register port and the pipelined register bus
+=====  ====================  ======  ==========================================================
+
+Wrappers: ``sram_512x32`` (``sky130_sram_2kbyte_1rw1r_32x512_8``), ``sram_256x32``
+(``sky130_sram_1kbyte_1rw1r_32x256_8``), ``clock_gate`` (``sky130_fd_sc_hd__sdlclkp``, test enable
+on ``scan_en``), ``sync_2ff`` and ``reset_sync``. Each module is in a file of its own under ``rtl/``.
+
+Word and sample order
+---------------------
+
+A core word holds 16 samples, sample ``n`` in bits ``[8n+7:8n]``, sample 0 the earliest. Lane ``k``
+carries byte ``j`` of each of its words as sample ``4j+k`` of the core word. The same order is used
+in the banks, in the search and on the readout stream.
+
+Clocks
+------
+
+* ``core_clk`` drives one tree from the south-middle pin over about 9,000 flops and the SRAM clock
+  pins. Target insertion at most 3.5 ns and skew at most 0.7 ns.
+* ``lane_clk{k}`` drives a small tree of about 560 flops in lane ``k``'s part of the west strip.
+  Target insertion at most 3.0 ns and skew at most 0.5 ns.
+* The lane clocks are mesochronous with ``core_clk`` but their phase is arbitrary and drifts, so
+  they are treated as asynchronous to ``core_clk`` and to each other. No path between them is timed
+  by period. Each crossing is bounded by ``set_max_delay -ignore_clock_latency 6.4`` with
+  ``set_false_path -hold``. No clock groups are used.
+* The SRAM clocks are gated per group and port (``clock_gate``), so a macro clock pin only sees an
+  edge when that port makes an access.
+
+Crossings
+~~~~~~~~~
+
+=============================  =================  =================  =========================
+signal                         from               to                 scheme
+=============================  =================  =================  =========================
+write pointer, 5-bit Gray      ``lane_clk{k}``    ``core_clk``       two-flop synchronizer
+read pointer, 5-bit Gray       ``core_clk``       ``lane_clk{k}``    two-flop synchronizer
+read mux, 33 bits              ``lane_clk{k}``    ``core_clk``       held data, qualified by
+                                                                     the synchronized pointer
+overflow flag                  ``lane_clk{k}``    ``core_clk``       two-flop synchronizer
+reader-running bit             ``core_clk``       ``lane_clk{k}``    two-flop synchronizer
+lane reset status              ``lane_rst_n{k}``  ``core_clk``       reset synchronizer
+resets                         pins               own domain         reset synchronizer
+=============================  =================  =================  =========================
+
+The entry that the core reads is always one whose write the core has seen through the synchronized
+write pointer, at least two core cycles after the write, so the 33-bit mux needs no synchronizer.
+
+Resets
+------
+
+Every reset is active low, asserted asynchronously and released through a two-flop ``reset_sync``
+in its own domain. ``scan_mode`` holds every internal reset inactive.
+
+Core reset alone (``core_rst_n``)
+  Clears the core domain: readers, alignment, acquisition, search, readout, register port and every
+  register to its reset value. The lane write sides keep writing. The reader-running bits fall, so
+  every lane ignores its read pointer and drops its overflow flag. After the release the readers run
+  the start rule and the block realigns. The register port takes no request until two core cycles
+  after ``core_rst_n`` rises.
+
+Lane reset alone (``lane_rst_n{k}``)
+  Empties lane ``k``'s write side: write pointer, input register and overflow flag. Lane ``k``
+  writes again two lane cycles after the release. The core sees the reset through a reset
+  synchronizer of its own (lane reset status, asserted at once, released two core cycles after
+  ``lane_rst_n{k}`` rises). While any lane's status is active, every reader holds in the start rule
+  and the deskew output is not valid. After the release all four lanes realign. Acquisition goes on
+  and records holes, which set the gap flag.
+
+Minimum length
+  Each reset must be held low for at least 8 cycles of every clock that it touches (102.4 ns at
+  12.8 ns). The core reset must clear the reader-running bits on the lane sides (two lane cycles
+  through the synchronizer, plus a lane cycle of phase) and the register pipeline (four core
+  cycles). The lane reset must be seen by the core's status synchronizer, which is set
+  asynchronously, and must hold the write pointer at zero long enough for the core's pointer
+  synchronizer to settle on it (three core cycles). Eight cycles covers every one of these with
+  margin.
+
+Lane buffers
+------------
+
+Each lane has a 16-entry, 33-bit buffer (32 data bits and the frame marker). The write side runs on
+``lane_clk{k}``. The lane's input register takes the port every lane cycle (the PHY delivers a word
+every cycle), and the next cycle writes it into the entry that the write pointer selects. Every entry
+has its own ``clock_gate``, enabled only for the write to that entry.
+
+Pointers are 5 bits, binary inside their own domain and Gray-coded across it, and step by exactly
+one code. They are never reloaded except by their own domain's reset. Occupancy is the difference of
+the two pointers modulo 32.
+
+The lane side flags overflow when its seen occupancy, write pointer less the synchronized read
+pointer, reaches 19 (values 19 to 31), and only while the synchronized reader-running bit is high.
+The flag then holds until the running bit falls. While the running bit is low, the lane ignores the
+read pointer, whose reset is not a Gray step.
+
+Core-side signals of ``lane_buffer``
+  ``head[32:0]`` (the entry at the read pointer, ``{frame, data}``, combinational), ``pop``
+  (advance the read pointer), ``running`` (reader-running bit), ``occupancy[4:0]`` (synchronized
+  write pointer less read pointer), ``write_step`` (the synchronized write pointer moved this
+  cycle), ``overflow`` (synchronized flag) and ``lane_active`` (lane reset status, low while the lane
+  is in reset).
+
+Deskew
+------
+
+Before every alignment attempt (after any reset, a hold timeout, a marker miss or an overflow with
+``REALIGN_ON_ERROR`` set, or an ``ALIGN_CMD`` write) all four readers run the start rule. A reader
+holds its pointer, with its running bit low, until
+
+* its seen occupancy equals the start level of 2, and
+* its synchronized write pointer has been seen to step at least twice since the rule began, and
+* no lane's reset status is active.
+
+The second condition keeps a reader from starting on stale entries after a lane reset, when the
+write pointer has stopped at zero and the difference to an old read pointer can read 2. A lane that
+was over-full discards a lap in this wait, and the words overwritten meanwhile are never read.
+
+Once started, a reader pops one word a cycle until a frame marker is at its head, and then holds.
+When all four heads carry a marker, all four are released together in that cycle, and the marker
+word is the first valid output word. A lane that has held for 9 cycles ends the attempt if the
+markers are still not all at the heads in its tenth cycle of holding. With a marker at the first
+lane's head in cycle 0 and at the last lane's head in cycle 9 (8 words of skew and one of phase),
+the release therefore happens in cycle 9.
+
+Once aligned, all four readers pop every cycle, and every 256th word must carry a marker on all four
+lanes with no marker anywhere else. A miss sets the sticky ``MARKER_MISS`` bit, and with
+``REALIGN_ON_ERROR`` starts a new attempt. The deskew output register holds the 128-bit word and a
+valid bit, which is high only while aligned.
+
+Occupancy budget
+~~~~~~~~~~~~~~~~
+
+The earliest lane holds the most words. In real words it holds 2 (start level as seen) + 3 (write
+pointer synchronizer, two flops and a phase) + 9 (8 words of skew and one of phase) + 1 (drift)
+= 15 of 16 entries. The write side sees the read pointer up to 3 words late, so its flag at a seen
+occupancy of 19 fires only when a real 16 is possible.
+
+Memory and segments
+-------------------
+
+Word address ``w`` (0 to 1023) is stored in group ``w mod 2`` (banks 0-3 or 4-7) at row
+``w / 2``. Slice ``i`` (samples ``4i`` to ``4i+3``, bits ``[32i+31:32i]``) goes to bank ``i`` or
+``i+4``. The write address advances every core cycle while acquiring, whether or not the deskew word
+is valid, so the address parity equals a free-running cycle parity (``phase``) for the whole
+acquisition. A word that is not valid is not written, and the segment's gap flag is set. Each
+segment opens at its base plus ``phase``.
+
+Memory is divided into 1, 2, 4, 8, 16 or 32 segments of ``S = 1024 / N`` words (``ACQ_CFG``). The
+segment size, the pre- and post-trigger counts and the mode are latched when acquisition is armed,
+and later writes to them take effect at the next arm. A segment fills as a circular buffer.
+``trig_armed`` is high while a trigger would be accepted, that is once ``ACQ_PRE`` words of the
+current segment have been stored and no trigger has been taken for it. The trigger word counts as
+the first of the ``ACQ_POST`` post-trigger words. After the last post-trigger word the segment
+closes, ``trig_seg_done`` pulses, and the next word goes to the next segment. In single mode
+acquisition stops after the last segment, and in continuous mode it wraps to segment 0.
+
+Segment record
+~~~~~~~~~~~~~~
+
+=================  ======  =============================================================
+field              bits    meaning
+=================  ======  =============================================================
+first address      10      oldest word of the segment (trigger address less the pre count,
+                           wrapped inside the segment)
+trigger address    10      word that the trigger marks
+trigger position   4       ``trig_pos`` of the trigger
+timestamp          32      core cycles from the start of acquisition to the trigger word
+pre count          10      latched ``ACQ_PRE``
+post count         11      latched ``ACQ_POST``
+generation         8       steps every time the segment opens
+gap                1       a word of the segment was not valid
+valid              1       cleared when the segment opens, set when it closes
+=================  ======  =============================================================
+
+The record length is pre + post words, so a later change of the configuration never changes what a
+search or a segment readout covers. Arming clears every valid bit. In continuous mode a segment is
+reopened whatever is reading it. Its valid bit then clears and its generation steps, and
+``segment_ctrl`` broadcasts a reopen pulse with the segment's index. A search or a segment readout
+whose segment is reopened while it runs is flagged overwritten. Single mode never reopens a segment.
+
+Record read port
+  ``segment_ctrl`` gives the search engine and readout a registered read port each: index in, the
+  record's fields out one cycle later, plus the latched segment-size code. It also drives
+  ``reopen`` and ``reopen_index[4:0]``.
+
+Write path
+----------
+
+``segment_ctrl`` gives, for the word on the deskew output in the same cycle, ``write_enable``
+(acquiring), ``write_address[9:0]`` and ``write_hole`` (word not valid). ``write_interleaver``
+registers word and command in the write stage at the west, carries them through one bus register,
+and registers them again in the bank input register of each group, in the bank channels. The macro
+takes its inputs at the edge that ends that cycle.
+
+Port 0 of each group is free in every cycle in which its bank input register holds no write. During
+acquisition that is every second cycle for each group. ``readout`` requests a port-0 read at the bus
+register stage with a word address, and ``write_interleaver`` grants it in the same cycle if the
+group's slot is free. Each group's ``clk0`` is gated so that it rises only for an access.
+
+Fixed latencies
+~~~~~~~~~~~~~~~
+
+* A word on the deskew output in cycle t is taken by its bank at the edge that ends cycle t+3:
+  write stage t+1, bus register t+2, bank input register t+3. That is 4 cycles, within the limit of
+  5.
+* A trigger at the port in cycle t marks sample ``trig_pos`` of the word on the deskew output in
+  cycle t. The input register takes it at the end of cycle t, ``segment_ctrl`` decides in t+1, and
+  the record's trigger fields are in the table in t+2: 3 cycles, the limit.
+
+Search and display
+------------------
+
+A search pass scans segments ``SEARCH_FIRST`` to ``SEARCH_LAST``. For each, ``search_fetch`` reads
+the record. A segment whose record is not valid is skipped and its result marked not scanned.
+Otherwise its ``pre + post`` words are read from the first address, wrapping inside the segment,
+one word a cycle, on port 1 of the group that holds each word. Consecutive words alternate groups,
+so each group's port 1 is read at most every second cycle. Where the next segment starts in the
+same group as the last word, one idle cycle is inserted.
+
+Port 1 of each group has its own gated clock, which rises only for a read. The word therefore stays
+on ``dout1`` until the group's next read, at least two cycles later, and is captured two cycles after
+the read edge. This is a multicycle path of two cycles, and the testbench asserts that no group's
+port-1 clock rises in the cycle after a read.
+
+``pattern_match`` keeps the previous word, so that the windows of all 16 offsets, which reach
+15 + L - 1 samples, are complete. Offset ``o`` of word ``n`` matches when
+``lower[i] <= s[16n+o+i] <= upper[i]`` for every ``i < L``, with unsigned 8-bit samples. That is
+2 x 16 x L comparators. Windows that run past the segment's last sample are not reported. The
+pattern and the range are latched at the start of a pass.
+
+Each segment gets a saturating 16-bit count of matching windows and the sample index, from the
+segment's first sample, of its first match (14 bits) in a 32-entry result table.
+
+In the same pass column ``c`` is the minimum and maximum of the ``c``-th word scanned. The minimum
+goes to display bank 0 and the maximum to display bank 1, four columns to a word (column ``4j+i`` in
+byte ``i`` of word ``j``), written one byte a cycle through the byte mask. A full record of 1024
+words fills 1024 columns, in 1024 cycles plus the pipeline at any L.
+
+Readout
+-------
+
+Readout streams beats of 128 bits from memory words, a segment or the display banks. Reads on the
+512x32 banks use port 0 in its free slots, with half-cycle capture in the bank channel. Display
+reads use port 1 of the display banks. Captured words travel to an eight-entry queue at the east
+edge. The round trip from the queue to a channel and back is about six cycles, so readout issues a
+read only while it holds a credit, and the credits equal the queue's free entries less the reads in
+flight. A beat a cycle is sustained while ``ro_ready`` is high, and no beat is lost when it falls.
+
+Registers
+---------
+
+``reg_block`` takes a request from the port, carries it over two register stages to every unit as
+``bus_request``, ``bus_write``, ``bus_address[7:0]`` and ``bus_write_data[31:0]``, and collects
+each unit's ``bus_read_data[31:0]``, which the unit registers one cycle after the request and
+drives to zero when the address is not its own. ``reg_ack`` therefore comes exactly four cycles
+after the request is taken.
+
+Floorplan
+---------
+
+Macros are 2.66 mm2 (eight 683.1 x 416.5 um, two 479.8 x 397.5 um) and the logic about 0.38 mm2, so
+at 45% starting utilization the core is about 6.8 mm2, 2960 x 2280 um at 1.3:1. The outline is
+derived from the synthesized area in the flow.
+
+* West strip, about 200 um wide: the four lane buffers stacked north to south beside their pins,
+  each with its own clock tree. Deskew and the write stage sit on the strip's east side at mid
+  height.
+* Bank block: two columns by four rows of 512x32 banks with at least 60 um between macros. Rows 1
+  and 2 face each other with their bottom edges (row 1 MX, row 2 R0), as do rows 3 and 4. The
+  bottom edge carries ``din0``, ``dout0``, ``wmask0`` and ``addr0[1:0]``, so write data, the bank
+  input registers and the readout capture registers sit in these channels. The column channel
+  takes the side pins of both columns and their drivers. The ``dout1`` edges face the south strip,
+  the middle channel and the north strip, where the search capture registers sit.
+* East region: the pattern-match array at mid height, the two display banks beyond it, and the
+  readout queue and ``reg_block`` along the east edge by their pins.
+* ``segment_ctrl`` and the trigger registers sit at the north edge in the west half.
+
+Budgets
+-------
+
+* Trigger: 12.8 - 8.3 - 0.38 = 4.1 ns from pin to flop and from flop to pin, so these registers sit
+  by the north pins.
+* Readout and register port: 12.8 - 5.1 - 0.38 = 7.3 ns each way.
+* Lane inputs: 12.8 - 4.6 - 0.38 = 7.8 ns from pin to the input register.
+* Search read: two cycles less half a cycle, 19.2 ns, less the access, uncertainty and setup. The
+  kit's only hot view of this compiler gives 5.9 to 7.8 ns of access, which leaves over 10 ns.
+* Readout read on port 0: half a cycle, 6.4 ns, less the access (0.53 ns typical plus 10% for a
+  typical-only view), uncertainty and setup, leaves about 5 ns from ``dout0`` to the capture
+  register. This rests on a typical-only view and is an estimate. A hot access of 5.9 to 7.8 ns
+  would not meet it, so readout during acquisition is a listed weakness.
+* Every port budget counts from the mean clock arrival at the block's registers.
