@@ -50,9 +50,9 @@ First review
      - floorplan check (``make check-floorplan``); slew on every SRAM address and mask pin after
        routing (open until the design is routed)
    * - R5
-     - A four-entry readout queue lost one or two beats when ``ro_ready`` fell, or issued at 67%.
+     - A four-entry readout queue lost one or two beats when ``ro_ready`` fell, or ran at 67%.
      - medium
-     - Eight-entry queue with credit-based issue.
+     - Eight-entry queue with credit-based requests.
      - TBD_R5
    * - R6
      - Groups followed word-address parity, so one group could be written in two cycles in a row at a

@@ -282,7 +282,7 @@ Readout
 Readout streams beats of 128 bits from memory words, a segment or the display banks. Reads on the
 512x32 banks use port 0 in its free slots, with half-cycle capture in the bank channel. Display
 reads use port 1 of the display banks. Captured words travel to an eight-entry queue at the east
-edge. The round trip from the queue to a channel and back is about six cycles, so readout issues a
+edge. The round trip from the queue to a channel and back is about six cycles, so readout starts a
 read only while it holds a credit, and the credits equal the queue's free entries less the reads in
 flight. A beat a cycle is sustained while ``ro_ready`` is high, and no beat is lost when it falls.
 
