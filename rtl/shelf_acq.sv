@@ -2,7 +2,7 @@
 `default_nettype none
 
 module shelf_acq #(
-  parameter int PATTERN_LENGTH = 12
+  parameter int PATTERN_LENGTH = 8
 ) (
   input  wire         lane_clk0,
   input  wire         lane_rst_n0,
