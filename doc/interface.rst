@@ -65,7 +65,9 @@ as zero, and a write to it is acknowledged and has no effect.
 
 Registers are word addressed. Bits not listed read as zero. "W1C" bits are sticky and are cleared
 by writing 1. Commands (CMD registers) are write-only and read as zero. A write takes effect two
-cycles after the request is taken, in cycle t+2.
+cycles after the request is taken, in cycle t+2. An ``ACQ_CMD`` write taken in cycle t acts from
+the word on the deskew output in cycle t+3: after ``ARM`` that word is the first one stored, and
+after ``STOP`` the word of cycle t+2 is the last one stored.
 
 Register map
 ~~~~~~~~~~~~
