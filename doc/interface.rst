@@ -8,34 +8,34 @@ lane clock is named.
 Ports
 -----
 
-==============================  ====  ==============  ==============================================
-port                            dir   clock           function
-==============================  ====  ==============  ==============================================
-``lane_clk{k}`` (k = 0 to 3)    in                    lane k's recovered clock, 12.8 ns nominal
-``lane_rst_n{k}``               in    async           lane k's reset, active low
-``lane{k}_data[31:0]``          in    ``lane_clk{k}`` four samples, byte j is sample 4j+k of the word
-``lane{k}_frame``               in    ``lane_clk{k}`` frame marker, high on every 256th word
-``core_clk``                    in                    core clock, 12.8 ns
-``core_rst_n``                  in    async           core reset, active low
-``trig_in``                     in    ``core_clk``    trigger
-``trig_pos[3:0]``               in    ``core_clk``    sample of the trigger word that the trigger marks
-``trig_armed``                  out   ``core_clk``    a trigger in this cycle would be accepted
-``trig_seg_done``               out   ``core_clk``    one-cycle pulse when a segment closes
-``ro_data[127:0]``              out   ``core_clk``    readout beat
-``ro_valid``                    out   ``core_clk``    beat valid
-``ro_last``                     out   ``core_clk``    last beat of a transfer
-``ro_ready``                    in    ``core_clk``    sink takes the beat
-``reg_req``                     in    ``core_clk``    register request, held until ``reg_ack``
-``reg_write``                   in    ``core_clk``    1 write, 0 read
-``reg_addr[7:0]``               in    ``core_clk``    register address (word address)
-``reg_wdata[31:0]``             in    ``core_clk``    write data
-``reg_ack``                     out   ``core_clk``    one-cycle acknowledge
-``reg_rdata[31:0]``             out   ``core_clk``    read data, valid with ``reg_ack``, else zero
-``scan_en``                     in    static          scan shift enable, 0 in functional use
-``scan_mode``                   in    static          test mode, 0 in functional use
-``scan_in[11:0]``               in                    scan chain inputs
-``scan_out[11:0]``              out                   scan chain outputs (tied low in the RTL)
-==============================  ====  ==============  ==============================================
+==============================  ====  ================  ==============================================
+port                            dir   clock             function
+==============================  ====  ================  ==============================================
+``lane_clk{k}`` (k = 0 to 3)    in                      lane k's recovered clock, 12.8 ns nominal
+``lane_rst_n{k}``               in    async             lane k's reset, active low
+``lane{k}_data[31:0]``          in    ``lane_clk{k}``   four samples, byte j is sample 4j+k of the word
+``lane{k}_frame``               in    ``lane_clk{k}``   frame marker, high on every 256th word
+``core_clk``                    in                      core clock, 12.8 ns
+``core_rst_n``                  in    async             core reset, active low
+``trig_in``                     in    ``core_clk``      trigger
+``trig_pos[3:0]``               in    ``core_clk``      sample of the trigger word that the trigger marks
+``trig_armed``                  out   ``core_clk``      a trigger in this cycle would be accepted
+``trig_seg_done``               out   ``core_clk``      one-cycle pulse when a segment closes
+``ro_data[127:0]``              out   ``core_clk``      readout beat
+``ro_valid``                    out   ``core_clk``      beat valid
+``ro_last``                     out   ``core_clk``      last beat of a transfer
+``ro_ready``                    in    ``core_clk``      sink takes the beat
+``reg_req``                     in    ``core_clk``      register request, held until ``reg_ack``
+``reg_write``                   in    ``core_clk``      1 write, 0 read
+``reg_addr[7:0]``               in    ``core_clk``      register address (word address)
+``reg_wdata[31:0]``             in    ``core_clk``      write data
+``reg_ack``                     out   ``core_clk``      one-cycle acknowledge
+``reg_rdata[31:0]``             out   ``core_clk``      read data, valid with ``reg_ack``, else zero
+``scan_en``                     in    static            scan shift enable, 0 in functional use
+``scan_mode``                   in    static            test mode, 0 in functional use
+``scan_in[11:0]``               in                      scan chain inputs
+``scan_out[11:0]``              out                     scan chain outputs (tied low in the RTL)
+==============================  ====  ================  ==============================================
 
 Lanes
 -----
@@ -72,50 +72,50 @@ after ``STOP`` the word of cycle t+2 is the last one stored.
 Register map
 ~~~~~~~~~~~~
 
-=======  ================  ====  ================================================================
-address  name              type  fields
-=======  ================  ====  ================================================================
-0x00     ``ID``            RO    ``0x53414351``
-0x01     ``PARAM``         RO    [4:0] ``PATTERN_LENGTH``
-0x10     ``ALIGN_CTRL``    RW    [0] ``REALIGN_ON_ERROR`` (reset 1)
-0x11     ``ALIGN_STATUS``  RO,   [0] ``ALIGNED`` (live); [7:4] ``OVERFLOW`` per lane (W1C);
-                           W1C   [8] ``MARKER_MISS`` (W1C); [9] ``HOLD_TIMEOUT`` (W1C);
-                                 [15:12] ``LANE_RESET`` per lane (W1C);
-                                 [31:24] ``ATTEMPTS``, saturating at 255, cleared by writing
-                                 bit 24
-0x12     ``ALIGN_CMD``     CMD   [0] ``REALIGN``
-0x20     ``ACQ_CFG``       RW    [2:0] ``NSEG_LOG2`` (0 to 5, 1 to 32 segments);
-                                 [8] ``CONTINUOUS``
-0x21     ``ACQ_PRE``       RW    [9:0] pre-trigger words
-0x22     ``ACQ_POST``      RW    [10:0] post-trigger words
-0x23     ``ACQ_CMD``       CMD   [0] ``ARM``; [1] ``STOP``
-0x24     ``ACQ_STATUS``    RO,   [0] ``ACQUIRING``; [1] ``ARMED`` (as ``trig_armed``);
-                           W1C   [2] ``DONE`` (single mode finished, cleared by ``ARM``);
-                                 [12:8] current segment; [16] ``CFG_ERROR`` (W1C);
-                                 [17] ``CMD_IGNORED`` (W1C)
-0x25     ``REC_INDEX``     RW    [4:0] segment whose record ``REC_W0`` to ``REC_W2`` read
-0x26     ``REC_W0``        RO    [9:0] first address; [19:10] trigger address;
-                                 [23:20] trigger position; [24] gap; [25] valid
-0x27     ``REC_W1``        RO    [31:0] timestamp
-0x28     ``REC_W2``        RO    [9:0] pre count; [20:10] post count; [28:21] generation
-0x30     ``SEARCH_RANGE``  RW    [4:0] ``FIRST``; [12:8] ``LAST``
-0x31     ``SEARCH_CMD``    CMD   [0] ``START``
-0x32     ``SEARCH_STATUS`` RO,   [0] ``BUSY``; [1] ``DONE`` (cleared by ``START``);
-                           W1C   [2] ``CMD_IGNORED`` (W1C); [3] ``WRITE_IGNORED`` (W1C);
-                                 [4] ``RANGE_ERROR`` (W1C)
-0x33     ``RESULT_INDEX``  RW    [4:0] segment whose result ``RESULT`` reads
-0x34     ``RESULT``        RO    [15:0] match count, saturating; [29:16] first match index;
-                                 [30] ``OVERWRITTEN``; [31] ``SCANNED``
-0x40+i   ``PAT_LOWER[i]``  RW    i = 0 to 3: byte b is ``lower[4i+b]``, for ``4i+b < L``
-0x44+i   ``PAT_UPPER[i]``  RW    i = 0 to 3: byte b is ``upper[4i+b]``, for ``4i+b < L``
-0x50     ``RO_SOURCE``     RW    [1:0] 0 memory range, 1 segment, 2 display
-0x51     ``RO_START``      RW    [9:0] word address, segment index [4:0], or display word [7:0]
-0x52     ``RO_LENGTH``     RW    [10:0] beats, for memory range and display
-0x53     ``RO_CMD``        CMD   [0] ``START``
-0x54     ``RO_STATUS``     RO,   [0] ``BUSY``; [1] ``OVERWRITTEN`` (last transfer);
-                           W1C   [2] ``REFUSED`` (W1C); [3] ``CMD_IGNORED`` (W1C);
-                                 [4] ``WRITE_IGNORED`` (W1C)
-=======  ================  ====  ================================================================
+=======  ==================  ====  ================================================================
+address  name                type  fields
+=======  ==================  ====  ================================================================
+0x00     ``ID``              RO    ``0x53414351``
+0x01     ``PARAM``           RO    [4:0] ``PATTERN_LENGTH``
+0x10     ``ALIGN_CTRL``      RW    [0] ``REALIGN_ON_ERROR`` (reset 1)
+0x11     ``ALIGN_STATUS``    RO,   [0] ``ALIGNED`` (live); [7:4] ``OVERFLOW`` per lane (W1C);
+                             W1C   [8] ``MARKER_MISS`` (W1C); [9] ``HOLD_TIMEOUT`` (W1C);
+                                   [15:12] ``LANE_RESET`` per lane (W1C);
+                                   [31:24] ``ATTEMPTS``, saturating at 255, cleared by writing
+                                   bit 24
+0x12     ``ALIGN_CMD``       CMD   [0] ``REALIGN``
+0x20     ``ACQ_CFG``         RW    [2:0] ``NSEG_LOG2`` (0 to 5, 1 to 32 segments);
+                                   [8] ``CONTINUOUS``
+0x21     ``ACQ_PRE``         RW    [9:0] pre-trigger words
+0x22     ``ACQ_POST``        RW    [10:0] post-trigger words
+0x23     ``ACQ_CMD``         CMD   [0] ``ARM``; [1] ``STOP``
+0x24     ``ACQ_STATUS``      RO,   [0] ``ACQUIRING``; [1] ``ARMED`` (as ``trig_armed``);
+                             W1C   [2] ``DONE`` (single mode finished, cleared by ``ARM``);
+                                   [12:8] current segment; [16] ``CFG_ERROR`` (W1C);
+                                   [17] ``CMD_IGNORED`` (W1C)
+0x25     ``REC_INDEX``       RW    [4:0] segment whose record ``REC_W0`` to ``REC_W2`` read
+0x26     ``REC_W0``          RO    [9:0] first address; [19:10] trigger address;
+                                   [23:20] trigger position; [24] gap; [25] valid
+0x27     ``REC_W1``          RO    [31:0] timestamp
+0x28     ``REC_W2``          RO    [9:0] pre count; [20:10] post count; [28:21] generation
+0x30     ``SEARCH_RANGE``    RW    [4:0] ``FIRST``; [12:8] ``LAST``
+0x31     ``SEARCH_CMD``      CMD   [0] ``START``
+0x32     ``SEARCH_STATUS``   RO,   [0] ``BUSY``; [1] ``DONE`` (cleared by ``START``);
+                             W1C   [2] ``CMD_IGNORED`` (W1C); [3] ``WRITE_IGNORED`` (W1C);
+                                   [4] ``RANGE_ERROR`` (W1C)
+0x33     ``RESULT_INDEX``    RW    [4:0] segment whose result ``RESULT`` reads
+0x34     ``RESULT``          RO    [15:0] match count, saturating; [29:16] first match index;
+                                   [30] ``OVERWRITTEN``; [31] ``SCANNED``
+0x40+i   ``PAT_LOWER[i]``    RW    i = 0 to 3: byte b is ``lower[4i+b]``, for ``4i+b < L``
+0x44+i   ``PAT_UPPER[i]``    RW    i = 0 to 3: byte b is ``upper[4i+b]``, for ``4i+b < L``
+0x50     ``RO_SOURCE``       RW    [1:0] 0 memory range, 1 segment, 2 display
+0x51     ``RO_START``        RW    [9:0] word address, segment index [4:0], or display word [7:0]
+0x52     ``RO_LENGTH``       RW    [10:0] beats, for memory range and display
+0x53     ``RO_CMD``          CMD   [0] ``START``
+0x54     ``RO_STATUS``       RO,   [0] ``BUSY``; [1] ``OVERWRITTEN`` (last transfer);
+                             W1C   [2] ``REFUSED`` (W1C); [3] ``CMD_IGNORED`` (W1C);
+                                   [4] ``WRITE_IGNORED`` (W1C)
+=======  ==================  ====  ================================================================
 
 Reset values are zero except ``ALIGN_CTRL.REALIGN_ON_ERROR`` (1), ``ACQ_POST`` (1) and
 ``PAT_UPPER`` (all ones), so that after reset every window matches. Pattern bytes at or beyond L

@@ -27,20 +27,20 @@ pattern length parameter      ``PATTERN_LENGTH``, 8 to 16
 Data path
 ---------
 
-=====  ====================  ======  ==========================================================
-stage  unit                  clock   function
-=====  ====================  ======  ==========================================================
-1      ``lane_buffer`` (x4)  lane,   16 x 33-bit elastic buffer, Gray pointers, read mux in the
-                             core    core domain
-2      ``deskew``            core    start rule, alignment on frame markers, sample order
-3      ``write_interleaver`` core    128-bit word a cycle into banks 0-3 or 4-7, port-0 schedule
-4      ``segment_ctrl``      core    segments, trigger, timestamp, 32-entry segment table
-5      ``search_fetch``,     core    scans closed segments on port 1, matches the pattern at all
-       ``pattern_match``,            16 offsets, writes min/max display columns
+=====  ======================  ======  ==========================================================
+stage  unit                    clock   function
+=====  ======================  ======  ==========================================================
+1      ``lane_buffer`` (x4)    lane,   16 x 33-bit elastic buffer, Gray pointers, read mux in the
+                               core    core domain
+2      ``deskew``              core    start rule, alignment on frame markers, sample order
+3      ``write_interleaver``   core    128-bit word a cycle into banks 0-3 or 4-7, port-0 schedule
+4      ``segment_ctrl``        core    segments, trigger, timestamp, 32-entry segment table
+5      ``search_fetch``,       core    scans closed segments on port 1, matches the pattern at all
+       ``pattern_match``,              16 offsets, writes min/max display columns
        ``minmax``
-6      ``readout``           core    streams memory words, segments or display records
-7      ``reg_block``         core    register port and the pipelined register bus
-=====  ====================  ======  ==========================================================
+6      ``readout``             core    streams memory words, segments or display records
+7      ``reg_block``           core    register port and the pipelined register bus
+=====  ======================  ======  ==========================================================
 
 Wrappers: ``sram_512x32`` (``sky130_sram_2kbyte_1rw1r_32x512_8``), ``sram_256x32``
 (``sky130_sram_1kbyte_1rw1r_32x256_8``), ``clock_gate`` (``sky130_fd_sc_hd__sdlclkp``, test enable

@@ -6,12 +6,12 @@ script, no full-adder map, ``SYNTH_ARGS = -noabc``) twice, at PATTERN_LENGTH 12 
 the instances of ``1_synth.odb`` in OpenROAD. The counts include the ten macros, the 160 to 161
 clock gates and the buffers and ties that synthesis left.
 
-============== ========= ===== =================
-PATTERN_LENGTH instances flops buffers and ties
-============== ========= ===== =================
-12             50,340    10,501 4,335
-8              46,871    10,335 3,893
-============== ========= ===== =================
+==============  =========  ======  ================
+PATTERN_LENGTH  instances  flops   buffers and ties
+==============  =========  ======  ================
+12              50,340     10,501  4,335
+8               46,871     10,335  3,893
+==============  =========  ======  ================
 
 The requirements plan about 37,000 instances. Both counts lie above it, so we set PATTERN_LENGTH to
 8, the length that comes nearest. The search engine is the only unit that the length moves (about
