@@ -81,9 +81,9 @@
       "+test=workload +seed=1",
       "+test=align_skew0 +seed=2",
       "+test=align_skew8 +seed=3",
-      "+test=reset_core +seed=4",
-      "+test=reset_lane +seed=5",
-      "+test=reset_sweep +seed=6",
+      "+test=reset_core +seed=4 +verilator+rand+reset+2",
+      "+test=reset_lane +seed=5 +verilator+rand+reset+2",
+      "+test=reset_sweep +seed=6 +verilator+rand+reset+2",
       "+test=continuous +seed=7",
       "+test=readout +seed=8",
       "+test=registers +seed=9",

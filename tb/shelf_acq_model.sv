@@ -29,17 +29,23 @@ package shelf_acq_model;
 
   // SAMPLE CODING
   // A lane word is an invertible scramble of 4n+k, so every word names its own index and lane
-  // while its bytes still look like random samples to the search and the min/max columns.
+  // while its bytes still look like random samples to the search and the min/max columns. Two
+  // multiply rounds are used because with one the top bytes of the four lanes of a word stay
+  // close together, and the bounds of a search would then never meet some sample values.
 
   localparam bit [31:0] MIX_KEY = 32'h6b43a9b5;
-  localparam bit [31:0] MIX_MULTIPLY = 32'h045d9f3b;
-  localparam bit [31:0] MIX_INVERSE = 32'h119de1f3;
+  localparam bit [31:0] MIX_FIRST = 32'h7feb352d;
+  localparam bit [31:0] MIX_SECOND = 32'h846ca68b;
+  localparam bit [31:0] MIX_FIRST_INVERSE = 32'h1d69e2a5;
+  localparam bit [31:0] MIX_SECOND_INVERSE = 32'h43021123;
 
   function automatic bit [31:0] lane_word(longint n, int lane);
     bit [31:0] x;
     x = 32'(n * 4 + lane) ^ MIX_KEY;
     x = x ^ (x >> 16);
-    x = x * MIX_MULTIPLY;
+    x = x * MIX_FIRST;
+    x = x ^ (x >> 15);
+    x = x * MIX_SECOND;
     x = x ^ (x >> 16);
     return x;
   endfunction
@@ -47,7 +53,9 @@ package shelf_acq_model;
   function automatic void lane_decode(bit [31:0] word, output longint n, output int lane);
     bit [31:0] x;
     x = word ^ (word >> 16);
-    x = x * MIX_INVERSE;
+    x = x * MIX_SECOND_INVERSE;
+    x = x ^ (x >> 15) ^ (x >> 30);
+    x = x * MIX_FIRST_INVERSE;
     x = (x ^ (x >> 16)) ^ MIX_KEY;
     n = longint'(x >> 2);
     lane = int'(x[1:0]);

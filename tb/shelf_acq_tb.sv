@@ -341,6 +341,18 @@ module shelf_acq_tb;
 
   bit reg_lock;
 
+  // IDLE REGISTER PORT
+  // While no request is held, reg_write, reg_addr and reg_wdata carry junk.
+
+  always @(tick) begin
+    if (!reg_lock && reg_req_drive !== 1'b1 && checking) begin
+      reg_write_drive = 1'($urandom());
+      reg_addr_drive = 8'($urandom());
+      reg_wdata_drive = $urandom();
+      ->inputs_change;
+    end
+  end
+
   typedef struct {
     longint arm_taken;
     int nseg_log2;
@@ -428,16 +440,22 @@ module shelf_acq_tb;
       reg_access(1, address, data, unused, taken);
     endtask
 
+    // Reads carry junk on reg_wdata, which the design must ignore.
     task read_register(bit [7:0] address, output bit [31:0] data);
       longint taken;
-      reg_access(0, address, 0, data, taken);
+      reg_access(0, address, $urandom(), data, taken);
     endtask
 
     // Returns the cycle in which the register was read (two cycles after the request is taken).
     task read_register_at(bit [7:0] address, output bit [31:0] data, output longint when);
       longint taken;
-      reg_access(0, address, 0, data, taken);
+      reg_access(0, address, $urandom(), data, taken);
       when = taken + 2;
+    endtask
+
+    task read_register_with(bit [7:0] address, bit [31:0] junk, output bit [31:0] data);
+      longint taken;
+      reg_access(0, address, junk, data, taken);
     endtask
 
     task expect_register(bit [7:0] address, bit [31:0] mask, bit [31:0] expected, string what);
@@ -625,6 +643,8 @@ module shelf_acq_tb;
       while (status[0] && cycle <= limit + 200);
       if (status[0])
         fail("RO_STATUS.BUSY stays high after the last beat");
+      if (status[3])
+        fail($sformatf("readout source %0d: RO_STATUS.CMD_IGNORED set by a START while idle", source));
       overwritten = status[1];
       refused = status[2];
       if (status[2])
@@ -717,6 +737,11 @@ module shelf_acq_tb;
       best_mismatches = 1 << 30;
       m = null;
 
+      // a plain ARM and STOP set no error flag
+      read_register(ACQ_STATUS, w0);
+      if (w0[17:16] != 0)
+        fail($sformatf("%s: ACQ_STATUS reads %h, CFG_ERROR or CMD_IGNORED set by a plain ARM", what, w0));
+
       // records as the design holds them
       for (int i = 0; i < (1 << session.nseg_log2); i++) begin
         read_record(i, w0, w1, w2, when);
@@ -726,10 +751,11 @@ module shelf_acq_tb;
         seen_when[i] = when;
       end
 
-      // The first word comes in cycle t+2 or t+3 after ARM is taken, and STOP ends acquisition
-      // in t+2 or t+3. The replay that agrees with the ports and the records is kept.
-      for (int start_offset = 2; start_offset <= 3; start_offset++)
-        for (int stop_offset = 2; stop_offset <= (session.stop_taken >= 0 ? 3 : 2); stop_offset++)
+      // An ACQ_CMD write taken in cycle t acts from the word of cycle t+3, so after ARM that word
+      // is the first stored and after STOP the word of t+2 is the last. Only the cycle parity of
+      // the banks is free, and the replay that agrees with the ports and the records is kept.
+      for (int start_offset = 3; start_offset <= 3; start_offset++)
+        for (int stop_offset = 3; stop_offset <= 3; stop_offset++)
           for (int parity_try = 0; parity_try < 2; parity_try++) begin
             replay(session, session.arm_taken + start_offset, parity_try, stop_offset, trial, mismatches, first);
             for (int i = 0; i < trial.segments; i++) begin
@@ -793,6 +819,22 @@ module shelf_acq_tb;
           fail($sformatf("%s: segment %0d readout: %s", what, i, where));
         if (overwritten)
           fail($sformatf("%s: segment %0d readout flagged OVERWRITTEN in single use", what, i));
+      end
+
+      // after STOP the word of t+2 is the last stored: the banks around it hold the model's words
+      if (session.stop_taken >= 0 && m.writes.size() > 0) begin
+        write_t last_write;
+        last_write = m.writes[m.writes.size() - 1];
+        if (last_write.cycle != session.stop_taken + 2)
+          fail($sformatf("%s: model's last write in cycle %0d, STOP taken in %0d", what, last_write.cycle,
+                         session.stop_taken));
+        readout(0, (last_write.address + 1020) % 1024, 8, 8, beats, overwritten, refused, taken, done_cycle);
+        words.delete();
+        for (int a = 0; a < 8; a++)
+          words.push_back(memory.words[(last_write.address + 1020 + a) % 1024]);
+        if (!beats_match(beats, words, where))
+          fail($sformatf("%s: words around the last one stored before STOP (address %0d): %s", what,
+                         last_write.address, where));
       end
     endtask
 
@@ -958,14 +1000,14 @@ module shelf_acq_tb;
           fail($sformatf("%s: register %h reads %h, reset value %h", what, address, data,
                          reset_value(address, pattern_length)));
       end
-      for (int i = 0; i < 32; i += 7) begin
+      for (int i = 0; i < 32; i++) begin
         bit [31:0] w0, w1, w2;
         longint when;
         read_record(i, w0, w1, w2, when);
         if (w0 !== 0 || w1 !== 0 || w2 !== 0)
           fail($sformatf("%s: record %0d not cleared by reset: {%s}", what, i, words_text(w0, w1, w2)));
         write_register(RESULT_INDEX, 32'(i));
-        expect_register(RESULT, '1, 0, {what, ": result table after reset"});
+        expect_register(RESULT, '1, 0, $sformatf("%s: result %0d after reset", what, i));
       end
       write_register(REC_INDEX, 0);
       write_register(RESULT_INDEX, 0);
@@ -1053,6 +1095,16 @@ module shelf_acq_tb;
 
     task expect_bits(bit [7:0] address, bit [31:0] mask, bit [31:0] expected, string what);
       expect_register(address, mask, expected, what);
+    endtask
+
+    // Reads the register with the given write data on the port and then checks that it still
+    // reads as expected under the mask.
+    task expect_read_keeps(bit [7:0] address, bit [31:0] junk, bit [31:0] mask, bit [31:0] expected, string what);
+      bit [31:0] data;
+      read_register_with(address, junk, data);
+      if ((data & mask) !== (expected & mask))
+        fail($sformatf("%s: register %h reads %h, expected %h under mask %h", what, address, data, expected, mask));
+      expect_register(address, mask, expected, {what, ", after a read with write data ", $sformatf("%h", junk)});
     endtask
 
     // WORKLOAD
@@ -1223,6 +1275,7 @@ module shelf_acq_tb;
         fail("skew 0: a marker miss with REALIGN_ON_ERROR did not start an attempt");
       write_register(ALIGN_STATUS, 32'h0);
       expect_bits(ALIGN_STATUS, 32'h100, 32'h100, "MARKER_MISS after writing 0");
+      expect_read_keeps(ALIGN_STATUS, '1, 32'h100, 32'h100, "MARKER_MISS read with ones");
       write_register(ALIGN_STATUS, 32'h100);
       expect_bits(ALIGN_STATUS, 32'h100, 32'h0, "MARKER_MISS after writing 1");
       wait_aligned(cycle, "skew 0 after marker miss", seen);
@@ -1266,6 +1319,7 @@ module shelf_acq_tb;
       real base;
       real spread[4];
       longint released, seen, marker, taken;
+      bit [31:0] status;
       int late;
       int offsets[4];
       spread = '{0.5, 6.0, 11.0, 12.2};
@@ -1274,11 +1328,12 @@ module shelf_acq_tb;
       power_on();
       short_acquisition("skew 8 start");
       for (int setup = 0; setup < 4; setup++) begin
+        // each lane in turn is the earliest, which holds the most words
         for (int k = 0; k < 4; k++)
-          order[k] = k;
-        for (int k = 3; k > 0; k--) begin
+          order[k] = (7 - setup + k) % 4;
+        for (int k = 3; k > 1; k--) begin
           int j, t;
-          j = random_range(0, k);
+          j = random_range(1, k);
           t = order[k];
           order[k] = order[j];
           order[j] = t;
@@ -1300,6 +1355,10 @@ module shelf_acq_tb;
         expect_no_overflow($sformatf("skew 8 configuration %0d", setup));
         short_acquisition($sformatf("skew 8 configuration %0d", setup));
 
+        // every lane drifts a word early together, the drift that the occupancy budget allows
+        drift_lanes(-period_ns, $sformatf("skew 8 configuration %0d drifted a word early", setup));
+        drift_lanes(period_ns, $sformatf("skew 8 configuration %0d drifted back", setup));
+
         // realign inside the skew window
         realign_and_check(next_marker_cycle(30) + offsets[setup],
                           $sformatf("skew 8 configuration %0d realign at marker %0d", setup, offsets[setup]));
@@ -1316,16 +1375,52 @@ module shelf_acq_tb;
         short_acquisition($sformatf("skew 8 configuration %0d after withheld marker", setup));
         write_register(ALIGN_STATUS, 32'h3f0);
       end
+
+      // A lane whose clock runs ahead overflows its buffer and flags exactly its own bit. With
+      // REALIGN_ON_ERROR clear the readers keep running until the flag is seen.
+      late = random_range(0, 3);
+      write_register(ALIGN_CTRL, 32'h0);
+      write_register(ALIGN_STATUS, 32'h3f0);
+      lane_slew = 0.16;
+      lane_target[late] -= 16.0 * period_ns;
+      wait_cycles(1340);
+      read_register(ALIGN_STATUS, status);
+      if (status[7:4] != 4'(1 << late))
+        fail($sformatf("skew 8: lane %0d ran 16 words ahead, OVERFLOW reads %b", late, status[7:4]));
+      lane_target[late] += 16.0 * period_ns;
+      wait_cycles(1340);
+      lane_slew = 0.08;
+      write_register(ALIGN_CTRL, 32'h1);
+      write_register_at(ALIGN_CMD, 32'h1, taken);
+      write_register(ALIGN_STATUS, 32'h3f0);
+      wait_aligned(taken, "skew 8 after an overflow", seen);
+      expect_no_overflow("skew 8 after an overflow");
+      short_acquisition("skew 8 after an overflow");
+    endtask
+
+    // Moves every lane's phase by the same amount at the slew rate, then checks that no buffer
+    // flagged overflow and that the words still arrive aligned.
+    task drift_lanes(real shift, string what);
+      for (int k = 0; k < 4; k++)
+        lane_target[k] += shift;
+      wait_cycles(int'((shift < 0 ? -shift : shift) / lane_slew) + 60);
+      expect_no_overflow(what);
+      short_acquisition(what);
     endtask
 
     // RESETS
-    task start_traffic();
+    task start_traffic(bit all_segments = 0);
       session_t session;
       longint taken;
       trigger_mode = 1;
       ready_mode = 1;
-      arm(2, 1, 20, 60, session);
-      start_search(0, 3, taken);
+      if (all_segments) begin
+        arm(5, 1, 6, 18, session);
+        start_search(0, 31, taken);
+      end else begin
+        arm(2, 1, 20, 60, session);
+        start_search(0, 3, taken);
+      end
       write_register(RO_SOURCE, 0);
       write_register(RO_START, 32'(random_range(0, 1023)));
       write_register(RO_LENGTH, 1024);
@@ -1379,8 +1474,8 @@ module shelf_acq_tb;
         for (int k = 0; k < 4; k++)
           lane_target[k] = 0.5 + real'(random_range(0, 1100)) / 100.0;
         wait_cycles(random_range(0, 400));
-        start_traffic();
-        wait_cycles(random_range(20, 300));
+        start_traffic(i % 2 == 0);
+        wait_cycles(i % 2 == 0 ? random_range(900, 1200) : random_range(20, 300));
 
         // request in flight across the reset
         fork
@@ -1722,6 +1817,121 @@ module shelf_acq_tb;
         write_register(ALIGN_STATUS, 32'h0000f000);
         short_acquisition($sformatf("after resets together %0d", i));
       end
+
+      stale_entry_sweep();
+    endtask
+
+    // Waits on the core clock until shortly before the given time, then to that time exactly.
+    task wait_until(realtime when);
+      while ($realtime + period_ns < when)
+        @(tick);
+      if (when > $realtime)
+        #(when - $realtime);
+    endtask
+
+    // Steady lanes at no skew and one common phase, and the whole memory written once so that
+    // every hole in a later record shows known old words.
+    task steady_lanes(string what);
+      real phases[4];
+      int skews[4];
+      real common;
+      longint released, seen;
+      session_t session;
+      acquisition_model m;
+      lane_drift = 0;
+      lane_wander = 0.1;
+      common = 1.0 + real'(random_range(0, 600)) / 100.0;
+      for (int k = 0; k < 4; k++) begin
+        phases[k] = common;
+        skews[k] = 0;
+      end
+      relocate_lanes(phases, skews, released);
+      wait_aligned(released, what, seen);
+      write_register(ALIGN_STATUS, '1);
+      trigger_mode = 1;
+      ready_mode = 0;
+      arm(0, 0, 300, 724, session);
+      wait_acquisition(session, 3000);
+      check_acquisition(session, 1, what, m);
+    endtask
+
+    // A lane reset must not leave its reader to start on stale entries (write pointer stepped
+    // twice in the start rule). A short lane 0 reset released half a cycle before or after the
+    // word two ahead of a marker leaves the markers at write pointer code 30 or 31. Lane 0 is
+    // then reset again with its read pointer frozen at 30, which a write pointer of zero makes
+    // look two entries behind, and with the marker in one of those two entries. The reset lasts
+    // nearly a frame, so the other lanes bring the next marker to their heads just after the
+    // release. A reader that started on the old entries would align on lane 0's old marker and
+    // store a word whose lane 0 part is a frame old.
+    task stale_entry_sweep();
+      session_t session;
+      longint old_words[MEMORY_WORDS];
+      longint released, seen, reset_cycle, freeze;
+      realtime mark;
+      bit [31:0] status;
+      string what;
+      int codes[4];
+      int freezes[4];
+      int lengths[4];
+      codes = '{0, 1, 1, 0};
+      freezes = '{-1, -1, -2, -1};
+      lengths = '{247, 247, 248, 251};
+      steady_lanes("stale entry sweep setup");
+      for (int step = 0; step < 4; step++) begin
+        what = $sformatf("lane 0 reset over a frame, marker at code %0d, freeze %0d, length %0d", 30 + codes[step],
+                         freezes[step], lengths[step]);
+
+        // marker code
+        mark = marker_time[0];
+        while (marker_time[0] == mark)
+          #1;
+        wait_until(marker_time[0] + (256.0 - real'(codes[step]) + 0.5 - 8.3) * period_ns);
+        pulse_lane_reset(0, 8.3 * period_ns);
+        @(tick);
+        wait_aligned(cycle, {what, ", first reset"}, seen);
+        write_register(ALIGN_STATUS, '1);
+
+        // long reset with the read pointer at code 30, judged in an acquisition across the release
+        freeze = next_marker_cycle(40) - 1 + freezes[step];
+        while (cycle < freeze)
+          @(tick);
+        #(0.3 * period_ns);
+        reset_cycle = cycle;
+        lane_rst_n_drive[0] = 0;
+        ->inputs_change;
+        mark = $realtime;
+        old_words = memory.words;
+        arm(0, 0, 200, 100, session);
+        wait_until(mark + real'(lengths[step]) * period_ns);
+        lane_rst_n_drive[0] = 1;
+        ->inputs_change;
+        @(tick);
+        released = cycle;
+        wait_aligned(released, what, seen);
+        cut_acquisition(session, old_words, reset_cycle, seen, what);
+        read_register(ALIGN_STATUS, status);
+        if (status[15:12] != 4'b0001 || status[8] || status[7:4] != 0)
+          fail($sformatf("%s: ALIGN_STATUS reads %h", what, status));
+        write_register(ALIGN_STATUS, '1);
+      end
+    endtask
+
+    // Acquisition of 300 words in one segment, armed before or during a lane reset, and judged
+    // word by word against what the banks held before.
+    task cut_acquisition(ref session_t session, input longint old_words[MEMORY_WORDS], input longint reset_cycle,
+                         input longint aligned_cycle, input string what);
+      acquisition_model m;
+      bit [127:0] beats[$];
+      bit [31:0] w0, w1, w2;
+      bit overwritten, refused;
+      longint taken, end_cycle, when;
+      wait_acquisition(session, 4000);
+      check_acquisition(session, 0, what, m);
+      foreach (m.writes[w])
+        memory.words[m.writes[w].address] = NO_WORD;
+      readout(1, 0, 0, 300, beats, overwritten, refused, taken, end_cycle);
+      read_record(0, w0, w1, w2, when);
+      judge_cut_record(m, 0, beats, old_words, reset_cycle, aligned_cycle, w0[24], what);
     endtask
 
     function bit reopened_within(acquisition_model m, int index, longint first, longint last);
@@ -2006,6 +2216,9 @@ module shelf_acq_tb;
       ro_beats.delete();
       ro_open = 600;
       write_register(RO_CMD, 1);
+      read_register(RO_STATUS, status);
+      if (status[4:0] != 5'b00001)
+        fail($sformatf("RO_STATUS reads %b after a START while idle, expected 00001", status[4:0]));
       write_register(RO_CMD, 1);
       write_register(RO_START, 32'((start + 5) % 1024));
       write_register(RO_LENGTH, 3);
@@ -2030,6 +2243,7 @@ module shelf_acq_tb;
       read_register(RO_STATUS, status);
       write_register(RO_STATUS, 32'h0);
       expect_bits(RO_STATUS, 32'h18, 32'h18, "RO_STATUS flags after writing 0");
+      expect_read_keeps(RO_STATUS, '1, 32'h1f, 32'h18, "RO_STATUS flags read with ones");
       write_register(RO_STATUS, 32'h18);
       expect_bits(RO_STATUS, 32'h1f, 32'h0, "RO_STATUS after writing 1s");
       ro_open = 0;
@@ -2081,6 +2295,26 @@ module shelf_acq_tb;
       expect_bits(SEARCH_CMD, '1, 0, "SEARCH_CMD");
       expect_bits(RO_CMD, '1, 0, "RO_CMD");
 
+      // reads with write data act on nothing
+      ready_mode = 0;
+      read_register(ALIGN_STATUS, status);
+      for (int i = 0; i < 3; i++) begin
+        read_register_with(ACQ_CMD, i == 0 ? 32'h1 : (i == 1 ? 32'h3 : '1), data);
+        read_register_with(ALIGN_CMD, '1, data);
+        read_register_with(SEARCH_CMD, '1, data);
+        read_register_with(RO_CMD, '1, data);
+        expect_bits(ACQ_STATUS, '1, 0, "ACQ_STATUS after reads of ACQ_CMD with write data");
+        expect_bits(SEARCH_STATUS, '1, 0, "SEARCH_STATUS after reads of SEARCH_CMD with write data");
+        expect_bits(RO_STATUS, '1, 0, "RO_STATUS after reads of RO_CMD with write data");
+        expect_bits(ALIGN_STATUS, '1, status, "ALIGN_STATUS after reads of ALIGN_CMD with write data");
+      end
+      for (int a = 0; a < 256; a++) begin
+        address = 8'(a);
+        if (is_read_write(address))
+          expect_read_keeps(address, ~reset_value(address, pattern_length), '1, reset_value(address, pattern_length),
+                            $sformatf("register %h", address));
+      end
+
       // requests in order of effect
       for (int i = 0; i < 4; i++) begin
         value = random32();
@@ -2094,6 +2328,9 @@ module shelf_acq_tb;
       configure(6, 0, 0, 1);
       write_register(ACQ_CMD, 1);
       expect_bits(ACQ_STATUS, 32'h10007, 32'h10000, "ARM with NSEG_LOG2 6");
+      expect_read_keeps(ACQ_STATUS, '1, 32'h30007, 32'h10000, "CFG_ERROR read with ones");
+      read_register_with(ACQ_CMD, 32'h1, data);
+      expect_bits(ACQ_STATUS, 32'h30007, 32'h10000, "ACQ_STATUS after a read of ACQ_CMD with ARM");
       write_register(ACQ_STATUS, 32'h0);
       expect_bits(ACQ_STATUS, 32'h10000, 32'h10000, "CFG_ERROR after writing 0");
       write_register(ACQ_STATUS, 32'h10000);
@@ -2113,6 +2350,10 @@ module shelf_acq_tb;
       arm(2, 1, 10, 20, session);
       write_register(ACQ_CMD, 1);
       expect_bits(ACQ_STATUS, 32'h30001, 32'h20001, "ARM while acquiring");
+      expect_read_keeps(ACQ_STATUS, '1, 32'h30001, 32'h20001, "CMD_IGNORED read with ones");
+      read_register_with(ACQ_CMD, 32'h3, data);
+      read_register_with(ACQ_CMD, 32'h2, data);
+      expect_bits(ACQ_STATUS, 32'h30001, 32'h20001, "ACQ_STATUS after reads of ACQ_CMD with STOP while acquiring");
       write_register(ACQ_PRE, 33);
       write_register(ACQ_POST, 44);
       write_register(ACQ_CFG, 32'h3);
@@ -2158,6 +2399,7 @@ module shelf_acq_tb;
       write_register(PAT_LOWER, {second_pattern.lower[3], second_pattern.lower[2], second_pattern.lower[1], second_pattern.lower[0]});
       write_register(PAT_UPPER + 1, 32'h0);
       expect_bits(SEARCH_STATUS, 32'h1f, 32'h0d, "SEARCH_STATUS after a START and writes while busy");
+      expect_read_keeps(SEARCH_STATUS, '1, 32'h1c, 32'h0c, "SEARCH_STATUS read with ones");
       expect_bits(SEARCH_RANGE, '1, 0, "SEARCH_RANGE written while busy");
       expect_bits(PAT_LOWER, '1, {first_pattern.lower[3], first_pattern.lower[2], first_pattern.lower[1], first_pattern.lower[0]},
                   "PAT_LOWER written while busy");
@@ -2165,6 +2407,13 @@ module shelf_acq_tb;
       read_results(0, 31, results);
       expected_pass(m, 1024, 0, 0, pattern_now, expected, pass);
       compare_results(results, expected, 0, 31, "search with ignored writes");
+      for (int i = 0; i < 32; i += 3) begin
+        write_register(RESULT_INDEX, 32'(i));
+        for (int r = 0; r < 3; r++)
+          expect_read_keeps(RESULT, r == 0 ? '1 : $urandom(), '1, result_word(expected[i]),
+                            $sformatf("RESULT %0d read with write data", i));
+        expect_bits(RESULT_INDEX, '1, 32'(i), "RESULT_INDEX after reads of RESULT with write data");
+      end
       write_register(SEARCH_STATUS, 32'h1e);
       expect_bits(SEARCH_STATUS, 32'h1f, 32'h02, "SEARCH_STATUS after clearing its W1C bits");
 
@@ -2182,6 +2431,8 @@ module shelf_acq_tb;
       pulse_lane_reset(3, minimum_reset());
       @(tick);
       expect_bits(ALIGN_STATUS, 32'hf000, 32'h8000, "LANE_RESET after lane 3 reset");
+      read_register(ALIGN_STATUS, status);
+      expect_read_keeps(ALIGN_STATUS, '1, 32'h0000f1f0, status & 32'h0000f1f0, "ALIGN_STATUS read with ones");
       write_register(ALIGN_STATUS, 32'h7000);
       expect_bits(ALIGN_STATUS, 32'hf000, 32'h8000, "LANE_RESET after writing other bits");
       write_register(ALIGN_STATUS, 32'h8000);
@@ -2383,6 +2634,38 @@ module shelf_acq_tb;
       p.length = pattern_length;
       write_pattern(p);
       search_and_check(m, 0, 0, "pattern that matches everywhere");
+
+      // Bounds that sit on sample values: one side open, the other random in a narrow range,
+      // four passes a side with fresh bounds and every bound's parity taken both ways, so that
+      // every comparator meets value == bound and value == bound - 1 in windows that match
+      // elsewhere.
+      for (int side = 0; side < 2; side++) begin
+        bit [15:0] parity;
+        for (int round = 0; round < 4; round++) begin
+          bit [31:0] seen;
+          result_t expected_one;
+          longint done_cycle;
+          parity = round % 2 == 0 ? 16'(random32()) : ~parity;
+          for (int i = 0; i < 16; i++) begin
+            bit [7:0] bound;
+            bound = {4'd0, 3'(random32()), parity[i]};
+            p.lower[i] = side == 0 ? bound : 8'h00;
+            p.upper[i] = side == 0 ? 8'hff : ~bound;
+          end
+          write_pattern(p);
+          start_search(0, 0, taken);
+          wait_search(0, 3000, done_cycle);
+          write_register(RESULT_INDEX, 0);
+          read_register(RESULT, seen);
+          expected_one = search_words(words, pattern_now);
+          results_checked++;
+          if (seen !== result_word(expected_one))
+            fail($sformatf("%s bounds on sample values, round %0d: RESULT reads count %0d index %0d, expected count %0d index %0d",
+                           side == 0 ? "lower" : "upper", round, seen[15:0], seen[29:16], expected_one.count,
+                           expected_one.index));
+        end
+      end
+
       readout(1, 0, 0, 1024, beats, overwritten, refused, taken, end_cycle);
       if (!beats_match(beats, model_words, where))
         fail($sformatf("readout after the counts were rewritten: %s", where));
