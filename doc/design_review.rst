@@ -25,7 +25,7 @@ First review
      - high
      - Start level 2 as seen, real budget 2 + 3 + 9 + 1 = 15. Every reader runs the start rule before
        every attempt, which discards a lap. Pointers step by one Gray code only.
-     - TBD_R1
+     - ``align_skew0``, ``align_skew8``: aligned within 768 cycles, every word exact, no overflow
    * - R2
      - The write side's overflow flag compared against a read pointer up to 3 words late, and fired at
        legal skew and after a core or lane reset alone. The reset of the read pointer is not a Gray
@@ -33,14 +33,14 @@ First review
      - medium
      - Flag at a seen occupancy of 19, enabled only by the synchronized reader-running bit, and the
        read pointer ignored while that bit is low. Slips are caught by the 256-word marker check.
-     - TBD_R2
+     - ``reset_core``, ``reset_lane``: no overflow and a clean realignment; ``align_skew0``: a slipping lane sets the marker miss; ``align_skew8``: a lane 16 words ahead sets its own overflow bit
    * - R3
      - Continuous mode reopened closed segments while a search or readout read them, and a record
        could change between the register reads of its words.
      - high
      - Generation count and reopen pulse, overwritten flags on search results and segment readout, a
        holding register for record reads. Single mode never reopens.
-     - TBD_R3
+     - ``continuous``: flags at 1 and 32 segments, one consistent record across a reopen
    * - R4
      - The port-1 pins were drawn on one edge. The LEF puts them on three edges, and the 0.04 ns
        transition limit on address and mask pins needs the last driver within a few microns.
@@ -53,14 +53,14 @@ First review
      - A four-entry readout queue lost one or two beats when ``ro_ready`` fell, or ran at 67%.
      - medium
      - Eight-entry queue with credit-based requests.
-     - TBD_R5
+     - ``readout``: a beat every cycle with ``ro_ready`` high, none lost or repeated with random ``ro_ready``
    * - R6
      - Groups followed word-address parity, so one group could be written in two cycles in a row at a
        segment change, taking readout's slot.
      - medium
      - The group follows cycle parity, a segment opens at its base plus the parity, and a cycle
        without a valid word leaves a flagged hole.
-     - TBD_R6
+     - ``seg32``: triggers close segments at both parities while readout runs; ``workload``: 16 samples a cycle
    * - R7
      - SRAM reads were timed on a typical-only view with a 10% derate, while the kit's only hot view
        of the compiler gives 5.9 to 7.8 ns of access, which no half-cycle capture meets.
@@ -90,31 +90,31 @@ Second review
      - Each group's port-1 clock is gated to rise only for a read, never in two cycles in a row, and
        ``dout1`` is captured two cycles after the read edge. An RTL assertion guards the multicycle
        exception. Port 0 keeps the half-cycle capture (R7).
-     - TBD_C1
+     - RTL assertion ``port1_read_spacing`` in ``search_fetch``, active in every run; ``workload`` and ``search`` run long searches
    * - C2
      - After a lane reset the write pointer stops at zero, and against an old read pointer the seen
        occupancy can read 2, so the reader starts on stale entries and stores old words as valid.
      - high
      - Every reader holds while any lane's reset status is active, and starts only after its
        synchronized write pointer has stepped twice since the start rule began.
-     - TBD_C2
+     - ``reset_lane`` (lane 0 reset after a marker over all 32 pointer codes) and ``reset_sweep`` (the failing case built at the ports; it fails when the step condition is removed)
    * - C3
      - A 9-cycle hold timeout ended attempts just as the last lane arrived at 8 words of skew and a
        phase, so the block failed to align until the phase drifted.
      - medium
      - An attempt ends only when the markers are still not all at the heads in a lane's tenth cycle
        of holding.
-     - TBD_C3
+     - ``align_skew8``: 8 words of skew in four phase setups, each lane in turn the earliest
    * - C4
      - Records kept no post count, so a search after a reconfiguration took its length from the
        current registers.
      - medium
      - Records keep the pre and post counts, the configuration is latched at arm, and search and
        segment readout use only the stored counts.
-     - TBD_C4
+     - ``search``: capture with one pre and post count, rewrite them, then search and read out
    * - C5
      - A search reaching a segment just after it was reopened read mixed data without a flag.
      - medium
      - The record's valid bit clears when the segment opens and sets when it closes. A segment whose
        record is not valid at the start of its scan is not scanned.
-     - TBD_C5
+     - ``continuous``: a search over reopened segments gives ``SCANNED = 0`` or ``OVERWRITTEN = 1``

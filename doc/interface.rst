@@ -135,6 +135,18 @@ lane held its marker for ten cycles without the others. ``LANE_RESET[k]`` sets w
 is seen. ``ATTEMPTS`` counts started alignment attempts. With ``REALIGN_ON_ERROR`` set, an overflow
 or a marker miss starts a new attempt. ``ALIGN_CMD.REALIGN`` always starts one.
 
+Status details
+~~~~~~~~~~~~~~
+
+* ``OVERFLOW[k]`` sets on the rising edge of lane k's synchronized flag, so with
+  ``REALIGN_ON_ERROR`` set an overflow starts one new attempt, not one every cycle.
+* The word that shows a marker miss is still output as valid. ``MARKER_MISS`` sets, and with
+  ``REALIGN_ON_ERROR`` ``ALIGNED`` falls, one cycle later.
+* ``LANE_RESET[k]`` sets in every cycle in which lane k's reset status is active, also while the
+  core comes out of its own reset with the lane still in reset.
+* ``ATTEMPTS`` counts an attempt when it begins with every lane active. A set of a sticky bit wins
+  over a W1C clear in the same cycle.
+
 Acquisition
 -----------
 
@@ -161,6 +173,13 @@ high in cycle L+2 only. The record's trigger fields are readable from cycle v+2.
 The timestamp is v - s, where s is the cycle of the acquisition's first word. The first address is
 the trigger address less ``ACQ_PRE``, wrapped inside the segment. A segment's words in time order
 are the ``ACQ_PRE + ACQ_POST`` words from the first address, wrapping inside the segment.
+
+The generation counts every opening of the segment since core reset, so its first opening gives
+1. The gap flag is set when a word that was not valid lies within the record's words. A segment that
+closes in the cycle of a ``STOP`` still closes valid, and the next segment does not open. In
+continuous mode with one segment, its closing and its reopening fall together and the opening wins,
+so its record is valid for one cycle at most. A search or a segment readout of it is then not
+scanned or refused, and a memory-range readout returns whatever the bank holds.
 
 In single mode ``DONE`` sets and acquisition stops when the last segment closes. In continuous mode
 the next segment after the last is segment 0, which is reopened: its valid bit clears and its
@@ -199,8 +218,9 @@ source  beats           beat n
                         bits [63:32] display bank 1 word, bits [127:64] zero
 ======  ==============  ==============================================================
 
-A transfer with a length of 0, or from a segment whose record is not valid, sets ``REFUSED`` and
-sends nothing. A beat moves in a cycle in which ``ro_valid`` and ``ro_ready`` are both high.
+A transfer with a length of 0, from a segment whose record is not valid, or with ``RO_SOURCE`` 3,
+sets ``REFUSED`` and sends nothing. Every ``START`` that is not ignored clears ``OVERWRITTEN``.
+``BUSY`` stays high until the last beat has moved. A beat moves in a cycle in which ``ro_valid`` and ``ro_ready`` are both high.
 ``ro_valid`` stays high with the beat unchanged until it moves, and ``ro_last`` is high with the last
 beat. While ``ro_ready`` is held high, beats follow every cycle after the first. ``OVERWRITTEN`` of a
 segment transfer sets if the segment is reopened before its last read. A memory-range transfer
