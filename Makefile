@@ -77,8 +77,8 @@ ci-flow: floorplan
 	CHECK_DB=$(RESULTS)/3_3_place_gp.odb $(call CHECK,scripts/check_floorplan.tcl,check_floorplan_gp)
 
 # SIMULATION
-# The testbench, its mutants and, from RTL freeze on, coverage are the sign-off's own checks.
-BENCH_CHECKS ?= lock,design,bench,mutants
+# The testbench, its coverage and its mutants are the sign-off's own checks.
+BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 
 bench:
 	signoff run signoff/shelf_acq.toml --only lock,design,bench -j $(NUM_CORES) --out build/signoff-bench

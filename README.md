@@ -70,7 +70,7 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs `signoff run signoff/shelf_acq.toml --only lock,design,bench,mutants`, the flow through
+It runs `signoff run signoff/shelf_acq.toml --only lock,design,bench,coverage,mutants`, the flow through
 global placement (failing on an unconstrained endpoint, a constraint that matches nothing, an
 illegal macro or an unconnected supply pin), `signoff run --early` on the placed database, and the
 floorplan check on a good and a damaged database. Thread counts are pinned at 8.
