@@ -15,11 +15,12 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) NUM_CORES=$(NUM_CORES)
 OPENROAD = openroad -no_splash -exit -threads $(NUM_CORES)
 SRAM_VIEWS := $(WORK)/sram/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+KLAYOUT_TECH := $(WORK)/klayout/sky130hd.lyt
 
-.PHONY: all bench bench-ci ci synth floorplan place early check-floorplan check-floorplan-bad ci-flow clean-flow \
-	clean-synth clean-floorplan clean-place
+.PHONY: all bench bench-ci ci synth floorplan place cts grt route finish gds early check-floorplan check-floorplan-bad ci-flow clean-flow \
+	clean-synth clean-floorplan clean-place clean-cts clean-route clean-finish
 
-all: place
+all: gds
 
 # FLOW
 # Every stage leaves its database in $(RESULTS). A target starts from the newest database that is
@@ -36,7 +37,26 @@ floorplan: synth
 place: floorplan
 	$(ORFS) place
 
-clean-synth clean-floorplan clean-place:
+cts: place
+	$(ORFS) cts
+
+grt: cts
+	$(ORFS) grt
+
+route: grt
+	$(ORFS) route
+
+finish: route $(KLAYOUT_TECH)
+	$(ORFS) KLAYOUT_TECH_FILE=$(KLAYOUT_TECH) finish
+
+gds: finish
+
+# The platform's layer map has no entry for fill shapes, so they would be streamed to layers of
+# their own. A run-time copy of its .lyt maps them to each metal's fill datatype.
+$(KLAYOUT_TECH): flow/klayout_tech.tcl
+	tclsh flow/klayout_tech.tcl $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt $@
+
+clean-synth clean-floorplan clean-place clean-cts clean-route clean-finish:
 	$(ORFS) $(subst -,_,$@)
 
 clean-flow:
@@ -75,6 +95,70 @@ ci-flow: floorplan
 	CHECK_DB=$(RESULTS)/3_3_place_gp.odb CHECK_SDC=$(CURDIR)/constraints/func.sdc \
 		$(call CHECK,flow/check_flow.tcl,check_flow)
 	CHECK_DB=$(RESULTS)/3_3_place_gp.odb $(call CHECK,scripts/check_floorplan.tcl,check_floorplan_gp)
+
+# MEASUREMENTS
+# The project's own figures for the targets that sign-off does not measure, on the final database
+# by default, each corner in a session of its own. MEASURE_STAGE=4_cts (or 5_1_grt) measures an
+# earlier database with the stage's estimated parasitics.
+MEASURE_STAGE ?= 6_final
+MEASURE_PARASITICS ?= $(if $(filter 6_final,$(MEASURE_STAGE)),$(RESULTS)/6_final.spef,$(if $(filter 5%,$(MEASURE_STAGE)),global_routing,placement))
+CORE_INSERTION_MAX ?= 3.5
+CORE_SKEW_MAX ?= 0.7
+LANE_INSERTION_MAX ?= 3.0
+LANE_SKEW_MAX ?= 0.5
+GRAY_DELAY_MAX ?= 6.4
+GRAY_SPREAD_MAX ?= 1.0
+UTILIZATION_MAX ?= 70
+MEASURE = PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd SRAM_VIEW_DIR=$(WORK)/sram \
+	MEASURE_SDC=$(CURDIR)/constraints/func.sdc MEASURE_PARASITICS=$(MEASURE_PARASITICS) \
+	CORE_INSERTION_MAX=$(CORE_INSERTION_MAX) CORE_SKEW_MAX=$(CORE_SKEW_MAX) \
+	LANE_INSERTION_MAX=$(LANE_INSERTION_MAX) LANE_SKEW_MAX=$(LANE_SKEW_MAX) \
+	GRAY_DELAY_MAX=$(GRAY_DELAY_MAX) GRAY_SPREAD_MAX=$(GRAY_SPREAD_MAX) UTILIZATION_MAX=$(UTILIZATION_MAX)
+MEASURE_DB ?= $(RESULTS)/$(MEASURE_STAGE).odb
+MEASURE_LOGS := $(WORK)/measure
+
+.PHONY: measure clock-tree gray-bus utilization clock-tree-bad gray-bus-bad utilization-bad backend-report
+
+measure: clock-tree gray-bus utilization
+
+clock-tree gray-bus:
+	mkdir -p $(MEASURE_LOGS)
+	for corner in slow fast; do \
+		$(MEASURE) MEASURE_DB=$(MEASURE_DB) MEASURE_CORNER=$$corner \
+			$(OPENROAD) scripts/$(subst -,_,$@).tcl 2>&1 | tee $(MEASURE_LOGS)/$@_$(MEASURE_STAGE)_$$corner.log \
+			|| status=1; \
+	done; exit $${status:-0}
+
+utilization:
+	mkdir -p $(MEASURE_LOGS)
+	$(MEASURE) MEASURE_DB=$(MEASURE_DB) $(OPENROAD) scripts/utilization.tcl 2>&1 | tee $(MEASURE_LOGS)/utilization_$(MEASURE_STAGE).log
+
+# Each check is run once with a limit it cannot meet, and the target passes only when the check
+# fails on that limit.
+clock-tree-bad:
+	if $(MAKE) --no-print-directory clock-tree CORE_SKEW_MAX=0.001 MEASURE_LOGS=$(MEASURE_LOGS)/bad; then \
+		echo "clock-tree-bad: the check passed a skew limit of 1 ps"; exit 1; \
+	fi
+	grep -q "^FAIL core_clk skew: .* limit 0.00" $(MEASURE_LOGS)/bad/clock-tree_$(MEASURE_STAGE)_slow.log
+	@echo "clock-tree-bad: the check refused a skew limit of 1 ps"
+
+gray-bus-bad:
+	if $(MAKE) --no-print-directory gray-bus GRAY_SPREAD_MAX=0.001 MEASURE_LOGS=$(MEASURE_LOGS)/bad; then \
+		echo "gray-bus-bad: the check passed a spread limit of 1 ps"; exit 1; \
+	fi
+	grep -q "^FAIL write_pointer0 spread: .* limit 0.00" $(MEASURE_LOGS)/bad/gray-bus_$(MEASURE_STAGE)_slow.log
+	@echo "gray-bus-bad: the check refused a spread limit of 1 ps"
+
+utilization-bad:
+	if $(MAKE) --no-print-directory utilization UTILIZATION_MAX=10 MEASURE_LOGS=$(MEASURE_LOGS)/bad; then \
+		echo "utilization-bad: the check passed a limit of 10%"; exit 1; \
+	fi
+	grep -q "^FAIL utilization: .* limit 10.0%" $(MEASURE_LOGS)/bad/utilization_$(MEASURE_STAGE).log
+	@echo "utilization-bad: the check refused a limit of 10%"
+
+# The report of clock tree and Gray bus figures is written from the measurement logs.
+backend-report:
+	tclsh scripts/backend_report.tcl $(MEASURE_LOGS) $(MEASURE_STAGE) doc/clock_and_gray_figures.rst
 
 # SIMULATION
 # The testbench, its coverage and its mutants are the sign-off's own checks.

@@ -77,6 +77,33 @@ export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/place.tcl
 export PLACE_DENSITY = 0.50
 export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN = 1
-export HOLD_SLACK_MARGIN = 0.15
 export SETUP_SLACK_MARGIN = 0.05
 
+# CLOCK TREE
+# The chains are stitched on the placed flops before the tree, so the tree and hold repair see the
+# shift paths. Timing repair waits for POST_CTS_TCL, which reads the SDC again on the built tree.
+export PRE_CTS_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+# The stock macro clustering joins clock gates and SRAM pins up to 1,366 um apart into one leaf, and
+# the tree then delays every other branch to match. Tighter clusters and repeaters every 400 um
+# took core_clk from 6.9 to 6.2 ns of insertion and 2.6 to 1.4 ns of skew at the slow corner.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -macro_clustering_size 4 \
+	-macro_clustering_max_diameter 150 -sink_clustering_max_diameter 80 -sink_clustering_size 25 \
+	-distance_between_buffers 400
+export HOLD_SLACK_MARGIN = 0.08
+# The stock stage reports take minutes at this size, so they are left out and the hooks print the
+# slack of each stage instead.
+export SKIP_REPORT_METRICS = 1
+
+# GLOBAL ROUTE
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+# Setup repair at global route costs several incremental routes at this size, and the misses left
+# after the tree are scan_en's paths to SCE pins, so the stage only routes and repairs antennas.
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/antennas.tcl
+# The stock repair inside the stage has no ratio margin, so the hook repairs instead.
+export SKIP_ANTENNA_REPAIR = 1
+
+# FINISH
+export USE_FILL = 1

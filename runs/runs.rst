@@ -1,11 +1,18 @@
 Runs
-===  ==================  ========  ===  =========  ========  ===  ===================  ======
-run  stage reached       WNS (ns)  TNS  hold (ns)  overflow  DRC  std-cell area (um2)  cells
-===  ==================  ========  ===  =========  ========  ===  ===================  ======
-R01  synthesis, L = 12   \-        \-   \-         \-        \-   \-                   50,340
-R01  synthesis, L = 8    \-        \-   \-         \-        \-   435,283              46,871
-R02  detailed placement  +0.40     0    +0.02      \-        \-   435,283 (synthesis)  46,871
-===  ==================  ========  ===  =========  ========  ===  ===================  ======
+====
+
+Every run that decided something, with its record. Timing is setup at ss_100C_1v60 and hold at
+ff_n40C_1v95. A dash means that the run did not reach the stage that gives the figure.
+
+===  ========================  ========  ======  =========  ========  ===  ===================  ======
+run  stage reached             WNS (ns)  TNS     hold (ns)  overflow  DRC  std-cell area (um2)  cells
+===  ========================  ========  ======  =========  ========  ===  ===================  ======
+R01  synthesis, L = 12         \-        \-      \-         \-        \-   \-                   50,340
+R01  synthesis, L = 8          \-        \-      \-         \-        \-   435,283              46,871
+R02  detailed placement        +0.40     0       +0.02      \-        \-   435,283 (synthesis)  46,871
+R03  clock tree, global route  -0.508    -248.7  +0.077     ~2,440    \-   672,384              52,221
+===  ========================  ========  ======  =========  ========  ===  ===================  ======
 
 * R01: first synthesis and the choice of PATTERN_LENGTH.
 * R02: first placement on the designed floorplan.
+* R03: scan chains, clock trees and a first global route (not converged).

@@ -1,0 +1,59 @@
+source [file join [file dirname [info script]] measure_session.tcl]
+
+# LIMITS
+# The specification's, unless a tighter one is passed for a check of the check.
+set limits [dict create \
+    core_clk [list $::env(CORE_INSERTION_MAX) $::env(CORE_SKEW_MAX)] \
+    lane_clk [list $::env(LANE_INSERTION_MAX) $::env(LANE_SKEW_MAX)]]
+
+# SINKS
+# The clock pins of each clock's flops, and for core_clk the SRAMs' clk0 and clk1 as well.
+# Clock gates are part of the tree, not its sinks.
+set macro_clock_pins [get_pins -of_objects [get_cells -filter "ref_name =~ sky130_sram_*"] -filter "lib_pin_name =~ clk*"]
+
+puts "Insertion is the largest late arrival of a rising edge at the clock's sinks (the mean is shown too)."
+puts "Skew is the largest minus the smallest of those arrivals."
+puts [format "%-10s %6s %9s %9s %9s %9s  %s" clock sinks min_ns mean_ns max_ns skew_ns "latest sink"]
+foreach clock {core_clk lane_clk0 lane_clk1 lane_clk2 lane_clk3} {
+    set pins [all_registers -clock [get_clocks $clock] -clock_pins -edge_triggered]
+    if {$clock eq "core_clk"} {
+        set pins [concat $pins $macro_clock_pins]
+    }
+    set arrivals {}
+    set latest ""
+    set latest_time ""
+    foreach pin $pins {
+        set time [get_property $pin arrival_max_rise]
+        if {![string is double -strict $time] || abs($time) > 1e6} {
+            verdict 0 $clock "no arrival of $clock at [get_full_name $pin]"
+            continue
+        }
+        lappend arrivals $time
+        if {$latest_time eq "" || $time > $latest_time} {
+            set latest_time $time
+            set latest [get_full_name $pin]
+        }
+    }
+    if {[llength $arrivals] < 2} {
+        verdict 0 $clock "only [llength $arrivals] sinks found"
+        continue
+    }
+    set low [tcl::mathfunc::min {*}$arrivals]
+    set high [tcl::mathfunc::max {*}$arrivals]
+    set total 0.0
+    foreach time $arrivals {
+        set total [expr {$total + $time}]
+    }
+    set mean [expr {$total / [llength $arrivals]}]
+    set skew [expr {$high - $low}]
+    puts [format "%-10s %6d %9.3f %9.3f %9.3f %9.3f  %s" $clock [llength $arrivals] $low $mean $high $skew $latest]
+    puts [format "figure clock_insertion_%s_%s_ns %.3f" $clock $corner $high]
+    puts [format "figure clock_insertion_mean_%s_%s_ns %.3f" $clock $corner $mean]
+    puts [format "figure clock_skew_%s_%s_ns %.3f" $clock $corner $skew]
+
+    lassign [dict get $limits [expr {$clock eq "core_clk" ? "core_clk" : "lane_clk"}]] insertion_limit skew_limit
+    verdict [expr {$high <= $insertion_limit}] "$clock insertion" [format "%.3f ns at %s, limit %.2f" $high $corner $insertion_limit]
+    verdict [expr {$skew <= $skew_limit}] "$clock skew" [format "%.3f ns at %s, limit %.2f" $skew $corner $skew_limit]
+}
+
+finish "CLOCK TREE $corner"
