@@ -16,9 +16,10 @@ display banks in the east region, readout and registers by the east pins.
 
 ## Status
 
-The design is **not signed off**. The RTL is complete at full size and passes its testbench. The
-placed design meets setup at the slow corner with ideal clocks. Clock trees, routing, GDS and the
-whole sign-off run are the next work.
+The design is **not signed off**. The RTL is complete at full size and passes its testbench with
+full line and branch coverage. The placed design meets setup at the slow corner with ideal clocks
+(R02). Scan chains and clock trees are built (R03), but the core clock tree misses its targets and
+global routing has not converged, so there is no routed database, GDS or whole sign-off run yet.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -30,12 +31,18 @@ whole sign-off run are the next work.
 | trigger port to segment record | at most 3 cycles | 3 cycles; the bench reads the record's trigger fields in cycle t+2 | bench, trigger run |
 | outline | 1.3:1 at 45% starting utilization | 2986 x 2296 um (1.301:1), 45.1% | R02 |
 | instances | about 37,000 (PATTERN_LENGTH 8 to 16) | 46,871 at PATTERN_LENGTH 8 after synthesis | R01 |
-| clock insertion and skew | core 3.5/0.7 ns, lanes 3.0/0.5 ns | not measured yet (no clock tree) | open |
-| Gray bus delay and spread | 6.4 ns and 1.0 ns at both corners | not measured yet | open |
+| clock insertion and skew, lanes | 3.0 ns and 0.5 ns | at most 2.257 ns and 0.363 ns at ss, placement parasitics | R03 |
+| clock insertion and skew, core | 3.5 ns and 0.7 ns | 6.195 ns and 1.436 ns at ss (miss) | R03 |
+| setup after the clock tree | no violation | WNS -0.508 ns, all on `scan_en` paths | R03 |
+| hold after the clock tree | no violation | +0.077 ns at ff | R03 |
+| Gray bus delay and spread | 6.4 ns and 1.0 ns at both corners | at most 1.113 ns and 0.982 ns, placement parasitics | R03 |
+| testbench coverage | 90% of lines and branches | 100% and 100% | sign-off coverage check |
+| testbench mutants | 85% general, 70% control | 83% (25 of 30, open) and 100% | sign-off mutants check |
 | static IR drop | 3% per rail | not measured yet | open |
-| DRC, LVS, antennas | clean | not run yet (not routed) | open |
+| routing, DRC, LVS, antennas | clean | global route overflow about 2,440, not converged | R03, open |
 
-The figures come from commit `d47af96` and the runs recorded in `runs/`.
+The figures come from commit `5e957e8` and the runs recorded in `runs/`. The clock tree and Gray bus
+figures are also in `doc/clock_and_gray_figures.rst`, which `make backend-report` writes.
 
 What is closed: the specification (`doc/spec.rst`), the interface (`doc/interface.rst`), the review
 table (`doc/design_review.rst`), the full-size RTL in `rtl/`, the reference model and the testbench in
@@ -43,9 +50,10 @@ table (`doc/design_review.rst`), the full-size RTL in `rtl/`, the reference mode
 floorplan, pin, power grid and scan hooks in `flow/`.
 
 What is open is listed in `signoff/pending`. The main items are the mutant score of the testbench,
-the back end (clock trees, routing, GDS, hand-off views), the whole sign-off run in both modes, and
-the project's own scripts for clock trees, Gray buses, scan shift and the four-state reset check.
-Readout reads on SRAM port 0 use a half-cycle capture that rests on the macros' typical-only timing
+the core clock tree, routing and GDS (the SRAM port-1 edges overflow at global route), the hand-off
+views, the whole sign-off run in both modes, and the project's own scan shift simulation and
+four-state reset check.
+The design is one flat level, so flat timing is the sign-off's own timing check. Readout reads on SRAM port 0 use a half-cycle capture that rests on the macros' typical-only timing
 view. This is an estimate and a known weakness (review rows R7 and C1).
 
 ## Tools
@@ -64,6 +72,8 @@ project's sign-off. Only a `signoff run` that ends in SIGNOFF PASS signs the des
 | `make early` | the early sign-off (constraints and taps) on the placed database |
 | `make check-floorplan` | the floorplan check: utilization, channels, pin sides, macro orientation, layers |
 | `make check-floorplan-bad` | shows that the floorplan check refuses a damaged floorplan |
+| `make cts`, `make grt`, `make route`, `make gds` | the later stages, each restartable |
+| `make clock-tree gray-bus utilization` | the project's own figures, `MEASURE_STAGE` picks the database |
 | `make ci` | the test command |
 
 The test command, which CI runs through `.ci/run`, is:
