@@ -176,3 +176,63 @@ ci: bench-ci
 	$(MAKE) --no-print-directory PLACED_STAGE=ci-flow early check-floorplan-bad
 
 # SIGN-OFF
+# The whole sign-off run on the final database, and the project's own checks of what it does not
+# measure, each seen to fail once on a bad input. Every step runs, and the target fails if any did.
+SIGNOFF_OUT ?= build/signoff/shelf_acq
+OWN_CHECKS = clock-tree gray-bus utilization scan-shift four-state-reset fixed-latency \
+	clock-tree-bad gray-bus-bad utilization-bad scan-shift-bad four-state-reset-bad fixed-latency-bad
+.PHONY: signoff power-sources own-checks
+
+power-sources: floorplan
+	POWER_DB=$(RESULTS)/2_floorplan.odb POWER_SOURCES=signoff/power_sources.toml \
+		$(OPENROAD) scripts/power_sources.tcl
+
+own-checks: gds
+	status=0; for check in $(OWN_CHECKS); do \
+		$(MAKE) --no-print-directory $$check || { echo "own check $$check FAILED"; status=1; }; \
+	done; exit $$status
+
+signoff: gds power-sources
+	status=0; \
+	signoff run signoff/shelf_acq.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory views || status=1; \
+	exit $$status
+
+# HAND-OFF VIEWS
+# GDS, abstract LEF, netlist and the SDC of each mode, then a timing view and parasitics for each
+# corner, each written in an openroad session of its own.
+VIEW_DIR := $(WORK)/views
+RCX_DIR := $(PDK_ROOT)/sky130A/libs.tech/openlane
+SRAM_LIB_VIEWS = $(foreach macro,sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8,$(WORK)/sram/$(macro)_TT_1p8V_25C.lib)
+SC_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+VIEW = VIEW_DIR=$(VIEW_DIR) VIEW_DB=$(RESULTS)/6_final.odb PROJECT_DIR=$(CURDIR)
+.PHONY: views
+views: gds
+	mkdir -p $(VIEW_DIR)
+	cp $(RESULTS)/6_final.gds $(VIEW_DIR)/shelf_acq.gds
+	$(VIEW) VIEW_CORNER=none VIEW_LIBS="$(SC_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIB_VIEWS)" \
+		$(call CHECK,scripts/views.tcl,views_layout)
+	$(VIEW) VIEW_CORNER=ss_100C_1v60 VIEW_RCX=$(RCX_DIR)/rules.openrcx.sky130A.max.calibre \
+		VIEW_LIBS="$(SC_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIB_VIEWS)" \
+		$(call CHECK,scripts/views.tcl,views_ss)
+	$(VIEW) VIEW_CORNER=ff_n40C_1v95 VIEW_RCX=$(RCX_DIR)/rules.openrcx.sky130A.min.calibre \
+		VIEW_LIBS="$(SC_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LIB_VIEWS)" \
+		$(call CHECK,scripts/views.tcl,views_ff)
+	ls -l $(VIEW_DIR)
+
+# ROUTING TRIAL
+# A global route of an earlier database, with congestion allowed, judges a floorplan or placement
+# change before the full flow. The report marks each congested routing cell.
+TRIAL_STAGE ?= 3_place
+TRIAL_ITERATIONS ?= 15
+.PHONY: route-trial
+route-trial:
+	mkdir -p $(WORK)/trial
+	TRIAL_DB=$(RESULTS)/$(TRIAL_STAGE).odb TRIAL_ITERATIONS=$(TRIAL_ITERATIONS) PROJECT_DIR=$(CURDIR) \
+		TRIAL_REPORT=$(WORK)/trial/$(TRIAL_STAGE)_congestion.rpt \
+		$(call CHECK,scripts/route_trial.tcl,route_trial_$(TRIAL_STAGE))
+
+# OWN CHECKS
+# Each check of the project's own keeps its targets in a fragment of its own.
+include $(sort $(wildcard scripts/*.mk))

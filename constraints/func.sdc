@@ -9,9 +9,21 @@ foreach k $lanes {
 set_clock_uncertainty -setup 0.38 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
+# SCAN HELD LOW
+# scan_mode is held low. Sign-off also holds scan_en low (SCAN_PORTS=held), while the flow leaves
+# it free, so that hold repair sees the shift paths into SCD.
+set scan_held [expr {[info exists ::env(SCAN_PORTS)] && $::env(SCAN_PORTS) eq "held"}]
+set_case_analysis 0 [get_ports scan_mode]
+if {$scan_held} {
+    set_case_analysis 0 [get_ports scan_en]
+}
+
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
+# The SRAM address and mask pins carry a 0.04 ns limit that no cell meets, so they are held to the
+# cells' own limit instead.
+set_max_transition 1.5 [current_design]
 
 # DERATES
 set_timing_derate -early 0.95 -cell_delay
@@ -52,11 +64,25 @@ set_input_delay {*}$outside -min 0.0 $inputs
 set_output_delay {*}$outside -max 5.1 $outputs
 set_output_delay {*}$outside -min 0.0 $outputs
 
-# Scan ports, idle in this mode
-set inputs [get_ports {scan_en scan_mode scan_in*}]
-set outputs [get_ports scan_out*]
+# Scan ports
+# scan_en is held in both sign-off modes, so no mode times its setup. In the flow it arrives at the
+# clock edge, which keeps its hold paths and leaves setup repair to the real paths.
+set inputs [get_ports {scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11]}]
 set_input_delay {*}$outside -max 5.1 $inputs
 set_input_delay {*}$outside -min 0.0 $inputs
+if {!$scan_held} {
+    set_input_delay {*}$outside -max 0.0 [get_ports scan_en]
+    set_input_delay {*}$outside -min 0.0 [get_ports scan_en]
+}
+
+# Chains 0 to 3 are lane flops, so their scan ports are timed to their lane clocks.
+foreach k $lanes {
+    set_input_delay {*}[at_mean_arrival lane_clk$k] -max 5.1 [get_ports scan_in\[$k\]]
+    set_input_delay {*}[at_mean_arrival lane_clk$k] -min 0.0 [get_ports scan_in\[$k\]]
+    set_output_delay {*}[at_mean_arrival lane_clk$k] -max 5.1 [get_ports scan_out\[$k\]]
+    set_output_delay {*}[at_mean_arrival lane_clk$k] -min 0.0 [get_ports scan_out\[$k\]]
+}
+set outputs [get_ports {scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11]}]
 set_output_delay {*}$outside -max 5.1 $outputs
 set_output_delay {*}$outside -min 0.0 $outputs
 

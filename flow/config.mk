@@ -82,7 +82,7 @@ export SETUP_SLACK_MARGIN = 0.05
 # CLOCK TREE
 # The chains are stitched on the placed flops before the tree, so the tree and hold repair see the
 # shift paths. Timing repair waits for POST_CTS_TCL, which reads the SDC again on the built tree.
-export PRE_CTS_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 # The stock macro clustering joins clock gates and SRAM pins up to 1,366 um apart into one leaf, and

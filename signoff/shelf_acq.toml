@@ -1,14 +1,21 @@
-include = "signoff/shelf_acq.limits.toml"
+include = ["signoff/shelf_acq.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
+# An earlier stage's database can be judged with -D stage=4_cts (and -D results=... for another
+# build folder), for the checks that read no GDS.
+[vars]
+results = "build/flow/results/sky130hd/shelf_acq/base"
+stage = "6_final"
+
 [files]
-synth = "build/flow/results/sky130hd/shelf_acq/base/1_synth.v"
-odb = "build/flow/results/sky130hd/shelf_acq/base/6_final.odb"
-gds = "build/flow/results/sky130hd/shelf_acq/base/6_final.gds"
+synth = "$results/1_2_yosys.v"
+odb = "$results/$stage.odb"
+gds = "$results/6_final.gds"
 
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { SCAN_PORTS = "held" }
 
 [[mode]]
 name = "shift"
@@ -20,8 +27,51 @@ name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 
+[[timing.macro_pin]]
+name = ["bank*/macro/addr0*", "bank*/macro/addr1*", "bank*/macro/wmask0*",
+        "display*/macro/addr0*", "display*/macro/addr1*", "display*/macro/wmask0*"]
+reason = "the SRAM view limits address and mask slew to 0.04 ns, the edge of its own tables, which no cell meets; the pins are held to the SDC's 1.5 ns and their slews are reported in the run records"
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched into twelve chains by the flow after synthesis"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["core_reset.stage*"]
+reason = "asserted asynchronously and released through the core's reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["lane_rst_n*"]
+to = ["lane*.lane_reset.stage*", "lane*.lane_status.stage*"]
+reason = "asserted asynchronously and released through a synchronizer in the lane and in the core's lane status"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["lane*.write_gray", "lane*.write_pointer"]
+reason = "Gray write pointer into the core over write_sync; synthesis shares its top bit with the binary pointer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["lane*.read_gray"]
+reason = "Gray read pointer back into the lane over read_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["lane*.overflow_flag"]
+reason = "overflow level, held until the lane is reset, into the core over overflow_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["lane*.running_hold"]
+reason = "reader-running level into the lane over running_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["lane*.slot[*].word"]
+reason = "entry registers, read through the core's mux only two core cycles or more after write_sync showed their write"
