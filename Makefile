@@ -109,7 +109,9 @@ LANE_SKEW_MAX ?= 0.5
 GRAY_DELAY_MAX ?= 6.4
 GRAY_SPREAD_MAX ?= 1.0
 UTILIZATION_MAX ?= 70
-MEASURE = PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd SRAM_VIEW_DIR=$(WORK)/sram \
+SRAM_SLEW_MAX ?= 1.5
+MEASURE = PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd SRAM_VIEW_DIR=$(WORK)/sram SCAN_PORTS=held \
+	SRAM_SLEW_MAX=$(SRAM_SLEW_MAX) \
 	MEASURE_SDC=$(CURDIR)/constraints/func.sdc MEASURE_PARASITICS=$(MEASURE_PARASITICS) \
 	CORE_INSERTION_MAX=$(CORE_INSERTION_MAX) CORE_SKEW_MAX=$(CORE_SKEW_MAX) \
 	LANE_INSERTION_MAX=$(LANE_INSERTION_MAX) LANE_SKEW_MAX=$(LANE_SKEW_MAX) \
@@ -117,11 +119,11 @@ MEASURE = PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd SRAM_VIEW_DIR=$(WORK)/sra
 MEASURE_DB ?= $(RESULTS)/$(MEASURE_STAGE).odb
 MEASURE_LOGS := $(WORK)/measure
 
-.PHONY: measure clock-tree gray-bus utilization clock-tree-bad gray-bus-bad utilization-bad backend-report
+.PHONY: measure clock-tree gray-bus sram-pins utilization clock-tree-bad gray-bus-bad utilization-bad backend-report
 
-measure: clock-tree gray-bus utilization
+measure: clock-tree gray-bus utilization sram-pins
 
-clock-tree gray-bus:
+clock-tree gray-bus sram-pins:
 	mkdir -p $(MEASURE_LOGS)
 	for corner in slow fast; do \
 		$(MEASURE) MEASURE_DB=$(MEASURE_DB) MEASURE_CORNER=$$corner \

@@ -37,23 +37,13 @@ set display_master [[dict get $displays 0] getMaster]
 set display_width [expr {[$display_master getWidth] / double($dbu)}]
 set display_height [expr {[$display_master getHeight] / double($dbu)}]
 
-# The global router's cells are 6.9 um square from the die origin. A macro edge with pins works
-# when the router's cell that holds the pins lies mostly outside the macro: an R0 top edge 0.8 um
-# above a multiple of 6.9 um routed, 2.5 and 3.6 um overflowed. Each SRAM is placed by its port-1
-# edge (dout1, clk1, addr1), the top edge in R0 and the bottom edge in MX, which is then
-# SRAM_PIN_EDGE_COVER um inside its router cell. A height of 60.37 cells puts the port-0 edge
-# 2.54 - SRAM_PIN_EDGE_COVER um inside its own cell.
-set ::pin_edge_cover [expr {[info exists ::env(SRAM_PIN_EDGE_COVER)] ? $::env(SRAM_PIN_EDGE_COVER) : 0.8}]
-proc snap_macro {bottom height orient} {
-    set cover $::pin_edge_cover
-    if {$orient eq "R0"} {
-        set top [expr {$bottom + $height}]
-        set top [expr {round(($top - $cover) / 6.9) * 6.9 + $cover}]
-        set bottom [expr {$top - $height}]
-    } else {
-        set bottom [expr {round(($bottom + $cover) / 6.9) * 6.9 - $cover}]
-    }
-    return [expr {round($bottom * 200) / 200.0}]
+# The global router's cells are 6.9 um square from the die origin. A cell that holds part of a
+# macro's top edge loses its vertical capacity, so pins on that edge could only leave sideways, and
+# with the edge 0.8 to 1.7 um into a cell the routes overflowed there. Every macro's top edge is
+# therefore put on a cell boundary. Bottom edges showed no such loss at any offset.
+proc snap_macro {bottom height} {
+    set top [expr {round(($bottom + $height) / 6.9) * 6.9}]
+    return [expr {round(($top - $height) * 200) / 200.0}]
 }
 
 proc snap_site {x origin} {
@@ -85,8 +75,7 @@ set row_banks {
 set row_orient {1 MX 2 R0 3 MX 4 R0}
 set row_bottom [dict create]
 dict for {row pair} $row_banks {
-    set bottom [snap_macro [expr {$core_bottom + $row * $gap + ($row - 1) * $bank_height}] $bank_height \
-        [dict get $row_orient $row]]
+    set bottom [snap_macro [expr {$core_bottom + $row * $gap + ($row - 1) * $bank_height}] $bank_height]
     dict set row_bottom $row $bottom
     foreach number $pair x [list $column_left $column_right] {
         set inst [dict get $banks $number]
@@ -104,8 +93,8 @@ set east_strip 260.0
 set display_channel 80.0
 set display_x [snap_site [expr {$core_right - $east_strip - $display_width}] $core_left]
 set middle [expr {($core_bottom + $core_top) / 2.0}]
-set upper [snap_macro [expr {$middle + $display_channel / 2.0}] $display_height R0]
-set lower [snap_macro [expr {$middle - $display_channel / 2.0 - $display_height}] $display_height MX]
+set upper [snap_macro [expr {$middle + $display_channel / 2.0}] $display_height]
+set lower [snap_macro [expr {$middle - $display_channel / 2.0 - $display_height}] $display_height]
 place_macro -macro_name [[dict get $displays 0] getName] -location [list $display_x $upper] -orientation R0 -exact
 place_macro -macro_name [[dict get $displays 1] getName] -location [list $display_x $lower] -orientation MX -exact
 foreach number {0 1} {

@@ -86,16 +86,11 @@ foreach inst $macros {
     set on_grid [expr {[$box xMin] % 5 == 0 && [$box yMin] % 5 == 0}]
     verdict [expr {$inside && $fixed && $on_grid}] placement \
         "[$inst getName] at ([um [$box xMin]], [um [$box yMin]]) $status, inside core $inside, on the 5 nm grid $on_grid"
-    # Port-1 edge 0.8 um inside its 6.9 um router cell: the top edge in R0, the bottom edge in MX
-    if {[$inst getOrient] eq "MX"} {
-        set edge [um [$box yMin]]
-        set cover [expr {6.9 - fmod($edge + 1000 * 6.9, 6.9)}]
-    } else {
-        set edge [um [$box yMax]]
-        set cover [expr {fmod($edge + 1000 * 6.9, 6.9)}]
-    }
-    verdict [expr {abs($cover - 0.8) < 0.01}] pin_edge \
-        [format "%s port-1 edge at %.3f um, %.3f um inside its router cell, planned 0.8" [$inst getName] $edge $cover]
+    set top [um [$box yMax]]
+    set offset [expr {fmod($top + 1000 * 6.9, 6.9)}]
+    set offset [expr {min($offset, 6.9 - $offset)}]
+    verdict [expr {$offset < 0.01}] top_edge \
+        [format "%s top edge at %.3f um, %.3f um from a 6.9 um router cell boundary" [$inst getName] $top $offset]
 }
 
 # Keep-out between macros, measured on the axis where they face each other
