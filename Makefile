@@ -101,7 +101,7 @@ ci-flow: floorplan
 # by default, each corner in a session of its own. MEASURE_STAGE=4_cts (or 5_1_grt) measures an
 # earlier database with the stage's estimated parasitics.
 MEASURE_STAGE ?= 6_final
-MEASURE_PARASITICS ?= $(if $(filter 6_final,$(MEASURE_STAGE)),$(RESULTS)/6_final.spef,$(if $(filter 5%,$(MEASURE_STAGE)),global_routing,placement))
+MEASURE_PARASITICS ?= $(if $(filter 6_final,$(MEASURE_STAGE)),$(WORK)/views/shelf_acq_%CORNER%.spef,$(if $(filter 5%,$(MEASURE_STAGE)),global_routing,placement))
 CORE_INSERTION_MAX ?= 3.5
 CORE_SKEW_MAX ?= 0.7
 LANE_INSERTION_MAX ?= 3.0
@@ -162,6 +162,12 @@ utilization-bad:
 backend-report:
 	tclsh scripts/backend_report.tcl $(MEASURE_LOGS) $(MEASURE_STAGE) doc/clock_and_gray_figures.rst
 
+# The committed picture of the routed design, metals and macro outlines only.
+.PHONY: picture
+picture:
+	klayout -zz -r scripts/layout_picture.py -rd gds=$(RESULTS)/6_final.gds -rd png=doc/images/routed.png \
+		-rd width=1600
+
 # SIMULATION
 # The testbench, its coverage and its mutants are the sign-off's own checks.
 BENCH_CHECKS ?= lock,design,bench,coverage,mutants
@@ -181,7 +187,7 @@ ci: bench-ci
 # The whole sign-off run on the final database, and the project's own checks of what it does not
 # measure, each seen to fail once on a bad input. Every step runs, and the target fails if any did.
 SIGNOFF_OUT ?= build/signoff/shelf_acq
-OWN_CHECKS = clock-tree gray-bus utilization scan-shift four-state-reset fixed-latency \
+OWN_CHECKS = clock-tree gray-bus sram-pins utilization scan-shift four-state-reset fixed-latency \
 	clock-tree-bad gray-bus-bad utilization-bad scan-shift-bad four-state-reset-bad fixed-latency-bad
 .PHONY: signoff power-sources own-checks
 
@@ -197,8 +203,8 @@ own-checks: gds
 signoff: gds power-sources
 	status=0; \
 	signoff run signoff/shelf_acq.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT) || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
 # HAND-OFF VIEWS

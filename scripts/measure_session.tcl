@@ -13,8 +13,10 @@ read_db $::env(MEASURE_DB)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # PARASITICS
-# A SPEF from the final report where there is one, else the estimate of the stage.
-set parasitics $::env(MEASURE_PARASITICS)
+# The corner's extracted SPEF of the hand-off views on the final database (max RC at slow, min RC
+# at fast), else the estimate of the stage.
+set parasitics [string map [list %CORNER% [dict get {slow ss_100C_1v60 fast ff_n40C_1v95} $corner]] \
+    $::env(MEASURE_PARASITICS)]
 if {$parasitics eq "placement" || $parasitics eq "global_routing"} {
     estimate_parasitics -$parasitics
 } elseif {[file exists $parasitics]} {

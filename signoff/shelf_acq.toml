@@ -1,5 +1,7 @@
 include = ["signoff/shelf_acq.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
+# Every tool time-out is multiplied for the 100,000-instance layout.
+patience = 4
 
 # An earlier stage's database can be judged with -D stage=4_cts (and -D results=... for another
 # build folder), for the checks that read no GDS.
