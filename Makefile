@@ -10,6 +10,9 @@ export TMPDIR = /tmp
 FLOW_HOME ?= /opt/orfs/flow
 WORK := $(abspath $(BUILD))
 RESULTS := $(WORK)/results/sky130hd/shelf_acq/base
+# The routed database is closed by a scripted ECO into a flow variant of its own, whose final
+# database and GDS are the ones signed off and handed off.
+FINAL := $(WORK)/results/sky130hd/shelf_acq/eco
 LOGS := $(WORK)/logs/sky130hd/shelf_acq/base
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) NUM_CORES=$(NUM_CORES)
@@ -116,7 +119,7 @@ MEASURE = PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd SRAM_VIEW_DIR=$(WORK)/sra
 	CORE_INSERTION_MAX=$(CORE_INSERTION_MAX) CORE_SKEW_MAX=$(CORE_SKEW_MAX) \
 	LANE_INSERTION_MAX=$(LANE_INSERTION_MAX) LANE_SKEW_MAX=$(LANE_SKEW_MAX) \
 	GRAY_DELAY_MAX=$(GRAY_DELAY_MAX) GRAY_SPREAD_MAX=$(GRAY_SPREAD_MAX) UTILIZATION_MAX=$(UTILIZATION_MAX)
-MEASURE_DB ?= $(RESULTS)/$(MEASURE_STAGE).odb
+MEASURE_DB ?= $(if $(filter 6_final,$(MEASURE_STAGE)),$(FINAL),$(RESULTS))/$(MEASURE_STAGE).odb
 MEASURE_LOGS := $(WORK)/measure
 
 .PHONY: measure clock-tree gray-bus sram-pins utilization clock-tree-bad gray-bus-bad utilization-bad backend-report
@@ -165,7 +168,7 @@ backend-report:
 # The committed picture of the routed design, metals and macro outlines only.
 .PHONY: picture
 picture:
-	klayout -zz -r scripts/layout_picture.py -rd gds=$(RESULTS)/6_final.gds -rd png=doc/images/routed.png \
+	klayout -zz -r scripts/layout_picture.py -rd gds=$(FINAL)/6_final.gds -rd png=doc/images/routed.png \
 		-rd width=1600
 
 # SIMULATION
@@ -195,12 +198,12 @@ power-sources: floorplan
 	POWER_DB=$(RESULTS)/2_floorplan.odb POWER_SOURCES=signoff/power_sources.toml \
 		$(OPENROAD) scripts/power_sources.tcl
 
-own-checks: gds
+own-checks: eco
 	status=0; for check in $(OWN_CHECKS); do \
 		$(MAKE) --no-print-directory $$check || { echo "own check $$check FAILED"; status=1; }; \
 	done; exit $$status
 
-signoff: gds power-sources
+signoff: eco power-sources
 	status=0; \
 	signoff run signoff/shelf_acq.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
@@ -214,19 +217,35 @@ VIEW_DIR := $(WORK)/views
 RCX_DIR := $(PDK_ROOT)/sky130A/libs.tech/openlane
 SRAM_LIB_VIEWS = $(foreach macro,sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8,$(WORK)/sram/$(macro)_TT_1p8V_25C.lib)
 SC_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
-VIEW = VIEW_DIR=$(VIEW_DIR) VIEW_DB=$(RESULTS)/6_final.odb PROJECT_DIR=$(CURDIR)
-.PHONY: views
-views: gds
+VIEW = VIEW_DIR=$(VIEW_DIR) VIEW_DB=$(FINAL)/6_final.odb PROJECT_DIR=$(CURDIR)
+SS_VIEW = VIEW_CORNER=ss_100C_1v60 VIEW_RCX=$(RCX_DIR)/rules.openrcx.sky130A.max.calibre \
+	VIEW_LIBS="$(SC_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIB_VIEWS)"
+FF_VIEW = VIEW_CORNER=ff_n40C_1v95 VIEW_RCX=$(RCX_DIR)/rules.openrcx.sky130A.min.calibre \
+	VIEW_LIBS="$(SC_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LIB_VIEWS)"
+.PHONY: views eco
+
+# ECO
+# Slew, capacitance, setup and hold repair on the routed database with both corners' extracted
+# parasitics, then the flow's own fill, final report and GDS in the eco variant.
+ECO_START := $(WORK)/eco_start
+eco: gds
+	mkdir -p $(FINAL)
+	VIEW_DIR=$(ECO_START) VIEW_DB=$(RESULTS)/6_final.odb PROJECT_DIR=$(CURDIR) $(SS_VIEW) \
+		$(call CHECK,scripts/views.tcl,eco_start_ss)
+	VIEW_DIR=$(ECO_START) VIEW_DB=$(RESULTS)/6_final.odb PROJECT_DIR=$(CURDIR) $(FF_VIEW) \
+		$(call CHECK,scripts/views.tcl,eco_start_ff)
+	ECO_IN=$(RESULTS)/5_route.odb ECO_OUT=$(FINAL)/5_route.odb PROJECT_DIR=$(CURDIR) \
+		ECO_SPEF_SLOW=$(ECO_START)/shelf_acq_ss_100C_1v60.spef ECO_SPEF_FAST=$(ECO_START)/shelf_acq_ff_n40C_1v95.spef \
+		$(call CHECK,scripts/eco.tcl,eco)
+	$(ORFS) FLOW_VARIANT=eco KLAYOUT_TECH_FILE=$(KLAYOUT_TECH) do-finish do-gds
+
+views: eco
 	mkdir -p $(VIEW_DIR)
-	cp $(RESULTS)/6_final.gds $(VIEW_DIR)/shelf_acq.gds
+	cp $(FINAL)/6_final.gds $(VIEW_DIR)/shelf_acq.gds
 	$(VIEW) VIEW_CORNER=none VIEW_LIBS="$(SC_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIB_VIEWS)" \
 		$(call CHECK,scripts/views.tcl,views_layout)
-	$(VIEW) VIEW_CORNER=ss_100C_1v60 VIEW_RCX=$(RCX_DIR)/rules.openrcx.sky130A.max.calibre \
-		VIEW_LIBS="$(SC_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIB_VIEWS)" \
-		$(call CHECK,scripts/views.tcl,views_ss)
-	$(VIEW) VIEW_CORNER=ff_n40C_1v95 VIEW_RCX=$(RCX_DIR)/rules.openrcx.sky130A.min.calibre \
-		VIEW_LIBS="$(SC_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LIB_VIEWS)" \
-		$(call CHECK,scripts/views.tcl,views_ff)
+	$(VIEW) $(SS_VIEW) $(call CHECK,scripts/views.tcl,views_ss)
+	$(VIEW) $(FF_VIEW) $(call CHECK,scripts/views.tcl,views_ff)
 	ls -l $(VIEW_DIR)
 
 # ROUTING TRIAL

@@ -48,7 +48,8 @@ First review
      - Pin map redrawn from the LEF. Bottom-edge drivers in the facing channels, side-pin drivers in
        the column channel of at least 60 um.
      - floorplan check (``make check-floorplan``); slew on every SRAM address and mask pin after
-       routing (open until the design is routed)
+       routing (``make sram-pins``, runs R06 and R07). No cell meets 0.04 ns, the edge of the view's
+       own tables, so the pins are listed under ``[[timing.macro_pin]]`` and held to 1.5 ns
    * - R5
      - A four-entry readout queue lost one or two beats when ``ro_ready`` fell, or ran at 67%.
      - medium
@@ -68,8 +69,8 @@ First review
      - Search reads moved to a two-cycle capture (C1). Readout reads on port 0 keep the half-cycle
        capture, because during acquisition the next write edge follows one cycle later. All SRAM
        read figures are estimates, and readout during acquisition stays a listed weakness.
-     - timing report of every ``dout`` capture path at ss with the derate (open until the design is
-       routed)
+     - timing report of every ``dout`` capture path at ss with the derate (``make sram-pins`` and
+       the sign-off slack check, runs R06 and R07); all figures are estimates on the typical view
 
 Second review
 -------------

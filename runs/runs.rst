@@ -11,8 +11,17 @@ R01  synthesis, L = 12         \-        \-      \-         \-        \-   \-   
 R01  synthesis, L = 8          \-        \-      \-         \-        \-   435,283              46,871
 R02  detailed placement        +0.40     0       +0.02      \-        \-   435,283 (synthesis)  46,871
 R03  clock tree, global route  -0.508    -248.7  +0.077     ~2,440    \-   672,384              52,221
+R04  global route trials       \-        \-      \-         0 to 273  \-   \-                   \-
+R05  clock tree trials         \-        \-      \-         \-        \-   \-                   \-
+R06  GDS, whole sign-off       -0.267    -1.303  -0.037     0         0    650,017              69,590
 ===  ========================  ========  ======  =========  ========  ===  ===================  ======
 
 * R01: first synthesis and the choice of PATTERN_LENGTH.
 * R02: first placement on the designed floorplan.
 * R03: scan chains, clock trees and a first global route (not converged).
+* R04: macro top edges against the global router's cells; the floorplan that routes.
+* R05: core clock tree trials (root buffer, clock gate drive).
+* R06: first full pass to GDS and the first whole sign-off run (figures from the sign-off's own
+  extraction and timing; cells and area without fill, taps and decaps).
+
+The RTL freeze is recorded in ``rtl_freeze.rst``.

@@ -1,7 +1,7 @@
 # FIXED LATENCIES
 # Register stages from the deskew output to the bank pins and from the trigger ports to the
 # record table, counted on the netlist of LATENCY_DB.
-LATENCY_DB ?= $(RESULTS)/6_final.odb
+LATENCY_DB ?= $(FINAL)/6_final.odb
 ACQUISITION_LATENCY ?= 4
 ACQUISITION_LATENCY_MAX ?= 5
 TRIGGER_LATENCY ?= 3

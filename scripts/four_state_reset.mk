@@ -1,7 +1,7 @@
 # FOUR-STATE RESET
 # The netlist of NETLIST_DB starts with every flop and SRAM output unknown, goes through the
 # minimum resets, and every control output must then stay known.
-NETLIST_DB ?= $(RESULTS)/6_final.odb
+NETLIST_DB ?= $(FINAL)/6_final.odb
 FOUR_STATE_DIR ?= $(WORK)/four_state_reset
 FOUR_STATE_DAMAGE ?=
 # A database from before the clock tree stage has unstitched scan flops and needs

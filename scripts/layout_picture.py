@@ -25,9 +25,10 @@ for layer_index in layout.layer_indexes():
     node.dither_pattern = 1
     view.insert_layer(view.end_layers(), node)
 
-view.zoom_fit()
+# The picture takes the die's own proportions.
+box = view.cellview(index).cell.dbbox()
+view.zoom_box(box)
 size = int(width)
-box = view.box()
 height = int(size * box.height() / box.width())
 view.save_image(png, size, height)
 print("layout_picture: %s, %d x %d" % (png, size, height))

@@ -3,16 +3,18 @@ design = "design.json"
 # Every tool time-out is multiplied for the 100,000-instance layout.
 patience = 4
 
-# An earlier stage's database can be judged with -D stage=4_cts (and -D results=... for another
-# build folder), for the checks that read no GDS.
+# The signed-off database is the ECO variant's. An earlier stage of the main run can be judged,
+# for the checks that read no GDS, with -D final=build/flow/results/sky130hd/shelf_acq/base
+# -D stage=4_cts.
 [vars]
 results = "build/flow/results/sky130hd/shelf_acq/base"
+final = "build/flow/results/sky130hd/shelf_acq/eco"
 stage = "6_final"
 
 [files]
 synth = "$results/1_2_yosys.v"
-odb = "$results/$stage.odb"
-gds = "$results/6_final.gds"
+odb = "$final/$stage.odb"
+gds = "$final/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -1,0 +1,82 @@
+# Timing and electrical ECO on the routed database, with the corners' extracted parasitics. New and
+# resized cells are legalized with every other cell locked, and the design is routed again.
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_IN)
+set block [ord::get_db_block]
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# TIMING
+# Function mode as sign-off times it, with scan_en held low. The port budgets count from the mean
+# clock arrival, so the parasitics are read before the constraints, and again after their loads.
+set ::env(SCAN_PORTS) held
+read_spef -corner slow $::env(ECO_SPEF_SLOW)
+read_spef -corner fast $::env(ECO_SPEF_FAST)
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+set_propagated_clock [all_clocks]
+read_spef -corner slow $::env(ECO_SPEF_SLOW)
+read_spef -corner fast $::env(ECO_SPEF_FAST)
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_check_types -max_slew -max_capacitance -violators -format end
+
+# STARTING STATE
+remove_fillers
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+# REPAIR
+repair_design -slew_margin 10 -cap_margin 10 -match_cell_footprint -verbose
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -match_cell_footprint -verbose
+repair_timing -hold -hold_margin 0.05 -match_cell_footprint -verbose
+
+# LEGALIZATION
+# Only new and resized cells may move.
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+            && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+        $inst setPlacementStatus PLACED
+    }
+}
+check_placement -verbose
+
+# ROUTING
+# Routing only the nets of new, resized or moved cells stopped on a pin without an access point
+# beside a moved cell (DRT-1231), and a second attempt left 10,602 shorts. Every signal net is
+# therefore routed again, from a fresh global route with the flow's own settings.
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+source $::env(PROJECT_DIR)/flow/global_route.tcl
+global_route -congestion_iterations 30 -verbose -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+repair_antennas -iterations 5 -ratio_margin 30
+check_placement -verbose
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1]
+detailed_route {*}$route_args
+for {set round 1} {$round <= 5 && [check_antennas]} {incr round} {
+    repair_antennas
+    detailed_route {*}$route_args
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+
+# FINISH
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+write_db $::env(ECO_OUT)
+write_sdc -no_timestamp [file rootname $::env(ECO_OUT)].sdc
+puts "eco: wrote $::env(ECO_OUT)"

@@ -6,74 +6,77 @@ It takes four mesochronous 32-bit lanes from the channel's PHYs, aligns them on 
 512x32 SRAM banks, searches closed segments for a 16-offset window pattern while it writes min/max
 display columns into two 256x32 banks, and streams samples or display records on a 128-bit
 valid/ready port. It is one flat level, `shelf_acq`, in sky130hd (`sky130_fd_sc_hd`) with ten
-sky130 SRAM macros, taken through OpenROAD-flow-scripts.
+sky130 SRAM macros, taken through OpenROAD-flow-scripts to GDS.
 
-![Placed design](doc/images/placed.png)
+![Routed design](doc/images/routed.png)
 
-The picture is the placed design of run R02: the eight banks in two columns by four rows with
-their facing channels, the lane buffers on the west edge, the pattern-match array and the two
-display banks in the east region, readout and registers by the east pins.
+The picture is the routed design of run R06 (metals and macro outlines): the eight banks in two
+columns by four rows with their facing channels, the lane buffers on the west edge, the
+pattern-match array and the two display banks in the east region, readout and registers by the
+east pins.
 
 ## Status
 
-The design is **not signed off**. The RTL is complete at full size and passes its testbench with
-full line and branch coverage. The placed design meets setup at the slow corner with ideal clocks
-(R02). Scan chains and clock trees are built (R03), but the core clock tree misses its targets and
-global routing has not converged, so there is no routed database, GDS or whole sign-off run yet.
+The design is **not signed off**. It is routed to GDS at full size, and one whole sign-off run
+(R06) has run in both modes at the slow, typical and fast corners. Of its checks 25 pass, among
+them gate-level simulation, equivalence, crossings, routing, antennas, IR drop, DRC and LVS. Three
+fail (setup and hold slack, slew and capacitance, and the core clock tree's slew and port skew)
+and the mutant score is open; `signoff/pending` lists each miss with its figure. The RTL is frozen
+(`runs/rtl_freeze.rst`).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| `core_clk` and `lane_clk0-3` period | 12.8 ns at ss_100C_1v60 with OCV | WNS +0.40 ns, TNS 0, ideal clocks, after detailed placement | R02 |
-| hold, fast corner | no violation | +0.02 ns, ideal clocks, after detailed placement | R02 |
-| throughput | 16 samples a cycle | 16.000 (`bench_acq_samples_per_cycle`) | bench, workload run |
-| full-record search | just over 1,024 cycles (goal at most 1,056) | 1,035 cycles (`bench_search_record_cycles`) | bench, workload run |
-| deskew output to SRAM write | at most 5 cycles | 4 cycles by design; the bench checks the trigger word at its stored address | bench, trigger run |
-| trigger port to segment record | at most 3 cycles | 3 cycles; the bench reads the record's trigger fields in cycle t+2 | bench, trigger run |
-| outline | 1.3:1 at 45% starting utilization | 2986 x 2296 um (1.301:1), 45.1% | R02 |
-| instances | about 37,000 (PATTERN_LENGTH 8 to 16) | 46,871 at PATTERN_LENGTH 8 after synthesis | R01 |
-| clock insertion and skew, lanes | 3.0 ns and 0.5 ns | at most 2.257 ns and 0.363 ns at ss, placement parasitics | R03 |
-| clock insertion and skew, core | 3.5 ns and 0.7 ns | 6.195 ns and 1.436 ns at ss (miss) | R03 |
-| setup after the clock tree | no violation | WNS -0.508 ns, all on `scan_en` paths | R03 |
-| hold after the clock tree | no violation | +0.077 ns at ff | R03 |
-| Gray bus delay and spread | 6.4 ns and 1.0 ns at both corners | at most 1.113 ns and 0.982 ns, placement parasitics | R03 |
-| testbench coverage | 90% of lines and branches | 100% and 100% | sign-off coverage check |
-| testbench mutants | 85% general, 70% control | 83% (25 of 30, open) and 100% | sign-off mutants check |
-| static IR drop | 3% per rail | not measured yet | open |
-| routing, DRC, LVS, antennas | clean | global route overflow about 2,440, not converged | R03, open |
+| period, both modes | 12.8 ns at ss_100C_1v60 with 5% OCV | setup -0.267 ns at ss, 8 endpoints (port-0 read captures) | R06 sign-off |
+| hold | no violation at ff_n40C_1v95 | -0.037 ns, 2 endpoints | R06 sign-off |
+| slew and capacitance | Liberty's and the SDC's limits | 3,577 pins over slew and 180 over capacitance at ss | R06 sign-off |
+| clock tree, lanes | insertion 3.0 ns, skew 0.5 ns | at most 2.201 and 0.251 ns at ss | R06, `make clock-tree` |
+| clock tree, core | insertion 3.5 ns, skew 0.7 ns | 6.770 and 2.548 ns at ss (miss) | R06, `make clock-tree` |
+| clock pins and port registers | 150 ps slew at tt, port registers within 0.5 ns of the mean | 612 ps, 1.129 ns at ss (miss) | R06 sign-off |
+| Gray bus delay and spread | 6.4 ns and 1.0 ns at both corners | at most 1.128 ns and 0.965 ns at ss | R06, `make gray-bus` |
+| throughput | 16 samples a cycle | 16 (`bench_acq_samples_per_cycle`) | R06 sign-off |
+| full-record search | just over 1,024 cycles (goal at most 1,056) | 1,035 (`bench_search_record_cycles`) | R06 sign-off |
+| deskew output to SRAM write | at most 5 cycles | 4 cycles on all 688 paths | R06, `make fixed-latency` |
+| trigger port to segment record | at most 3 cycles | 3 cycles on all 1,920 paths | R06, `make fixed-latency` |
+| static IR drop | 3% per rail, fed at the met5 stripe ends | 0.16% (2.9 mV) at 103.3 mW | R06 sign-off |
+| routing, antennas, DRC, LVS | clean | 0 router violations, 0 antenna, DRC and LVS pass | R06 sign-off |
+| outline | 1.3:1 at 45% starting utilization | 2977 x 2288 um core, 1.301:1, 45.1% | R06 |
+| utilization | no limit set | 49.6% after routing | R06 sign-off |
+| instances | about 37,000 (PATTERN_LENGTH 8 to 16) | 46,861 cells after synthesis at PATTERN_LENGTH 8 | R06 sign-off |
+| testbench | 90% lines and branches; mutants 85% and 70% | 100% and 100%; 83% (open) and 100% | R06 sign-off |
+| scan shift, four-state reset | every chain shifts; no control output unknown | pass, all twelve chains; pass | R06, own checks |
 
-The figures come from commit `5e957e8` and the runs recorded in `runs/`. The clock tree and Gray bus
-figures are also in `doc/clock_and_gray_figures.rst`, which `make backend-report` writes.
+The figures come from commit `df4730e` and the runs recorded in `runs/`; the table of runs is
+`runs/runs.rst`. The design is one flat level, so flat timing is the sign-off's own timing check.
+The SRAMs have a typical timing view only, so every path through them is an estimate; readout
+reads on port 0 use a half-cycle capture that rests on that view (review rows R7 and C1), and
+those captures are the setup misses above.
 
-What is closed: the specification (`doc/spec.rst`), the interface (`doc/interface.rst`), the review
-table (`doc/design_review.rst`), the full-size RTL in `rtl/`, the reference model and the testbench in
-`tb/`, the constraints of both modes in `constraints/`, and the flow through placement with its
-floorplan, pin, power grid and scan hooks in `flow/`.
-
-What is open is listed in `signoff/pending`. The main items are the mutant score of the testbench,
-the core clock tree, routing and GDS (the SRAM port-1 edges overflow at global route), the hand-off
-views, the whole sign-off run in both modes, and the project's own scan shift simulation and
-four-state reset check.
-The design is one flat level, so flat timing is the sign-off's own timing check. Readout reads on SRAM port 0 use a half-cycle capture that rests on the macros' typical-only timing
-view. This is an estimate and a known weakness (review rows R7 and C1).
+The checks that the sign-off command does not make are the project's own: the clock tree, Gray bus,
+SRAM pin and utilization measurements, the scan shift simulation, the four-state reset check and
+the fixed latencies. Each has a `-bad` target that shows it failing on a damaged input.
 
 ## Tools
 
 The project needs, as installed on the build machine: OpenROAD and OpenROAD-flow-scripts
-(`$FLOW_HOME`), Yosys with `read_slang`, Verilator 5, KLayout, the sky130A kit with
-`sky130_fd_sc_hd` and `sky130_sram_macros` (`$PDK_ROOT`), and the `signoff` command, which is the
-project's sign-off. Only a `signoff run` that ends in SIGNOFF PASS signs the design off.
+(`$FLOW_HOME`), Yosys with `read_slang`, Verilator 5, Icarus Verilog, KLayout, the sky130A kit
+with `sky130_fd_sc_hd` and `sky130_sram_macros` (`$PDK_ROOT`), and the `signoff` command, which is
+the project's sign-off. Only a `signoff run` that ends in SIGNOFF PASS signs the design off.
 
 ## Use
 
 | command | what it does |
 |---|---|
-| `make bench` | lint-level design rules and the twelve testbench runs on the RTL |
+| `make bench` | design rules and the twelve testbench runs on the RTL |
 | `make synth`, `make floorplan`, `make place` | the flow by stage into `build/flow`; each stage keeps its database |
-| `make early` | the early sign-off (constraints and taps) on the placed database |
-| `make check-floorplan` | the floorplan check: utilization, channels, pin sides, macro orientation, layers |
-| `make check-floorplan-bad` | shows that the floorplan check refuses a damaged floorplan |
 | `make cts`, `make grt`, `make route`, `make gds` | the later stages, each restartable |
-| `make clock-tree gray-bus utilization` | the project's own figures, `MEASURE_STAGE` picks the database |
+| `make eco` | slew, capacitance and timing repair on the routed database, into the `eco` variant |
+| `make views` | hand-off views: GDS, LEF, netlist, SDC per mode, Liberty and SPEF per corner |
+| `make signoff` | everything from a clean checkout, the whole sign-off run and the own checks |
+| `make early` | the early sign-off (constraints and taps) on the placed database |
+| `make check-floorplan`, `make check-floorplan-bad` | the floorplan check, and its refusal of a damaged floorplan |
+| `make route-trial` | a global route of an earlier database, to judge a floorplan or placement change |
+| `make clock-tree gray-bus sram-pins utilization` | the project's own figures, `MEASURE_STAGE` picks the database |
+| `make scan-shift four-state-reset fixed-latency` | the project's own simulations and latency count |
 | `make ci` | the test command |
 
 The test command, which CI runs through `.ci/run`, is:
@@ -83,4 +86,5 @@ The test command, which CI runs through `.ci/run`, is:
 It runs `signoff run signoff/shelf_acq.toml --only lock,design,bench,coverage,mutants`, the flow through
 global placement (failing on an unconstrained endpoint, a constraint that matches nothing, an
 illegal macro or an unconnected supply pin), `signoff run --early` on the placed database, and the
-floorplan check on a good and a damaged database. Thread counts are pinned at 8.
+floorplan check on a good and a damaged database. Thread counts are pinned at 8. The full flow and
+the whole sign-off run take about two hours on 12 threads and are run with `make signoff`.
