@@ -175,10 +175,10 @@ picture:
 # The testbench, its coverage and its mutants are the sign-off's own checks.
 BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 
-bench:
+bench: $(SRAM_VIEWS)
 	signoff run signoff/shelf_acq.toml --only lock,design,bench -j $(NUM_CORES) --out build/signoff-bench
 
-bench-ci:
+bench-ci: $(SRAM_VIEWS)
 	signoff run signoff/shelf_acq.toml --only $(BENCH_CHECKS) -j $(NUM_CORES) --out build/signoff-ci
 
 # CONTINUOUS INTEGRATION

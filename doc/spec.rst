@@ -315,6 +315,10 @@ derived from the synthesized area in the flow.
   readout queue and ``reg_block`` along the east edge by their pins.
 * ``segment_ctrl`` and the trigger registers sit at the north edge in the west half.
 
+Every macro's top edge lies on a boundary of the global router's 6.9 um cells. A cell that holds
+part of a top edge loses its vertical capacity, and the pins on that edge then overflowed (run
+R04). Bottom edges need no such care.
+
 Budgets
 -------
 

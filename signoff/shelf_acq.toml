@@ -25,11 +25,15 @@ vars = { SCAN_PORTS = "held" }
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# The flow's run-time LEF copies, which give every input pin an antenna gate area, so that the
+# antenna check sees the gates behind the macros' pins as the router did.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/flow/sram/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/flow/sram/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 [[timing.macro_pin]]
 name = ["bank*/macro/addr0*", "bank*/macro/addr1*", "bank*/macro/wmask0*",
