@@ -29,25 +29,26 @@ foreach inst [$block getInsts] {
 }
 
 # REPAIR
-repair_design -slew_margin 10 -cap_margin 10 -match_cell_footprint -verbose
+repair_design -slew_margin 20 -cap_margin 20 -match_cell_footprint -verbose
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -match_cell_footprint -verbose
 repair_timing -hold -hold_margin 0.05 -match_cell_footprint -verbose
 
 # LEGALIZATION
-# Only new and resized cells may move.
+# Only new and resized cells may move. Only the cells locked here are released again: the taps
+# are locked by the flow, and released they were moved by the antenna repair's legalization.
+set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
             && [$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
+        lappend locked $inst
     }
 }
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
-        $inst setPlacementStatus PLACED
-    }
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
 }
 check_placement -verbose
 
