@@ -21,8 +21,10 @@ The design is **not signed off**. It is routed to GDS at full size, and one whol
 (R06) has run in both modes at the slow, typical and fast corners. Of its checks 25 pass, among
 them gate-level simulation, equivalence, crossings, routing, antennas, IR drop, DRC and LVS. Three
 fail (setup and hold slack, slew and capacitance, and the core clock tree's slew and port skew)
-and the mutant score is open; `signoff/pending` lists each miss with its figure. The RTL is frozen
-(`runs/rtl_freeze.rst`).
+and the mutant score is open; `signoff/pending` lists each miss with its figure. A scripted ECO on
+the routed database (`make eco`, run R07) closed setup and hold in sign-off and cut the slew misses
+from 3,577 to 995 pins, but that first attempt also moved the flow's taps; the fixed ECO is run R08.
+The RTL is frozen (`runs/rtl_freeze.rst`).
 
 | target | specification | measured | run |
 |---|---|---|---|
