@@ -14,6 +14,8 @@ R03  clock tree, global route  -0.508    -248.7  +0.077     ~2,440    \-   672,3
 R04  global route trials       \-        \-      \-         0 to 273  \-   \-                   \-
 R05  clock tree trials         \-        \-      \-         \-        \-   \-                   \-
 R06  GDS, whole sign-off       -0.267    -1.303  -0.037     0         0    650,017              69,590
+R07  ECO, first attempts       met       0       met        0         0    \-                   \-
+R08  ECO, whole sign-off       +0.111    0       +0.040     0         0    664,795              74,670
 ===  ========================  ========  ======  =========  ========  ===  ===================  ======
 
 * R01: first synthesis and the choice of PATTERN_LENGTH.
@@ -23,5 +25,8 @@ R06  GDS, whole sign-off       -0.267    -1.303  -0.037     0         0    650,0
 * R05: core clock tree trials (root buffer, clock gate drive).
 * R06: first full pass to GDS and the first whole sign-off run (figures from the sign-off's own
   extraction and timing; cells and area without fill, taps and decaps).
+
+* R07: the scripted ECO's first attempts (constraint order, incremental routing, released taps).
+* R08: the ECO that closed setup, hold and antennas, and the second whole sign-off run.
 
 The RTL freeze is recorded in ``rtl_freeze.rst``.
