@@ -87,3 +87,11 @@ min = 16
 [[goal]]
 figure = "bench_search_record_cycles"
 max = 1056
+
+# OUTLINE
+# 1.3:1 core at 45% starting utilization of the frozen RTL's synthesis (3.07 mm2 with macros),
+# plus the core margin.
+
+[[goal]]
+figure = "die_area_um2"
+max = 7000000
