@@ -147,6 +147,49 @@ Status details
 * ``ATTEMPTS`` counts an attempt when it begins with every lane active. A set of a sticky bit wins
   over a W1C clear in the same cycle.
 
+Lane reset and realignment time
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+While a lane's reset status is active the other lanes keep writing, every reader holds, ``ALIGNED``
+is low and no attempt starts. Acquisition goes on, and its cycles without a valid word are holes
+that set the gap flag. After the last ``lane_rst_n{k}`` rises, ``ALIGNED`` is high and the block is
+storing words again within 308 cycles, when the lanes carry markers and lie within the skew. Lane
+and core cycles count alike here, because the clocks share one period. The deskew output is valid
+from the cycle in which ``ALIGNED`` rises, so a stored word later than the bound is never a hole.
+
+We count the bound from the release as follows.
+
+==========================  ======  ==============================================================
+step                        cycles  reason
+==========================  ======  ==============================================================
+last start word taken       35      The reset lane takes its first word on the third lane edge
+                                    after the release, with its write pointer at zero. Its reader
+                                    starts at seen occupancy 2 after at least two seen steps, which
+                                    takes at most 34 writes because the level recurs every 32, and
+                                    it starts on the word written two before.
+next marker taken           256     One frame on the earliest lane. Every reader reaches this
+                                    marker, since it lies beyond every start word.
+latest lane takes it        9       8 words of skew and one of phase.
+marker to ``ALIGNED``       8       Entry write (1 lane cycle), write pointer synchronizer and
+                                    phase (3), the reader running 2 to 3 words behind the seen
+                                    pointer (3), ``ALIGNED`` register (1).
+total                       308
+==========================  ======  ==============================================================
+
+The readers of the other lanes start within 34 steps of the start rule, which begins 3 core cycles
+after the release (two synchronizer flops, a phase, and one cycle that clears the step counts), so
+their start words are taken earlier. A marker taken before lane edge 35 can be reached by some
+readers and passed by others. Their attempt then ends in a hold timeout, and the new start rule
+ends long before the next marker, which every reader reaches, so the bound holds.
+
+When the core and every lane are released together, every pointer starts from zero. Lanes without
+skew then start their readers on the same word and reach one frame's marker, so the block aligns at
+its first attempt (``ATTEMPTS`` reads 1 and ``HOLD_TIMEOUT`` stays clear).
+
+A lane's clock may stop while its reset is asserted, as when its PHY loses lock, and restart at
+another phase. The bound then counts from a release that follows at least 8 cycles of the
+restarted clock.
+
 Acquisition
 -----------
 

@@ -5,6 +5,7 @@ module shelf_acq_tb;
 
   localparam int TRACE_CYCLES = 1 << 20;
   localparam int ALIGN_LIMIT = 768;
+  localparam int LANE_ALIGN_LIMIT = 308;   // lane reset release to ALIGNED, from the interface
 
   // PORTS
 
@@ -86,6 +87,7 @@ module shelf_acq_tb;
   int records_checked;
   int results_checked;
   int holes_seen;
+  int lane_align_limit;
 
   function automatic void fail(string what);
     errors++;
@@ -140,6 +142,8 @@ module shelf_acq_tb;
   longint drop_marker [4];
   realtime marker_time [4];
   bit dropped_word [longint];
+  bit lane_stopped [4];         // recovered clock held low
+  longint lane_release_cycle;   // end of the last lane reset
 
   function automatic real phase_step(int k);
     real step;
@@ -165,12 +169,21 @@ module shelf_acq_tb;
       #2;
       #(lane_phase[k] + period_ns);
       forever begin
-        lane_clk[k] = 1;
+        // A stopped clock takes no word, but the PHY's word count goes on.
+        if (lane_stopped[k]) begin
+          dropped_word[lane_port_word[k]] = 1;
+          lane_cycle[k] = lane_cycle[k] + 1;
+          lane_port_word[k] = lane_cycle[k] + 1000 - lane_skew[k];
+        end else
+          lane_clk[k] = 1;
         #(period_ns / 2.0);
         lane_clk[k] = 0;
         #(period_ns / 2.0 + phase_step(k));
       end
     end
+
+    always @(posedge lane_rst_n[k])
+      lane_release_cycle = cycle;
 
     always @(posedge lane_clk[k]) begin
       if (!lane_rst_n[k])
@@ -466,8 +479,8 @@ module shelf_acq_tb;
     endtask
 
     // ALIGNMENT
-    // Polls ALIGNED; fails when a read at or after since + 768 still shows it low.
-    task wait_aligned(longint since, string what, output longint seen);
+    // Polls ALIGNED; fails when a read at or after since + limit still shows it low.
+    task wait_aligned_within(longint since, int limit, string what, output longint seen);
       bit [31:0] status;
       longint when;
       seen = -1;
@@ -475,9 +488,25 @@ module shelf_acq_tb;
         read_register_at(ALIGN_STATUS, status, when);
         if (status[0])
           seen = when;
-        else if (when >= since + ALIGN_LIMIT)
-          fail($sformatf("%s: ALIGNED still low %0d cycles after cycle %0d", what, when - since, since));
-      end while (!status[0] && when < since + ALIGN_LIMIT);
+        else if (when >= since + limit)
+          fail($sformatf("%s: ALIGNED still low %0d cycles after cycle %0d (limit %0d)", what, when - since,
+                         since, limit));
+      end while (!status[0] && when < since + limit);
+    endtask
+
+    task wait_aligned(longint since, string what, output longint seen);
+      wait_aligned_within(since, ALIGN_LIMIT, what, seen);
+    endtask
+
+    // After a lane reset the limit counts from the end of the last lane reset.
+    task wait_lane_aligned(string what, output longint seen);
+      longint since;
+      // The drive process moves a release to the port later in this time step.
+      #0.01;
+      since = lane_release_cycle;
+      wait_aligned_within(since, lane_align_limit, what, seen);
+      if (seen >= 0)
+        $display("%s: ALIGNED read high %0d cycles after the lane reset ended", what, seen - since);
     endtask
 
     task expect_no_overflow(string what);
@@ -1060,7 +1089,7 @@ module shelf_acq_tb;
     endtask
 
     // Sets lane phases and skews while every lane is held in reset, then releases them together.
-    task relocate_lanes(real phases[4], int skews[4], output longint released);
+    task relocate_lanes(real phases[4], int skews[4]);
       for (int k = 0; k < 4; k++)
         lane_rst_n_drive[k] = 0;
       ->inputs_change;
@@ -1072,7 +1101,6 @@ module shelf_acq_tb;
       for (int k = 0; k < 4; k++)
         lane_rst_n_drive[k] = 1;
       ->inputs_change;
-      released = cycle;
     endtask
 
     // COMMON STEPS
@@ -1318,7 +1346,7 @@ module shelf_acq_tb;
       int order[4];
       real base;
       real spread[4];
-      longint released, seen, marker, taken;
+      longint seen, marker, taken;
       bit [31:0] status;
       int late;
       int offsets[4];
@@ -1350,8 +1378,8 @@ module shelf_acq_tb;
         phases[order[3]] = base + spread[setup];
         $display("skew 8 configuration %0d: skews %0d %0d %0d %0d, phases %0.2f %0.2f %0.2f %0.2f", setup,
                  skews[0], skews[1], skews[2], skews[3], phases[0], phases[1], phases[2], phases[3]);
-        relocate_lanes(phases, skews, released);
-        wait_aligned(released, $sformatf("skew 8 configuration %0d", setup), seen);
+        relocate_lanes(phases, skews);
+        wait_lane_aligned($sformatf("skew 8 configuration %0d", setup), seen);
         expect_no_overflow($sformatf("skew 8 configuration %0d", setup));
         short_acquisition($sformatf("skew 8 configuration %0d", setup));
 
@@ -1536,7 +1564,9 @@ module shelf_acq_tb;
     // Judges the words of a record that a lane reset may have cut. Words that still hold the old
     // content are holes. Every other word must be a word of the lanes, later than the one before,
     // never a word that arrived during a lane reset, and consecutive with its neighbours inside a
-    // run. A run after a hole starts on a marker, and a run before the reset keeps the old anchor.
+    // run. A run after a hole starts on a marker, and a run before the reset keeps the anchor of the
+    // last alignment. No hole may lie later than the lane reset limit after the end of the last
+    // lane reset.
     task judge_cut_record(acquisition_model m, int index, bit [127:0] beats[$],
                           longint old_words[MEMORY_WORDS], longint reset_cycle,
                           longint aligned_cycle, bit gap, string what);
@@ -1556,6 +1586,9 @@ module shelf_acq_tb;
         t = m.word_cycle(r, p);
         words_checked++;
         if (old_words[address] != NO_WORD && beats[p] === core_word(old_words[address])) begin
+          if (t >= lane_release_cycle + lane_align_limit)
+            fail($sformatf("%s: segment %0d word %0d (cycle %0d) is a hole %0d cycles after the lane reset ended",
+                           what, index, p, t, t - lane_release_cycle));
           holes_seen++;
           holes = 1;
           hole_seen = 1;
@@ -1587,6 +1620,11 @@ module shelf_acq_tb;
       end
       if (holes && !gap)
         fail($sformatf("%s: segment %0d holds unwritten words but its gap flag is clear", what, index));
+
+      // A realignment may move the words a cycle against the core, so the last run is the anchor
+      // for the words before the next reset.
+      if (in_run)
+        anchor_offset = offset;
     endtask
 
     task test_reset_lane();
@@ -1597,7 +1635,7 @@ module shelf_acq_tb;
       bit [127:0] segment_words[$];
       bit [31:0] earlier, status, data;
       bit overwritten, refused;
-      longint taken, end_cycle, reset_cycle, released, seen;
+      longint taken, end_cycle, reset_cycle, seen;
       bit [31:0] w0, w1, w2;
       longint when;
       bit [31:0] results[32];
@@ -1628,7 +1666,6 @@ module shelf_acq_tb;
         reset_cycle = cycle;
         pulse_lane_reset(lane, minimum_reset());
         @(tick);
-        released = cycle;
         // trigger in the first cycle after the lane reset ends
         trigger_mode = 0;
         trig_in_drive = 1;
@@ -1637,7 +1674,7 @@ module shelf_acq_tb;
         trig_in_drive = 0;
         ->inputs_change;
         trigger_mode = 1;
-        wait_aligned(released, $sformatf("lane %0d reset %0d", lane, i), seen);
+        wait_lane_aligned($sformatf("lane %0d reset %0d", lane, i), seen);
         wait_acquisition(session, 4000);
         check_acquisition(session, 0, $sformatf("lane %0d reset %0d", lane, i), m);
         foreach (m.writes[w])
@@ -1706,8 +1743,7 @@ module shelf_acq_tb;
           lane_rst_n_drive[k] = 1;
         ->inputs_change;
         @(tick);
-        released = cycle;
-        wait_aligned(released, what, seen);
+        wait_lane_aligned(what, seen);
         expect_no_overflow(what);
         if (together) begin
           wait_acquisition(session, 4000);
@@ -1725,7 +1761,7 @@ module shelf_acq_tb;
     endtask
 
     task test_reset_sweep();
-      longint released, seen;
+      longint seen;
       bit [31:0] status;
       real offset;
       realtime edge_time;
@@ -1743,12 +1779,11 @@ module shelf_acq_tb;
         #(real'(i) * 0.375 * period_ns + 0.05);
         pulse_lane_reset(lane, minimum_reset());
         @(tick);
-        released = cycle;
         read_register(ALIGN_STATUS, status);
         if (status[15:12] != 4'(1 << lane))
           fail($sformatf("sweep lane reset %0d: LANE_RESET reads %b", i, status[15:12]));
         write_register(ALIGN_STATUS, 32'h0000f000);
-        wait_aligned(released, $sformatf("sweep lane %0d reset at %0.2f cycles", lane, real'(i) * 0.375), seen);
+        wait_lane_aligned($sformatf("sweep lane %0d reset at %0.2f cycles", lane, real'(i) * 0.375), seen);
         expect_no_overflow($sformatf("sweep lane reset %0d", i));
         if (i % 2 == 1)
           short_acquisition($sformatf("sweep after lane reset %0d", i));
@@ -1812,13 +1847,120 @@ module shelf_acq_tb;
         ->inputs_change;
         @(tick);
         after_core_reset($sformatf("resets together %0d", i));
-        wait_aligned(cycle - 10, $sformatf("resets together %0d", i), seen);
+        wait_lane_aligned($sformatf("resets together %0d", i), seen);
         expect_no_overflow($sformatf("resets together %0d", i));
         write_register(ALIGN_STATUS, 32'h0000f000);
         short_acquisition($sformatf("after resets together %0d", i));
       end
 
       stale_entry_sweep();
+      resets_together_unskewed();
+      lane_clock_stop();
+    endtask
+
+    // With the core and every lane released together, every pointer starts from zero. Lanes
+    // without skew then start their readers on the same word and reach one frame's marker, so the
+    // block aligns at its first attempt. The release is placed up to 31 words before a marker,
+    // where a reader that started on another word would hold a marker that the others passed.
+    task resets_together_unskewed();
+      bit [31:0] status;
+      longint word, seen;
+      int ahead;
+      string what;
+      for (int i = 0; i < 8; i++) begin
+        ahead = random_range(0, 31);
+        what = $sformatf("resets together without skew, %0d words before a marker", ahead);
+        word = ((lane_port_word[0] + 40) / 256 + 1) * 256 - 2 - ahead;
+        while (lane_port_word[0] != word - 9)
+          @(posedge lane_clk[0]);
+        #(0.5 * period_ns);
+        core_rst_n_drive = 0;
+        for (int k = 0; k < 4; k++)
+          lane_rst_n_drive[k] = 0;
+        ->inputs_change;
+        core_resets++;
+        ro_open = 0;
+        while (lane_port_word[0] != word)
+          @(posedge lane_clk[0]);
+        #(real'(random_range(10, 90)) / 100.0 * period_ns);
+        core_rst_n_drive = 1;
+        for (int k = 0; k < 4; k++)
+          lane_rst_n_drive[k] = 1;
+        ->inputs_change;
+        @(tick);
+        after_core_reset(what);
+        wait_lane_aligned(what, seen);
+        read_register(ALIGN_STATUS, status);
+        if (status[31:24] != 1 || status[9:4] != 0)
+          fail($sformatf("%s: ALIGN_STATUS reads %h, expected one attempt and no error", what, status));
+      end
+      write_register(ALIGN_STATUS, '1);
+      short_acquisition("after resets together without skew");
+    endtask
+
+    // A lane's PHY loses lock: the lane's reset is asserted, its recovered clock stops and comes
+    // back at a new phase, and the reset ends 8 cycles of the restarted clock later. Meanwhile the
+    // other lanes keep writing and acquisition goes on: the trigger port and the records follow the
+    // model, the cycles without alignment leave holes and the gap flag, ALIGN_STATUS shows the
+    // lane's reset and no error, and no attempt starts. The block then realigns within the lane
+    // reset limit.
+    task lane_clock_stop();
+      session_t session;
+      longint old_words[MEMORY_WORDS];
+      longint reset_cycle, seen;
+      bit [31:0] status;
+      int lane;
+      string what;
+      acquisition_model m;
+
+      // whole memory written, so that every hole shows a known old word
+      trigger_mode = 1;
+      arm(0, 0, 300, 724, session);
+      wait_acquisition(session, 3000);
+      check_acquisition(session, 1, "clock stop setup", m);
+
+      for (int i = 0; i < 3; i++) begin
+        lane = i == 0 ? 3 : random_range(0, 3);
+        what = $sformatf("lane %0d clock stopped in reset %0d", lane, i);
+        write_register(ALIGN_STATUS, '1);
+        old_words = memory.words;
+        arm(0, 0, 400, 600, session);
+        wait_cycles(random_range(20, 80));
+        reset_cycle = cycle;
+        lane_rst_n_drive[lane] = 0;
+        ->inputs_change;
+        repeat (random_range(8, 12))
+          @(posedge lane_clk[lane]);
+        #(0.6 * period_ns);
+        lane_stopped[lane] = 1;
+        lane_target[lane] = 0.5 + real'(random_range(0, 1100)) / 100.0;
+
+        wait_cycles(random_range(40, 80));
+        read_register(ALIGN_STATUS, status);
+        if (status[0] || status[9:4] != 0 || status[15:12] != 4'(1 << lane) || status[31:24] != 0)
+          fail($sformatf("%s: ALIGN_STATUS reads %h while the clock is stopped", what, status));
+        write_register(ALIGN_STATUS, 32'h0000f000);
+        expect_bits(ALIGN_STATUS, 32'h0000f000, 32'(1 << (12 + lane)), {what, ": LANE_RESET cleared while in reset"});
+        expect_bits(ACQ_STATUS, 32'h3, 32'h1, {what, ": ACQUIRING while the clock is stopped"});
+        wait_cycles(random_range(100, 200));
+        expect_no_overflow(what);
+
+        lane_stopped[lane] = 0;
+        repeat (8)
+          @(posedge lane_clk[lane]);
+        #(0.3 * period_ns);
+        lane_rst_n_drive[lane] = 1;
+        ->inputs_change;
+        wait_lane_aligned(what, seen);
+        cut_acquisition(session, old_words, reset_cycle, seen, what);
+        read_register(ALIGN_STATUS, status);
+        if (status[8:4] != 0 || status[15:12] != 4'(1 << lane) || status[31:24] == 0)
+          fail($sformatf("%s: ALIGN_STATUS reads %h after realignment", what, status));
+        expect_bits(ACQ_CFG, '1, 32'h0, {what, ": ACQ_CFG kept"});
+        expect_bits(ACQ_PRE, '1, 400, {what, ": ACQ_PRE kept"});
+        expect_bits(ACQ_POST, '1, 600, {what, ": ACQ_POST kept"});
+        short_acquisition({what, ", afterwards"});
+      end
     endtask
 
     // Waits on the core clock until shortly before the given time, then to that time exactly.
@@ -1835,7 +1977,7 @@ module shelf_acq_tb;
       real phases[4];
       int skews[4];
       real common;
-      longint released, seen;
+      longint seen;
       session_t session;
       acquisition_model m;
       lane_drift = 0;
@@ -1845,8 +1987,8 @@ module shelf_acq_tb;
         phases[k] = common;
         skews[k] = 0;
       end
-      relocate_lanes(phases, skews, released);
-      wait_aligned(released, what, seen);
+      relocate_lanes(phases, skews);
+      wait_lane_aligned(what, seen);
       write_register(ALIGN_STATUS, '1);
       trigger_mode = 1;
       ready_mode = 0;
@@ -1866,7 +2008,7 @@ module shelf_acq_tb;
     task stale_entry_sweep();
       session_t session;
       longint old_words[MEMORY_WORDS];
-      longint released, seen, reset_cycle, freeze;
+      longint seen, reset_cycle, freeze;
       realtime mark;
       bit [31:0] status;
       string what;
@@ -1888,7 +2030,7 @@ module shelf_acq_tb;
         wait_until(marker_time[0] + (256.0 - real'(codes[step]) + 0.5 - 8.3) * period_ns);
         pulse_lane_reset(0, 8.3 * period_ns);
         @(tick);
-        wait_aligned(cycle, {what, ", first reset"}, seen);
+        wait_lane_aligned({what, ", first reset"}, seen);
         write_register(ALIGN_STATUS, '1);
 
         // long reset with the read pointer at code 30, judged in an acquisition across the release
@@ -1906,8 +2048,7 @@ module shelf_acq_tb;
         lane_rst_n_drive[0] = 1;
         ->inputs_change;
         @(tick);
-        released = cycle;
-        wait_aligned(released, what, seen);
+        wait_lane_aligned(what, seen);
         cut_acquisition(session, old_words, reset_cycle, seen, what);
         read_register(ALIGN_STATUS, status);
         if (status[15:12] != 4'b0001 || status[8] || status[7:4] != 0)
@@ -1916,8 +2057,8 @@ module shelf_acq_tb;
       end
     endtask
 
-    // Acquisition of 300 words in one segment, armed before or during a lane reset, and judged
-    // word by word against what the banks held before.
+    // Acquisition into one segment, armed before or during a lane reset, and judged word by word
+    // against what the banks held before.
     task cut_acquisition(ref session_t session, input longint old_words[MEMORY_WORDS], input longint reset_cycle,
                          input longint aligned_cycle, input string what);
       acquisition_model m;
@@ -1929,7 +2070,7 @@ module shelf_acq_tb;
       check_acquisition(session, 0, what, m);
       foreach (m.writes[w])
         memory.words[m.writes[w].address] = NO_WORD;
-      readout(1, 0, 0, 300, beats, overwritten, refused, taken, end_cycle);
+      readout(1, 0, 0, session.pre + session.post, beats, overwritten, refused, taken, end_cycle);
       read_record(0, w0, w1, w2, when);
       judge_cut_record(m, 0, beats, old_words, reset_cycle, aligned_cycle, w0[24], what);
     endtask
@@ -2437,7 +2578,7 @@ module shelf_acq_tb;
       expect_bits(ALIGN_STATUS, 32'hf000, 32'h8000, "LANE_RESET after writing other bits");
       write_register(ALIGN_STATUS, 32'h8000);
       expect_bits(ALIGN_STATUS, 32'hf000, 32'h0, "LANE_RESET after writing 1");
-      wait_aligned(cycle, "registers lane reset", when);
+      wait_lane_aligned("registers lane reset", when);
       expect_no_overflow("registers");
     endtask
 
@@ -2788,6 +2929,8 @@ module shelf_acq_tb;
     debug_port = $value$plusargs("debug=%d", debug_until);
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+    if (!$value$plusargs("lane_align_limit=%d", lane_align_limit))
+      lane_align_limit = LANE_ALIGN_LIMIT;
     random_seed(seed);
     for (int k = 0; k < 4; k++) begin
       lane_phase[k] = 0.5 + real'(random_range(0, 1100)) / 100.0;
