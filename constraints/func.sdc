@@ -10,8 +10,9 @@ set_clock_uncertainty -setup 0.38 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
 # SCAN HELD LOW
-# scan_mode is held low. Sign-off also holds scan_en low (SCAN_PORTS=held), while the flow leaves
-# it free, so that hold repair sees the shift paths into SCD.
+# scan_mode is held low. Sign-off also holds scan_en low (SCAN_PORTS=held) and times it in the
+# shift mode, while the flow leaves it free under the shift budget below, so that repair sees its
+# paths to every SCE pin.
 set scan_held [expr {[info exists ::env(SCAN_PORTS)] && $::env(SCAN_PORTS) eq "held"}]
 set_case_analysis 0 [get_ports scan_mode]
 if {$scan_held} {
@@ -21,8 +22,8 @@ if {$scan_held} {
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
-# The SRAM address and mask pins carry a 0.04 ns limit that no cell meets, so they are held to the
-# cells' own limit instead.
+# Every SRAM input is held to its own, tighter limit in the flow's run-time view of each macro,
+# since set_max_transition takes no pins.
 set_max_transition 1.5 [current_design]
 
 # DERATES
@@ -65,14 +66,31 @@ set_output_delay {*}$outside -max 5.1 $outputs
 set_output_delay {*}$outside -min 0.0 $outputs
 
 # Scan ports
-# scan_en is held in both sign-off modes, so no mode times its setup. In the flow it arrives at the
-# clock edge, which keeps its hold paths and leaves setup repair to the real paths.
 set inputs [get_ports {scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11]}]
 set_input_delay {*}$outside -max 5.1 $inputs
 set_input_delay {*}$outside -min 0.0 $inputs
+
+# Scan enable in the flow
+# scan_en is static in functional use and switches only at the 50 ns shift clock. The flow gives it
+# the shift mode's port budget, so that repair buffers it no further than the shift needs and still
+# fixes its hold.
 if {!$scan_held} {
-    set_input_delay {*}$outside -max 0.0 [get_ports scan_en]
-    set_input_delay {*}$outside -min 0.0 [get_ports scan_en]
+    set enable [get_ports scan_en]
+    set_input_delay {*}[at_mean_arrival core_clk] -max 20.0 $enable
+    set_input_delay {*}[at_mean_arrival core_clk] -min 0.0 $enable
+    foreach k $lanes {
+        set_input_delay {*}[at_mean_arrival lane_clk$k] -max 20.0 -add_delay $enable
+        set_input_delay {*}[at_mean_arrival lane_clk$k] -min 0.0 -add_delay $enable
+    }
+    # Setup is checked against the 50 ns shift cycle. This is the port budget of the shift protocol
+    # and relaxes no path between registers.
+    set_max_delay 50.0 -from $enable
+    foreach launch [all_clocks] {
+        set others [lsearch -all -inline -not -exact [all_clocks] $launch]
+        # Hold from another domain's clock is not checked, because the receiving domain's own budget
+        # already bounds the same edge on scan_en. Setup stays timed at the shift period.
+        set_false_path -hold -from $launch -through $enable -to $others
+    }
 }
 
 # Chains 0 to 3 are lane flops, so their scan ports are timed to their lane clocks.
