@@ -28,8 +28,11 @@ all: gds
 # FLOW
 # Every stage leaves its database in $(RESULTS). A target starts from the newest database that is
 # still up to date, so 'make clean-place place' repeats placement alone.
+# The run-time SRAM views carry the specification's pin slew limit, so they are made again when it
+# changes.
+SRAM_SLEW_MAX ?= 0.25
 $(SRAM_VIEWS): flow/sram_views.tcl
-	tclsh flow/sram_views.tcl $(WORK)/sram
+	tclsh flow/sram_views.tcl $(WORK)/sram $(SRAM_SLEW_MAX)
 
 synth: $(SRAM_VIEWS)
 	$(ORFS) synth
@@ -112,7 +115,6 @@ LANE_SKEW_MAX ?= 0.5
 GRAY_DELAY_MAX ?= 6.4
 GRAY_SPREAD_MAX ?= 1.0
 UTILIZATION_MAX ?= 70
-SRAM_SLEW_MAX ?= 1.5
 MEASURE = PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd SRAM_VIEW_DIR=$(WORK)/sram SCAN_PORTS=held \
 	SRAM_SLEW_MAX=$(SRAM_SLEW_MAX) \
 	MEASURE_SDC=$(CURDIR)/constraints/func.sdc MEASURE_PARASITICS=$(MEASURE_PARASITICS) \
@@ -191,7 +193,8 @@ ci: bench-ci
 # measure, each seen to fail once on a bad input. Every step runs, and the target fails if any did.
 SIGNOFF_OUT ?= build/signoff/shelf_acq
 OWN_CHECKS = clock-tree gray-bus sram-pins utilization scan-shift four-state-reset fixed-latency \
-	clock-tree-bad gray-bus-bad utilization-bad scan-shift-bad four-state-reset-bad fixed-latency-bad
+	clock-tree-bad gray-bus-bad sram-pins-bad utilization-bad scan-shift-bad four-state-reset-bad \
+	fixed-latency-bad
 .PHONY: signoff power-sources own-checks
 
 power-sources: floorplan

@@ -38,7 +38,7 @@ lef = "build/flow/sram/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 [[timing.macro_pin]]
 name = ["bank*/macro/addr0*", "bank*/macro/addr1*", "bank*/macro/wmask0*",
         "display*/macro/addr0*", "display*/macro/addr1*", "display*/macro/wmask0*"]
-reason = "the SRAM view limits address and mask slew to 0.04 ns, the edge of its own tables, which no cell meets; the pins are held to the SDC's 1.5 ns and their slews are reported in the run records"
+reason = "the SRAM view limits address and mask slew to 0.04 ns, the edge of its own tables, which no cell meets; each pin has its own buf_4 beside it, the flow's run-time view holds every SRAM input to the specification's 0.25 ns and make sram-pins checks that at both corners, while here, since an SDC cannot limit a pin, they are held to the SDC's 1.5 ns"
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
