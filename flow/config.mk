@@ -7,8 +7,9 @@ SRAM_KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 SC_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 
 # SRAM VIEWS
-# Run-time copies made by flow/sram_views.tcl: Liberty without the 0.04 ns limit on address and
-# mask pins, LEF with an antenna gate area on every input.
+# Run-time copies made by flow/sram_views.tcl: Liberty with the specification's pin slew limit on
+# every data, address, mask and control input in place of the kit's 0.04 ns, LEF with an antenna
+# gate area on every input.
 export SRAM_VIEW_DIR = $(WORK_HOME)/sram
 SRAM_MACROS = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 SRAM_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_VIEW_DIR)/$(macro)_TT_1p8V_25C.lib)
@@ -72,7 +73,8 @@ export IO_PLACER_V = met2
 # Logic is about a tenth of the free core area. A density of 0.5 keeps each unit's cells in a
 # cluster by its pins and macros without packing the channels solid.
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place.tcl
+# Every SRAM input gets its own buffer beside the pin once the logic is placed, ahead of repair.
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/sram_drivers.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/place.tcl
 export PLACE_DENSITY = 0.50
 export GPL_ROUTABILITY_DRIVEN = 1
@@ -81,13 +83,12 @@ export SETUP_SLACK_MARGIN = 0.05
 
 # CLOCK TREE
 # The chains are stitched on the placed flops before the tree, so the tree and hold repair see the
-# shift paths. Timing repair waits for POST_CTS_TCL, which reads the SDC again on the built tree.
+# shift paths. The core_clk gates are then split by cluster and the core's own trunk is built to
+# sixteen tile nets, and the tree builder adds only the local trees (flow/clock_trunk.tcl lists
+# the nets). Timing repair waits for POST_CTS_TCL, which reads the SDC again on the built tree.
 export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
-# The stock macro clustering joins clock gates and SRAM pins up to 1,366 um apart into one leaf, and
-# the tree then delays every other branch to match. Tighter clusters and repeaters every 400 um
-# took core_clk from 6.9 to 6.2 ns of insertion and 2.6 to 1.4 ns of skew at the slow corner.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -macro_clustering_size 4 \
 	-macro_clustering_max_diameter 150 -sink_clustering_max_diameter 80 -sink_clustering_size 25 \
 	-distance_between_buffers 400

@@ -29,8 +29,8 @@ foreach k {0 1 2 3} {
 }
 
 # TRIGGER
-# North edge, west half, over segment_ctrl.
-set_io_pin_constraint -region top:[format %.2f-%.2f [expr {$width * 0.1}] [expr {$width * 0.5}]] \
+# North edge over segment_ctrl, which sits between the bank block and the display banks.
+set_io_pin_constraint -region top:[format %.2f-%.2f [expr {$width * 0.55}] [expr {$width * 0.75}]] \
     -pin_names [ports trig_*]
 
 # READOUT AND REGISTER PORT

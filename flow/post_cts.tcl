@@ -4,6 +4,13 @@
 estimate_parasitics -placement
 set ::clock_tree_built 1
 source $::env(FUNC_SDC)
+source [file join [file dirname [info script]] clock_leaves.tcl]
+source [file join [file dirname [info script]] clock_balance.tcl]
+
+# ENABLES OF THE SPLIT GATES
+# Each split gate's enable and test enable now reach every copy of it, up to 26 pins over several
+# hundred microns, so those nets are buffered again before timing repair.
+repair_design -match_cell_footprint -verbose
 
 # TIMING REPAIR
 repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100 \
