@@ -63,7 +63,40 @@ foreach net [$block getNets] {
 }
 source $::env(PROJECT_DIR)/flow/global_route.tcl
 global_route -congestion_iterations 30 -verbose -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# ELECTRICAL REPAIR ON THE NEW ROUTES
+# The repair above sized drivers for the old routes, and the fresh route and its antenna diodes
+# change their loads. Slew and capacitance are repaired again on the global routes, once before the
+# diodes and once after them, so that no diode lands on a net whose driver was too weak for it.
+proc repair_on_routes {label} {
+    set block [ord::get_db_block]
+    estimate_parasitics -global_routing
+    set before [dict create]
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [[$inst getMaster] getName]
+    }
+    global_route -start_incremental
+    repair_design -slew_margin 20 -cap_margin 20 -match_cell_footprint -verbose
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]
+                && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$label.rpt
+    estimate_parasitics -global_routing
+    report_check_types -max_slew -max_capacitance -violators -format end
+}
+repair_on_routes before_diodes
 repair_antennas -iterations 5 -ratio_margin 30
+repair_on_routes after_diodes
 check_placement -verbose
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1]
@@ -73,6 +106,11 @@ for {set round 1} {$round <= 5 && [check_antennas]} {incr round} {
     detailed_route {*}$route_args
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+
+# What is left over slew and capacitance on the detailed routes, for the record; sign-off's own
+# extraction judges it.
+estimate_parasitics -global_routing
+report_check_types -max_slew -max_capacitance -violators -format end
 
 # FINISH
 filler_placement $::env(FILL_CELLS)
