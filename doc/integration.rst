@@ -17,7 +17,8 @@ Ports and budgets
 
 * Lanes and their clocks are on the west edge, with a 4.6 ns input delay from each lane clock. The
   PHYs must adjoin the block.
-* The trigger interface is on the north edge in the west half, with 8.3 ns of input and output delay.
+* The trigger interface is on the north edge between 55 and 75% of its length, over ``segment_ctrl``,
+  with 8.3 ns of input and output delay.
   The trigger block depends on the two fixed latencies of the specification: a trigger in cycle t
   marks the word on the deskew output in cycle t, and a word on the deskew output in cycle t is
   stored at the edge that ends cycle t+3.

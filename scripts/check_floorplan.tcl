@@ -155,8 +155,8 @@ if {[dict size $displays] == 2 && [dict size $banks] == 8} {
 
 # PINS
 # Each group on its planned edge: lane k in the k-th quarter of the west edge from the north,
-# the trigger on the north edge in the west half, core clock and reset at the middle of the
-# south edge.
+# the trigger on the north edge over segment_ctrl (55 to 75% of the width), core clock and reset
+# at the middle of the south edge.
 set die_left [$die xMin]
 set die_right [$die xMax]
 set die_bottom [$die yMin]
@@ -204,8 +204,8 @@ foreach term [$block getBTerms] {
         set ok [expr {$edge eq "west" && $from_north >= $k / 4.0 && $from_north <= ($k + 1) / 4.0}]
         set plan "west, quarter $k from the north"
     } elseif {[string match trig_* $name]} {
-        set ok [expr {$edge eq "north" && $along <= 0.5}]
-        set plan "north, west half"
+        set ok [expr {$edge eq "north" && $along >= 0.55 && $along <= 0.75}]
+        set plan "north, 55 to 75% of the width"
     } elseif {[string match ro_* $name] || [string match reg_* $name]} {
         set ok [expr {$edge eq "east"}]
         set plan east
