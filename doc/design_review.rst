@@ -119,3 +119,93 @@ Second review
      - The record's valid bit clears when the segment opens and sets when it closes. A segment whose
        record is not valid at the start of its scan is not scanned.
      - ``continuous``: a search over reopened segments gives ``SCANNED = 0`` or ``OVERWRITTEN = 1``
+
+Clock tree review
+-----------------
+
+The core clock tree of our own (specification, clock section) was reviewed against the requirements
+by a reviewer who had no part in it, on the tree stage of run R10 with placement parasitics, each
+corner in its own session. Rows K1 to K10 give what was found and what became of it. Figures marked
+R11 come from the tree stage of run R11, which carries the fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - K1
+     - The section put the insertion floor at distance, but before balance the farthest tile was
+       reached at 2.6 ns and the taps at 2.60 to 4.39 ns. The dense gate taps (feed, three builder
+       levels, copy) and a trunk buffer with 11 feeds (1.08 to 1.19 ns) set the insertion.
+     - high
+     - Gate groups halved at 150 copies, at most five feeds on a trunk buffer, and the derivation
+       rewritten from the taps' own figures. R11: 4.054 ns at ss (R10: 4.713). The miss stays
+       listed, with a shallower tree for the dense taps as the next attempt.
+     - ``make clock-tree`` at the tree stage and after routing, run records R09 to R11
+   * - K2
+     - The balance passes raised the insertion 0.33 ns above the deepest tap (rounding to the
+       nearest stage, a second target, leaf cells up to 0.05 ns over the gap).
+     - medium
+     - Counts rounded down against the first pass's target, leaf cells never over the gap. R11:
+       balance target 4.026 ns, latest sink 4.054 ns after repair, 1,675 delay elements instead
+       of 2,487.
+     - ``make clock-tree``, the balance log against the final latest arrival
+   * - K3
+     - Registers and gate copies of one tile share only the root, so 5% OCV acts on about 4 ns of
+       separate path: 0.77 ns at ss between the latest late and earliest early arrival. A scan hop
+       from a gated to an ungated register had +0.069 ns of hold at ff after repair.
+     - medium
+     - None in the tree. Keeping the kinds apart is what lets the balance match the copies' extra
+       stage. The specification states the skew with OCV, the flow repairs hold with 0.08 ns of
+       margin, and sign-off times both modes with its derates.
+     - sign-off ``slack`` hold in both modes at ff after routing
+   * - K4
+     - One enable reaches up to 61 copies, and the gating check at a copy became the block's worst
+       setup path (+0.239 ns at the tree stage, -0.413 ns at global route in R10).
+     - medium
+     - The enables are buffered again right after the tree, the gating budget (about 10.9 ns) is
+       given once in the specification, and the ECO repairs setup on the extracted routes. Cloning
+       the last enable stage per tile is not done.
+     - sign-off ``slack`` setup at ss
+   * - K5
+     - The SRAM clock pins are balanced on the rising edge only, and ``dout0`` launches on the
+       falling one. 124 of 256 port-0 capture registers are placed at x 2,000 to 2,500 um, not in
+       the bank channels, 3.3 ns of repeaters from ``bank4`` (+1.41 ns at ss, typical view).
+     - medium
+     - The specification says that the half-cycle capture rests on the unbalanced falling edge. The
+       capture placement is left as it is and stays under review row R7, an estimate on the typical
+       view.
+     - ``make sram-pins`` (``dout0`` capture slack at both corners)
+   * - K6
+     - Port registers against the 0.5 ns rule: 403 registers within 0.369 ns at ss (R08 had 1.152).
+     - note
+     - None.
+     - sign-off ``clocks`` port skew after routing
+   * - K7
+     - The balance pass uses ss delays only. At ff the spread stayed 0.138 ns.
+     - note
+     - ``make clock-tree`` keeps its check at ff.
+     - ``make clock-tree`` at ff
+   * - K8
+     - The tree adds 2,662 copies and 2,500 delay elements on R10 (about 99,000 um2, 47 to 50%
+       utilization) and, at tt with default activity, about 12 mW in delay elements of an
+       estimated 120 mW.
+     - medium
+     - K1 and K2 cut the delay elements to 1,675. The cost is stated in the specification.
+     - ``make utilization``, sign-off ``power``
+   * - K9
+     - The text disagreed with the hooks and the log: tap range, deepest tap, the trunk stage, 26
+       copies per enable, and the leaf check that skips registers on a feed net itself.
+     - low
+     - Text corrected from the R11 tree. Registers on a feed net itself are still not checked by
+       ``clock_leaves.tcl``; R11 has none.
+     - this review
+   * - K10
+     - ``scan_en`` reaches 2,757 more SCE pins in shift.
+     - note
+     - None: +15.0 ns of setup against the 50 ns cycle and +0.669 ns of hold at ff.
+     - sign-off shift mode

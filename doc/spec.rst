@@ -46,6 +46,34 @@ Wrappers: ``sram_512x32`` (``sky130_sram_2kbyte_1rw1r_32x512_8``), ``sram_256x32
 (``sky130_sram_1kbyte_1rw1r_32x256_8``), ``clock_gate`` (``sky130_fd_sc_hd__sdlclkp``, test enable
 on ``scan_en``), ``sync_2ff`` and ``reset_sync``. Each module is in a file of its own under ``rtl/``.
 
+Size
+----
+
+The requirements plan about 37,000 instances, with ``PATTERN_LENGTH`` between 8 and 16 to come
+near it. The length moves only the search engine, by about 870 instances for each sample of the
+window, so we set it to 8, the length that comes nearest. Synthesis with the flow's settings gives
+46,871 instances at length 8 and 50,340 at 12 (run R01), including about 160 clock gates and the
+buffers and ties that synthesis leaves. Without the ten macros that is 46,861 cells at length 8,
+the count of the sign-off's size check (run R06), and the planned size.
+
+=====================================  ===========  ======================================
+part                                   cells        why it lies above the first estimate
+=====================================  ===========  ======================================
+flops                                  10,335       32 segment records of 87 bits, result
+                                                    table, readout queue, capture registers
+buffers and ties left by synthesis     3,893        removed again at the floorplan
+logic and clock gates                  32,633       delay-oriented mapping, more and smaller
+                                                    cells than an area mapping
+macros                                 10
+total at ``PATTERN_LENGTH`` 8          46,871
+=====================================  ===========  ======================================
+
+The delay-oriented mapping is what meets 12.8 ns at ss (a ripple adder costs 1.2 ns a bit there),
+and synthesis settings alone move the count by about half. The size limit of the sign-off is
+therefore set at twice the first estimate, 74,000 cells, as the base of a ceiling and not as a
+target. No logic was added to reach a size and none was cut. The flow then adds scan, the clock
+trees, repair buffers, taps and the SRAM pin drivers, which the utilization figures include.
+
 Word and sample order
 ---------------------
 
@@ -56,8 +84,9 @@ in the banks, in the search and on the readout stream.
 Clocks
 ------
 
-* ``core_clk`` drives one tree from the south-middle pin over about 9,000 flops and the SRAM clock
-  pins. Target insertion at most 3.5 ns and skew at most 0.7 ns.
+* ``core_clk`` drives one tree from the south-middle pin over about 8,000 flops and the SRAM clock
+  pins. Target insertion at most 3.5 ns and skew at most 0.7 ns. The tree is the project's own
+  down to its tap nets (below).
 * ``lane_clk{k}`` drives a small tree of about 560 flops in lane ``k``'s part of the west strip.
   Target insertion at most 3.0 ns and skew at most 0.5 ns.
 * The lane clocks are mesochronous with ``core_clk`` but their phase is arbitrary and drifts, so
@@ -66,6 +95,98 @@ Clocks
   ``set_false_path -hold``. No clock groups are used.
 * The SRAM clocks are gated per group and port (``clock_gate``), so a macro clock pin only sees an
   edge when that port makes an access.
+
+Core clock tree
+~~~~~~~~~~~~~~~
+
+The core clock reaches 8,000 sinks spread over the whole core: the bank inputs and the readout
+capture in the bank block, the deskew and write stage in the west strip, ``segment_ctrl`` and the
+search engine in the middle, the readout queue and ``reg_block`` by the east edge. About 6,200 of
+them sit behind 95 clock gates, and a gate's registers follow the datapath's bit slices, so one
+gate can span more than 1,000 um (a readout slot's 128 registers cover 400 x 1,170 um). The stock
+tree builder gave each gate a subtree of three or four levels and then delayed every other branch
+to match it (run R05), which is where most of the 6.9 ns of run R08 went.
+
+We build the tree in four parts, all as flow hooks that find the root, gates and sinks by query.
+
+* Gates are split by cluster. Each gate's registers are halved along the longer side until a part
+  holds at most 10 registers within 100 um (half perimeter). Every part gets its own copy of the
+  gate (``sdlclkp_4``, same clock, enable and test enable) at its centre, and each SRAM clock pin
+  gets its own copy beside it. A copy then drives its registers directly, at the depth of an
+  ungated leaf buffer. This gives 2,662 copies, and up to 61 copies share one enable, so the
+  enables are buffered again right after the tree.
+* The trunk is ours. The core is cut into 4 x 4 tiles of 748 x 576 um. In each tile the ungated
+  registers form one group and the gate copies another, and a group is halved again while it holds
+  over 400 registers or 150 gate copies, which gives 50 tap nets. The root (``clkbuf_16`` at the
+  pin) drives one wire of 1,150 um to the core's centre, where each ``clkbuf_16`` of a bank drives
+  one wire of 1,324 um to a quadrant's centre with at most five feed buffers on it. Each feed
+  (``clkbuf_16``) drives one wire into its tap net. The branches of a level are equally long.
+* The tree builder adds the local tree of each tap net alone (``-clk_nets``), with clusters of 25
+  within 80 um. Registers that it leaves on an inner buffer, or on a leaf net wider than 250 um,
+  get a leaf buffer of their own.
+* A balance pass then brings the latest sink of every tap net up to the latest tap's with
+  ``clkbuf_16`` stages at the feed buffer (0.21 ns each, rounded down), and every leaf driver whose
+  registers come in more than 0.15 ns early gets clock delay cells ahead of it (0.2 to 0.85 ns at
+  ss), never more than the gap.
+
+The sink counts by tile column come from the database of run R11 after the tree.
+
+=========================  ======  ==================================================
+tile column (x, um)        sinks   contents
+=========================  ======  ==================================================
+0 to 748                   713     lane read side, deskew, write stage, west bank
+                                   column's inputs and SRAM clocks
+748 to 1,496               712     east bank column's inputs and SRAM clocks, readout
+                                   capture
+1,496 to 2,244             4,720   32 segment records, search results and capture,
+                                   pattern match
+2,244 to 2,993             1,855   readout queue, ``reg_block``, display banks
+=========================  ======  ==================================================
+
+Stage delays are taken from the cells' tables with the placement estimate of met3 (0.215 fF and
+0.157 ohm per um). A ``clkbuf_16`` takes 0.26, 0.35 and 0.46 ns at ss into 0.02, 0.1 and 0.2 pF
+(0.11, 0.16 and 0.21 ns at ff), and a ``sdlclkp_4`` takes 0.48 ns into 0.05 pF. The table gives
+the stages of the latest path of run R11 without its delay stages.
+
+==========================  ===========================  ==========  ==========
+stage                       load                         ss (ns)     ff (ns)
+==========================  ===========================  ==========  ==========
+root at the pin             1,150 um, 13 inputs          0.63        0.27
+quadrant trunk              1,324 um, five feeds         0.99        0.40
+feed into the tile          up to 600 um                 0.57        0.23
+local tree, two levels      clusters of 25               0.8         0.35
+leaf buffer or gate copy    at most 25 or 10 registers   0.45        0.15
+total                                                    about 3.4   about 1.4
+==========================  ===========================  ==========  ==========
+
+Before the balance pass the 50 taps reach their latest sinks between 2.50 and 4.03 ns at ss, and
+the pass raises the others to the latest. The deepest taps are the dense gate taps of the
+``segment_ctrl`` and east columns (feed, three builder levels and a gate copy). The insertion is
+therefore set by local depth and by the trunk stages (about 2.2 ns to the feed outputs), not by
+distance: the farthest tile, about 3.75 mm of route from the pin, is reached in 2.7 ns. We expect
+about 4.0 ns at ss and 1.6 ns at ff. That is over the 3.5 ns target at ss by about 0.5 ns. A tree
+that gave the dense gate taps one builder level less, or that cut the trunk to one stage between
+the centre and the feeds, might reach the target, but it has not been tried. The target holds at
+ff.
+
+The balance pass leaves a spread of about 0.35 ns at ss and 0.13 ns at ff between the latest rise
+arrivals. Registers and gate copies of one tile share only the root, so 5% of the separate path
+(about 4 ns) counts against setup and hold between them: 0.77 ns at ss and 0.30 ns at ff between
+the latest late and the earliest early arrival, which the flow repairs and sign-off times with its
+derates. The leaf loading keeps the typical slew under 150 ps. A gate copy drives at most 10
+registers within 100 um, about 0.045 pF with its wire, which a ``sdlclkp_4`` drives in 0.15 ns at
+tt, and a leaf ``clkbuf_16`` drives at most 25 registers within 80 um. The SRAM clock pins get the
+same rising arrival as the registers, so the bank input registers and the readout capture see the
+same edge as the macros that they write and read. The falling edge, on which ``dout0`` launches,
+is not balanced by the pass, and the half-cycle capture rests on it.
+
+A split gate's copy is clocked about 1 ns before the registers that launch its enable, less its
+0.42 ns setup, so a gate enable has about 10.9 ns at ss against 12.0 ns for a register path.
+
+The tree costs area and power. The copies take about 60,000 um2 and the clock delay cells and
+buffers about 1,700 cells. At tt with default activity the clock network took about 51 mW of an
+estimated 120 mW on the tree of run R10, where the delay elements took 12 mW, and each copy
+gates only its own last net of at most 10 registers.
 
 Crossings
 ~~~~~~~~~
@@ -313,17 +434,61 @@ derived from the synthesized area in the flow.
   the middle channel and the north strip, where the search capture registers sit.
 * East region: the pattern-match array at mid height, the two display banks beyond it, and the
   readout queue and ``reg_block`` along the east edge by their pins.
-* ``segment_ctrl`` and the trigger registers sit at the north edge in the west half.
+* ``segment_ctrl`` fills the middle of the north half, between the bank block and the display
+  banks (x from about 1,720 to 2,200 um, y from about 1,380 to 1,960 um in run R10), with the
+  trigger pins above it on the north edge (55 to 75% of the width).
 
 Every macro's top edge lies on a boundary of the global router's 6.9 um cells. A cell that holds
 part of a top edge loses its vertical capacity, and the pins on that edge then overflowed (run
 R04). Bottom edges need no such care.
 
+SRAM pin drive
+--------------
+
+Every address, mask, data, write enable and chip select input of both ports of the ten macros has a
+last driver of its own, a ``sky130_fd_sc_hd__buf_4`` on the first free site outside the macro edge
+beside the pin. The flow places it after global placement and fixes it there, and repair may size it but
+not remove it or buffer its pin net, so the pin net is a few microns of wire and one pin. Two cases
+differ. A display bank's ``csb0`` and ``web0`` share a net and one buffer, and the sample banks'
+``wmask0`` is tied high and keeps its tie cell. The long net behind each buffer is repaired like any
+other, to the block's 1.5 ns.
+
+The view limits address and mask slew to 0.04 ns, which is the edge of its own tables. No sky130hd
+cell meets that at the slow corner, so these pins are held to a limit of our own. Note that the view
+measures slew from 10 to 90% and the cells from 20 to 80%, so a slew at an SRAM pin reads a third
+higher than the same edge at the driver. The table gives the driver's transition at the pin, at the
+slow corner, from the cell's own tables, and the measured worst after placement.
+
+===========================================  ==========  ==========  =============
+case                                         input (ns)  load (fF)   at pin (ns)
+===========================================  ==========  ==========  =============
+one pin, sharp input                         0.01        6.7         0.078
+one pin, input at the block's limit          1.5         6.7         0.121
+pin net of 24 fF, input at the limit         1.5         24.4        0.203
+limit reached, input at the limit            1.5         about 34    0.25
+measured worst at ss, placed (estimate)      0.41        about 16    0.127
+measured worst at ff, placed (estimate)                              0.059
+===========================================  ==========  ==========  =============
+
+We set the limit to 0.25 ns at both corners, twice the measured worst. A ``buf_4`` whose input sits
+at the block's 1.5 ns stays under it up to about 34 fF on its pin net, which is the pin and some
+150 um of wire, for a net that is placed under 10 um long. The limit still exposes a pin without a
+driver beside it. Before the drivers, a drive-1 bank input register 50 to 66 um from its ``din0``
+pin gave 0.32 to 0.35 ns, and ``repair_design`` alone, given the same limit, left 345 pins over it.
+
+The flow's run-time view of each macro carries the limit on these pins, because
+``set_max_transition`` in an SDC takes no pins. ``make sram-pins`` holds every one of them to it at
+both corners. Sign-off reads the kit's view, so it holds the address and mask pins to the SDC's
+1.5 ns as listed macro pins, and the other inputs to the view's own 0.5 ns. The pin capacitance
+comes from a typical-only view, so every figure here is an estimate. The setup times that the view
+gives at these slews still lie beyond its tables, at about three times their edge instead of
+seventy.
+
 Budgets
 -------
 
-* Trigger: 12.8 - 8.3 - 0.38 = 4.1 ns from pin to flop and from flop to pin, so these registers sit
-  by the north pins.
+* Trigger: 12.8 - 8.3 - 0.38 = 4.1 ns from pin to flop and from flop to pin, so the trigger
+  registers sit in ``segment_ctrl`` under the north pins, some 350 to 600 um of route away.
 * Readout and register port: 12.8 - 5.1 - 0.38 = 7.3 ns each way.
 * Lane inputs: 12.8 - 4.6 - 0.38 = 7.8 ns from pin to the input register.
 * Search read: two cycles less half a cycle, 19.2 ns, less the access, uncertainty and setup. The

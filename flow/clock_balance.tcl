@@ -57,17 +57,21 @@ proc tap_latest {} {
     return $latest
 }
 
-# One clkbuf_16 on a short net adds about 0.21 ns at the slow corner. A second pass takes up what
-# the first one left.
+# One clkbuf_16 on a short net adds about 0.21 ns at the slow corner. Counts are rounded down
+# against the first pass's target, so that no tap overtakes the latest one, and a second pass
+# takes up only what the first one left under that same target.
 set stage 0.21
 set added 0
+set target ""
 for {set pass 1} {$pass <= 2} {incr pass} {
     estimate_parasitics -placement
     set latest [tap_latest]
-    set target [tcl::mathfunc::max {*}[dict values $latest]]
+    if {$target eq ""} {
+        set target [tcl::mathfunc::max {*}[dict values $latest]]
+    }
     dict for {tap arrival} $latest {
-        set count [expr {int(($target - $arrival) / $stage + 0.5)}]
-        if {$count == 0} {
+        set count [expr {int(($target - $arrival) / $stage)}]
+        if {$count <= 0} {
             continue
         }
         set net [$block findNet $tap]
@@ -96,14 +100,14 @@ for {set pass 1} {$pass <= 2} {incr pass} {
         }
         puts [format "clock_balance: pass %d %-40s latest %.3f ns, %d delay buffers" $pass $tap $arrival $count]
     }
-    puts [format "clock_balance: pass %d target %.3f ns at the slow corner" $pass $target]
+    puts [format "clock_balance: pass %d towards %.3f ns at the slow corner" $pass $target]
 }
 
 # LEAF DRIVERS
 # Inside a tap the leaf drivers still differ (a gate copy with one register against one with ten,
 # a short branch against a long one). Every leaf driver whose registers come in over 0.15 ns before
-# the latest gets a clock delay cell ahead of its input, chosen from its slow-corner delay into
-# one load (about 0.2, 0.4, 0.5 and 0.85 ns).
+# the latest gets clock delay cells ahead of its input, chosen from their slow-corner delay into
+# one load (about 0.2, 0.4, 0.5 and 0.85 ns) and never more than the gap.
 set delay_cells {
     sky130_fd_sc_hd__clkdlybuf4s50_1 0.85
     sky130_fd_sc_hd__clkdlybuf4s25_1 0.52
@@ -140,7 +144,7 @@ dict for {driver arrival} $leaf_latest {
     while {$remaining >= 0.15} {
         set chosen ""
         foreach {cell delay} $delay_cells {
-            if {$delay <= $remaining + 0.05} {
+            if {$delay <= $remaining} {
                 set chosen $cell
                 break
             }

@@ -1,8 +1,9 @@
 # REGISTERS ON INNER OR WIDE TREE NETS
-# The tree builder hangs some registers directly on a buffer that also drives the next level, and
-# some leaf nets spread their registers over several hundred microns. Those registers see long
-# wires (up to 0.28 ns of slew at the typical corner). Each such group is cut into compact parts of
-# at most 250 um, and every part gets a leaf buffer of its own at its centre.
+# In the core_clk local trees, the tree builder hangs some registers directly on a buffer that
+# also drives the next level, and some leaf nets spread their registers over several hundred
+# microns. Those registers see long wires (up to 0.28 ns of slew at the typical corner). Each such
+# group is cut into compact parts of at most 250 um, and every part gets a leaf buffer of its own
+# at its centre. The lane trees meet their targets as built and are left alone.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set leaf_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
@@ -29,7 +30,7 @@ proc compact_groups {points span} {
 
 set added 0
 foreach inst [$block getInsts] {
-    if {![string match clkbuf_* [$inst getName]] || [[$inst getMaster] getName] ne "sky130_fd_sc_hd__clkbuf_16"} {
+    if {![string match clkbuf_*core_clk_feed_* [$inst getName]] || [[$inst getMaster] getName] ne "sky130_fd_sc_hd__clkbuf_16"} {
         continue
     }
     set net [[$inst findITerm X] getNet]

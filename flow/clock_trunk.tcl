@@ -46,8 +46,9 @@ foreach iterm [$tree_net getITerms] {
 }
 
 # A tile's group is halved along its longer side until no part holds more than a local tree of
-# three levels drives well.
-set tap_size 400
+# two or three levels drives well. Gate copies load the tree more than registers do, and each
+# stands for up to ten registers, so their groups are kept smaller.
+set tap_size [dict create registers 400 gates 150]
 proc split_group {points size} {
     if {[llength $points] <= $size} {
         return [list $points]
@@ -61,8 +62,8 @@ proc split_group {points size} {
 }
 
 # BANKS AND TAP NETS
-# Each quadrant has one trunk buffer for its register taps and one for its gate taps, so that none
-# drives more than a few feed buffers. A relay at the corner of the route cost 0.5 ns more than the
+# Each quadrant has trunk buffers of its own for its register taps and for its gate taps, each
+# driving at most five feed buffers. A relay at the corner of the route cost 0.5 ns more than the
 # single long wire.
 set center_x [expr {([$core xMin] + [$core xMax]) / 2.0}]
 set center_y [expr {([$core yMin] + [$core yMax]) / 2.0}]
@@ -84,21 +85,30 @@ foreach quadrant_x {0 1} {
             if {[llength $taps] == 0} {
                 continue
             }
-            set suffix ${quadrant_x}${quadrant_y}_$kind
-            set trunk_net [trunk_buffer core_clk_trunk_$suffix $center_x $center_y $tree_net]
+            set feeds {}
             foreach key [lsort $taps] {
                 lassign $key column row
                 set part 0
-                foreach group [split_group [dict get $sinks $key] $tap_size] {
-                    set tap_net [trunk_buffer core_clk_feed_${column}${row}_${kind}_$part \
-                        $quadrant_center_x $quadrant_center_y $trunk_net]
+                foreach group [split_group [dict get $sinks $key] [dict get $tap_size $kind]] {
+                    lappend feeds [list core_clk_feed_${column}${row}_${kind}_$part $group]
+                    incr part
+                }
+            }
+
+            # At most five feeds share one trunk buffer.
+            set trunk_count [expr {([llength $feeds] + 4) / 5}]
+            for {set trunk 0} {$trunk < $trunk_count} {incr trunk} {
+                set trunk_net [trunk_buffer core_clk_trunk_${quadrant_x}${quadrant_y}_${kind}_$trunk \
+                    $center_x $center_y $tree_net]
+                foreach feed [lrange $feeds [expr {$trunk * 5}] [expr {$trunk * 5 + 4}]] {
+                    lassign $feed name group
+                    set tap_net [trunk_buffer $name $quadrant_center_x $quadrant_center_y $trunk_net]
                     foreach point $group {
                         set iterm [lindex $point 2]
                         $iterm disconnect
                         $iterm connect $tap_net
                     }
                     lappend ::core_clk_tap_nets [$tap_net getName]
-                    incr part
                 }
             }
         }
