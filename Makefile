@@ -193,8 +193,9 @@ ci: bench-ci
 # measure, each seen to fail once on a bad input. Every step runs, and the target fails if any did.
 SIGNOFF_OUT ?= build/signoff/shelf_acq
 OWN_CHECKS = clock-tree gray-bus sram-pins utilization scan-shift four-state-reset fixed-latency \
+	views-check model-check \
 	clock-tree-bad gray-bus-bad sram-pins-bad utilization-bad scan-shift-bad four-state-reset-bad \
-	fixed-latency-bad
+	fixed-latency-bad views-check-bad views-missing-input
 .PHONY: signoff power-sources own-checks
 
 power-sources: floorplan
@@ -214,13 +215,13 @@ signoff: eco power-sources
 	exit $$status
 
 # HAND-OFF VIEWS
-# GDS, abstract LEF, netlist and the SDC of each mode, then a timing view and parasitics for each
-# corner, each written in an openroad session of its own.
+# GDS, abstract LEF, netlists with and without supply pins, parasitics for each corner, and a
+# timing model for each mode and corner, each from an openroad session of its own. The file
+# targets are in scripts/views.mk.
 VIEW_DIR := $(WORK)/views
 RCX_DIR := $(PDK_ROOT)/sky130A/libs.tech/openlane
 SRAM_LIB_VIEWS = $(foreach macro,sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8,$(WORK)/sram/$(macro)_TT_1p8V_25C.lib)
 SC_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
-VIEW = VIEW_DIR=$(VIEW_DIR) VIEW_DB=$(FINAL)/6_final.odb PROJECT_DIR=$(CURDIR)
 SS_VIEW = VIEW_CORNER=ss_100C_1v60 VIEW_RCX=$(RCX_DIR)/rules.openrcx.sky130A.max.calibre \
 	VIEW_LIBS="$(SC_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIB_VIEWS)"
 FF_VIEW = VIEW_CORNER=ff_n40C_1v95 VIEW_RCX=$(RCX_DIR)/rules.openrcx.sky130A.min.calibre \
@@ -243,13 +244,7 @@ eco: gds
 	$(ORFS) FLOW_VARIANT=eco KLAYOUT_TECH_FILE=$(KLAYOUT_TECH) do-finish do-gds
 
 views: eco
-	mkdir -p $(VIEW_DIR)
-	cp $(FINAL)/6_final.gds $(VIEW_DIR)/shelf_acq.gds
-	$(VIEW) VIEW_CORNER=none VIEW_LIBS="$(SC_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIB_VIEWS)" \
-		$(call CHECK,scripts/views.tcl,views_layout)
-	$(VIEW) $(SS_VIEW) $(call CHECK,scripts/views.tcl,views_ss)
-	$(VIEW) $(FF_VIEW) $(call CHECK,scripts/views.tcl,views_ff)
-	ls -l $(VIEW_DIR)
+	$(MAKE) --no-print-directory view-files
 
 # ROUTING TRIAL
 # A global route of an earlier database, with congestion allowed, judges a floorplan or placement
