@@ -207,9 +207,11 @@ own-checks: eco
 		$(MAKE) --no-print-directory $$check || { echo "own check $$check FAILED"; status=1; }; \
 	done; exit $$status
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run, after a change that moved its figures.
+SIGNOFF_FLAGS ?=
 signoff: eco power-sources
 	status=0; \
-	signoff run signoff/shelf_acq.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run signoff/shelf_acq.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
