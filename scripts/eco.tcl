@@ -68,9 +68,9 @@ global_route -congestion_iterations 30 -verbose -congestion_report_file $::env(R
 # The repair above sized drivers for the old routes, and the fresh route and its antenna diodes
 # change their loads. Slew and capacitance are repaired again on the global routes, once before the
 # diodes and once after them, so that no diode lands on a net whose driver was too weak for it.
-proc repair_on_routes {label} {
+proc repair_on_routes {label parasitics} {
     set block [ord::get_db_block]
-    estimate_parasitics -global_routing
+    estimate_parasitics -$parasitics
     set before [dict create]
     foreach inst [$block getInsts] {
         dict set before [$inst getName] [[$inst getMaster] getName]
@@ -91,12 +91,14 @@ proc repair_on_routes {label} {
         $inst setPlacementStatus PLACED
     }
     global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$label.rpt
-    estimate_parasitics -global_routing
+    estimate_parasitics -$parasitics
     report_check_types -max_slew -max_capacitance -violators -format end
 }
-repair_on_routes before_diodes
+repair_on_routes before_diodes global_routing
 repair_antennas -iterations 5 -ratio_margin 30
-repair_on_routes after_diodes
+# The antenna repair's jumpers and diodes leave the global-route parasitics inconsistent
+# (EST-0104), so the second repair estimates from placement.
+repair_on_routes after_diodes placement
 check_placement -verbose
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1]
@@ -107,9 +109,8 @@ for {set round 1} {$round <= 5 && [check_antennas]} {incr round} {
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
-# What is left over slew and capacitance on the detailed routes, for the record; sign-off's own
-# extraction judges it.
-estimate_parasitics -global_routing
+# What is left over slew and capacitance, for the record; sign-off's own extraction judges it.
+estimate_parasitics -placement
 report_check_types -max_slew -max_capacitance -violators -format end
 
 # FINISH
