@@ -243,6 +243,7 @@ eco: gds
 	ECO_IN=$(RESULTS)/5_route.odb ECO_OUT=$(FINAL)/5_route.odb PROJECT_DIR=$(CURDIR) \
 		ECO_SPEF_SLOW=$(ECO_START)/shelf_acq_ss_100C_1v60.spef ECO_SPEF_FAST=$(ECO_START)/shelf_acq_ff_n40C_1v95.spef \
 		$(call CHECK,scripts/eco.tcl,eco)
+	ECO_OUT=$(FINAL)/5_route.odb PROJECT_DIR=$(CURDIR) $(call CHECK,scripts/eco_clock_orphans.tcl,eco_clock_orphans)
 	$(ORFS) FLOW_VARIANT=eco KLAYOUT_TECH_FILE=$(KLAYOUT_TECH) do-finish do-gds
 
 views: eco

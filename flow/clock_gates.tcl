@@ -45,6 +45,7 @@ foreach inst [$block getInsts] {
 }
 
 set copies 0
+set taken [dict create]
 foreach gate $gates {
     set gated_net [[$gate findITerm GCLK] getNet]
     set points {}
@@ -79,8 +80,16 @@ foreach gate $gates {
             }
             incr copies
         }
+        # The tree builder drops one of two sinks at the same point (five gate copies of run R11
+        # lost their clock so), so a copy never takes the exact point of another.
         set master [$gate getMaster]
-        $copy setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+        set x [expr {$x - [$master getWidth] / 2}]
+        set y [expr {$y - [$master getHeight] / 2}]
+        while {[dict exists $taken "$x $y"]} {
+            incr x [$master getWidth]
+        }
+        dict set taken "$x $y" 1
+        $copy setLocation $x $y
         $copy setPlacementStatus PLACED
         incr index
     }

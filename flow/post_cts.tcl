@@ -4,6 +4,7 @@
 estimate_parasitics -placement
 set ::clock_tree_built 1
 source $::env(FUNC_SDC)
+source [file join [file dirname [info script]] clock_orphans.tcl]
 source [file join [file dirname [info script]] clock_leaves.tcl]
 source [file join [file dirname [info script]] clock_balance.tcl]
 

@@ -1,0 +1,40 @@
+# Clock pins that the tree left unconnected are joined on the routed database after the ECO, and
+# only their nets are routed. With none left, the database is passed on as it is.
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_OUT)
+set block [ord::get_db_block]
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+set before [dict create]
+foreach net [$block getNets] {
+    dict set before [$net getName] [llength [$net getITerms]]
+}
+remove_fillers
+global_route -start_incremental
+source $::env(PROJECT_DIR)/flow/clock_orphans.tcl
+set changed {}
+foreach net [$block getNets] {
+    if {[llength [$net getITerms]] != [dict get $before [$net getName]]} {
+        lappend changed $net
+    }
+}
+if {[llength $changed] == 0} {
+    global_route -end_incremental
+    filler_placement $::env(FILL_CELLS)
+    puts "eco_clock_orphans: nothing to join"
+    exit
+}
+foreach net $changed {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_orphans.rpt
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_orphans_drc.rpt -droute_end_iter 64 -verbose 1
+check_antennas -report_file $::env(REPORTS_DIR)/eco_orphans_antennas.log
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+write_db $::env(ECO_OUT)
+puts "eco_clock_orphans: [llength $changed] nets routed again, wrote $::env(ECO_OUT)"
