@@ -25,6 +25,21 @@ if {[llength $changed] == 0} {
     puts "eco_clock_orphans: nothing to join"
     exit
 }
+# The router can stop on a pin without an access point (DRT-1231) on a net that was not touched.
+# Such pins, from an earlier attempt's log, have their nets routed again as well.
+if {[info exists ::env(ECO_REROUTE_PINS)]} {
+    foreach pin [split [string trim $::env(ECO_REROUTE_PINS)] " "] {
+        if {$pin eq ""} {
+            continue
+        }
+        regexp {^(.*)/([^/]+)$} $pin -> inst_name pin_name
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL" || [[$inst findITerm $pin_name] getNet] eq "NULL"} {
+            error "eco_clock_orphans: no net at $pin"
+        }
+        lappend changed [[$inst findITerm $pin_name] getNet]
+    }
+}
 foreach net $changed {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
