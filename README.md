@@ -17,39 +17,33 @@ east pins.
 
 ## Status
 
-The design is **not signed off**. It is routed to GDS at full size, closed by a scripted ECO on the
-routed database, and has been through two whole sign-off runs in both modes at the slow, typical
-and fast corners (R06 before the ECO, R08 after it). In R08 every check passes except two, which
-stay open in `signoff/pending` with their figures: slew and capacitance (532 and 28 pins over at
-ss, left by the ECO's new antenna diodes and repeaters) and the core clock tree's pin slew and
-port-register skew. The mutant score (83% against 85%) is open too. Setup and hold are met in both
-modes at all corners, and gate-level simulation, equivalence, crossings, routing, antennas, IR drop,
-DRC and LVS pass. The run itself ended in SIGNOFF FAIL only because the pending list still held
-rows for slack and antennas, which R08 closed; those rows are now removed. The RTL is frozen (`runs/rtl_freeze.rst`).
+The design is **not signed off**. The closing run R11 (commit `e6f74fb`, whole sign-off run, views
+and own checks; `runs/r10_r11_full_pass.rst`) builds the core clock tree of our own, gives every
+SRAM input its own driver and times `scan_en` in the shift mode. It ended in SIGNOFF FAIL on setup
+(clock gating checks of the split gates), three hold paths, 12 clock pins over 150 ps and the
+`scan_mode` net's slew; each stays open in `signoff/pending` with its figure. Gate-level simulation,
+equivalence, crossings, routing, antennas, IR drop, DRC and LVS pass, and mutants are at 27 of 30.
+
+![Core clock tree](doc/images/core_clk_tree.png)
 
 | target | specification | measured | run |
 |---|---|---|---|
-| period, both modes | 12.8 ns at ss_100C_1v60 with 5% OCV | setup slack +0.111 ns (R06 before the ECO: -0.267 ns) | R08 sign-off |
-| hold | no violation at ff_n40C_1v95 | +0.040 ns (R06: -0.037 ns) | R08 sign-off |
-| slew and capacitance | Liberty's and the SDC's limits | 532 pins over slew, 28 over capacitance at ss (miss) | R08 sign-off |
-| clock tree, lanes | insertion 3.0 ns, skew 0.5 ns | at most 2.213 and 0.259 ns at ss | R08, `make clock-tree` |
-| clock tree, core | insertion 3.5 ns, skew 0.7 ns | 6.850 and 2.576 ns at ss (miss) | R08, `make clock-tree` |
-| clock pins and port registers | 150 ps slew at tt, port registers within 0.5 ns of the mean | 623 ps, 1.152 ns at ss (miss) | R08 sign-off |
-| Gray bus delay and spread | 6.4 ns and 1.0 ns at both corners | at most 1.118 ns and 0.893 ns at ss | R08, `make gray-bus` |
-| SRAM address and mask slew | 0.04 ns in the view, held to 1.5 ns | 2.821 ns at ss, an estimate (miss) | R08, `make sram-pins` |
-| throughput | 16 samples a cycle | 16 (`bench_acq_samples_per_cycle`) | R08 sign-off |
-| full-record search | just over 1,024 cycles (goal at most 1,056) | 1,035 (`bench_search_record_cycles`) | R08 sign-off |
-| deskew output to SRAM write | at most 5 cycles | 4 cycles on all 688 paths | R08, `make fixed-latency` |
-| trigger port to segment record | at most 3 cycles | 3 cycles on all 1,920 paths | R08, `make fixed-latency` |
-| static IR drop | 3% per rail, fed at the met5 stripe ends | 0.16% (2.9 mV) at 103.6 mW | R08 sign-off |
-| routing, antennas, DRC, LVS | clean | 0 router violations, 0 antenna nets, 0 DRC, LVS pass | R08 sign-off |
-| outline | 1.3:1 at 45% starting utilization | 2977 x 2288 um core, 1.301:1, 45.1% | R06 |
-| utilization | no limit set | 49.8% after the ECO | R08, `make utilization` |
-| instances | about 37,000 (PATTERN_LENGTH 8 to 16) | 46,861 cells after synthesis at PATTERN_LENGTH 8 | R08 sign-off |
-| testbench | 90% lines and branches; mutants 85% and 70% | 100% and 100%; 83% (open) and 100% | R08 sign-off |
-| scan shift, four-state reset | every chain shifts; no control output unknown | pass, all twelve chains; pass | R08, own checks |
+| period, both modes | 12.8 ns at ss_100C_1v60 with 5% OCV | setup slack -0.590 ns (miss, gating checks) | R11 sign-off |
+| hold | no violation | -0.047 ns at tt, -0.005 ns at ff (miss, 3 paths) | R11 sign-off |
+| slew and capacitance | Liberty's and the SDC's limits | 179 and 4 pins over at ss (miss) | R11 sign-off |
+| clock tree, lanes | insertion 3.0 ns, skew 0.5 ns | at most 2.206 and 0.246 ns at ss | R11, `make clock-tree` |
+| clock tree, core | insertion 3.5 ns, skew 0.7 ns | 4.685 and 0.820 ns at ss (miss), 1.697 and 0.296 at ff | R11, `make clock-tree` |
+| clock pins and port registers | 150 ps at tt, port registers near the mean | 164 ps on 12 pins (miss); port skew pass | R11 sign-off |
+| Gray bus delay and spread | 6.4 ns and 1.0 ns | pass | R11, `make gray-bus` |
+| SRAM input slew | 0.25 ns at both corners (estimate) | 0.123 ns at ss, 0.054 ns at ff | R11, `make sram-pins` |
+| static IR drop | 3% per rail | 0.21% (3.8 mV) at 131.3 mW | R11 sign-off |
+| routing, antennas, DRC, LVS | clean | pass | R11 sign-off |
+| utilization | no limit set | 50.6%, 76,648 placed cells | R11 sign-off |
+| instances | about 37,000 (PATTERN_LENGTH 8 to 16) | 46,861 cells after synthesis at 8 | R11 sign-off |
+| testbench | 90% lines and branches; mutants 85% and 70% | 100% and 100%; 90% and 100% | R11 sign-off |
+| scan shift, four-state reset, fixed latencies | pass | pass | R11, own checks |
 
-The figures come from the runs recorded in `runs/` (R08 at commit `a480b56`); the table of runs is
+The figures come from the runs recorded in `runs/` (R11 at commit `e6f74fb`; the earlier R08 at `a480b56`); the table of runs is
 `runs/runs.rst`, and the clock tree and Gray bus figures are also in
 `doc/clock_and_gray_figures.rst`, which `make backend-report` writes from the measurement logs.
 The design is one flat level, so flat timing is the sign-off's own timing check. The SRAMs have a
