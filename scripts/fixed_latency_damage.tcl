@@ -43,6 +43,8 @@ if {$clock_net eq "NULL"} {
 set master [[ord::get_db] findMaster sky130_fd_sc_hd__dfxtp_1]
 set extra [odb::dbInst_create $block $master fixed_latency_extra]
 set delayed [odb::dbNet_create $block fixed_latency_extra_q]
+# The flow marks every SRAM input pin net dont_touch, so the damage clears the mark first.
+$data_net setDoNotTouch 0
 $pin disconnect
 [iterm_of $extra D] connect $data_net
 [iterm_of $extra CLK] connect $clock_net
