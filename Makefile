@@ -226,6 +226,8 @@ SRAM_LIB_VIEWS = $(foreach macro,sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1
 SC_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 SS_VIEW = VIEW_CORNER=ss_100C_1v60 VIEW_RCX=$(RCX_DIR)/rules.openrcx.sky130A.max.calibre \
 	VIEW_LIBS="$(SC_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIB_VIEWS)"
+TT_VIEW = VIEW_CORNER=tt_025C_1v80 VIEW_RCX=$(RCX_DIR)/rules.openrcx.sky130A.nom.calibre \
+	VIEW_LIBS="$(SC_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib $(SRAM_LIB_VIEWS)"
 FF_VIEW = VIEW_CORNER=ff_n40C_1v95 VIEW_RCX=$(RCX_DIR)/rules.openrcx.sky130A.min.calibre \
 	VIEW_LIBS="$(SC_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LIB_VIEWS)"
 .PHONY: views eco
@@ -240,8 +242,11 @@ eco: gds
 		$(call CHECK,scripts/views.tcl,eco_start_ss)
 	VIEW_DIR=$(ECO_START) VIEW_DB=$(RESULTS)/6_final.odb PROJECT_DIR=$(CURDIR) $(FF_VIEW) \
 		$(call CHECK,scripts/views.tcl,eco_start_ff)
+	VIEW_DIR=$(ECO_START) VIEW_DB=$(RESULTS)/6_final.odb PROJECT_DIR=$(CURDIR) $(TT_VIEW) \
+		$(call CHECK,scripts/views.tcl,eco_start_tt)
 	ECO_IN=$(RESULTS)/5_route.odb ECO_OUT=$(FINAL)/5_route.odb PROJECT_DIR=$(CURDIR) \
 		ECO_SPEF_SLOW=$(ECO_START)/shelf_acq_ss_100C_1v60.spef ECO_SPEF_FAST=$(ECO_START)/shelf_acq_ff_n40C_1v95.spef \
+		ECO_SPEF_TYP=$(ECO_START)/shelf_acq_tt_025C_1v80.spef \
 		$(call CHECK,scripts/eco.tcl,eco)
 	ECO_OUT=$(FINAL)/5_route.odb PROJECT_DIR=$(CURDIR) $(call CHECK,scripts/eco_clock_orphans.tcl,eco_clock_orphans)
 	$(ORFS) FLOW_VARIANT=eco KLAYOUT_TECH_FILE=$(KLAYOUT_TECH) do-finish do-gds

@@ -10,12 +10,15 @@ set_clock_uncertainty -setup 0.38 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
 # SCAN HELD LOW
-# scan_mode is held low. Sign-off also holds scan_en low (SCAN_PORTS=held) and times it in the
-# shift mode, while the flow leaves it free under the shift budget below, so that repair sees its
-# paths to every SCE pin.
+# Sign-off and the ECO (SCAN_PORTS=held) hold scan_mode and scan_en low; scan_en is timed in the
+# shift mode. The flow leaves scan_en free under the shift budget below, so that repair sees its
+# paths to every SCE pin. The flow leaves scan_mode free too, with no budget: held constant, its
+# net was skipped by port buffering and by repair, and run R11 signed off 3.59 ns of slew on it at
+# the reset bypass gates. Free and unconstrained, it has no timed path in the flow, and its net is
+# buffered and repaired for slew and capacitance like any other.
 set scan_held [expr {[info exists ::env(SCAN_PORTS)] && $::env(SCAN_PORTS) eq "held"}]
-set_case_analysis 0 [get_ports scan_mode]
 if {$scan_held} {
+    set_case_analysis 0 [get_ports scan_mode]
     set_case_analysis 0 [get_ports scan_en]
 }
 

@@ -1,12 +1,16 @@
-# HOLD AFTER GLOBAL ROUTE
-# Global-route parasitics and the antenna diodes left hold misses of up to 73 ps at the fast
-# corner, so hold alone is repaired here, with margin for the diodes that follow, and the new
-# buffers are routed incrementally.
+# SETUP AND HOLD AFTER GLOBAL ROUTE
+# Run R11 left setup at +0.040 ns after the tree with placement parasitics, -0.356 ns here on the
+# global routes and -0.590 ns at sign-off, all on the enables of segment_ctrl's clock gate copies
+# (a register-port decode that crosses from reg_block). Setup is therefore repaired here on the
+# global-route parasitics, with a margin for the diodes and detailed routes that follow. Hold
+# misses of up to 73 ps at the fast corner were seen here before, so hold is repaired after
+# setup, and the new buffers are routed incrementally.
 estimate_parasitics -global_routing
 global_route -start_incremental
+repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -repair_tns 100 -match_cell_footprint -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -match_cell_footprint -verbose
 detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_hold.rpt
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
 
 # ANTENNAS
 # The margin leaves room for the wires that detailed routing adds over the global routes.

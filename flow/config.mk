@@ -22,6 +22,9 @@ export ADDITIONAL_GDS = $(foreach macro,$(SRAM_MACROS),$(SRAM_KIT)/gds/$(macro).
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(SC_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIBS)
 export FAST_LIB_FILES = $(SC_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LIBS)
+# The ECO repairs hold at the typical corner as well, where sign-off found scan paths short in
+# run R11 that neither flow corner showed (scripts/eco.tcl).
+export TYP_LIB_FILES = $(SC_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib $(SRAM_LIBS)
 
 # CONSTRAINTS
 # SDC_FILE is unset by the clock tree stage, where the SDC is sourced again under FUNC_SDC.
@@ -79,7 +82,9 @@ export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/place.tcl
 export PLACE_DENSITY = 0.50
 export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN = 1
-export SETUP_SLACK_MARGIN = 0.05
+# Run R11 lost 0.40 ns of setup from the tree stage's placement parasitics to the global routes,
+# on the enables of the clock gate copies, so the tree stage's repair keeps that much margin.
+export SETUP_SLACK_MARGIN = 0.40
 
 # CLOCK TREE
 # The chains are stitched on the placed flops before the tree, so the tree and hold repair see the
@@ -99,9 +104,14 @@ export SKIP_REPORT_METRICS = 1
 
 # GLOBAL ROUTE
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
-# Setup repair at global route costs several incremental routes at this size, and the misses left
-# after the tree are scan_en's paths to SCE pins, so the stage only routes and repairs antennas.
+# The stock repair inside the stage is skipped: the hook repairs setup and hold on the global
+# routes itself, before the antenna diodes, with a margin of its own (flow/antennas.tcl).
 export SKIP_INCREMENTAL_REPAIR = 1
+# Run R11 lost 0.40 ns from global route to sign-off on its worst paths (diodes, detailed routes).
+export GRT_SETUP_MARGIN = 0.40
+# The ECO routes every net again after its hold repair: in run R11 a 0.05 ns margin there left
+# -0.005 ns at ff and -0.047 ns at tt at sign-off.
+export ECO_HOLD_MARGIN = 0.10
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/antennas.tcl
 # The stock repair inside the stage has no ratio margin, so the hook repairs instead.
 export SKIP_ANTENNA_REPAIR = 1

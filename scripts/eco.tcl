@@ -1,6 +1,9 @@
 # Timing and electrical ECO on the routed database, with the corners' extracted parasitics. New and
 # resized cells are legalized with every other cell locked, and the design is routed again.
 source $::env(SCRIPTS_DIR)/util.tcl
+# The ECO times the typical corner as well as the flow's two: sign-off found scan shift paths short
+# of hold at tt in run R11 (-0.047 ns) that neither flow corner showed.
+set ::env(CORNERS) "slow typ fast"
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_IN)
 set block [ord::get_db_block]
@@ -11,11 +14,13 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 # clock arrival, so the parasitics are read before the constraints, and again after their loads.
 set ::env(SCAN_PORTS) held
 read_spef -corner slow $::env(ECO_SPEF_SLOW)
+read_spef -corner typ $::env(ECO_SPEF_TYP)
 read_spef -corner fast $::env(ECO_SPEF_FAST)
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
 read_spef -corner slow $::env(ECO_SPEF_SLOW)
+read_spef -corner typ $::env(ECO_SPEF_TYP)
 read_spef -corner fast $::env(ECO_SPEF_FAST)
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
@@ -31,7 +36,7 @@ foreach inst [$block getInsts] {
 # REPAIR
 repair_design -slew_margin 20 -cap_margin 20 -match_cell_footprint -verbose
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -match_cell_footprint -verbose
-repair_timing -hold -hold_margin 0.05 -match_cell_footprint -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -match_cell_footprint -verbose
 
 # LEGALIZATION
 # Only new and resized cells may move. Only the cells locked here are released again: the taps
@@ -68,7 +73,7 @@ global_route -congestion_iterations 30 -verbose -congestion_report_file $::env(R
 # The repair above sized drivers for the old routes, and the fresh route and its antenna diodes
 # change their loads. Slew and capacitance are repaired again on the global routes, once before the
 # diodes and once after them, so that no diode lands on a net whose driver was too weak for it.
-proc repair_on_routes {label parasitics} {
+proc repair_on_routes {label parasitics {timing 0}} {
     set block [ord::get_db_block]
     estimate_parasitics -$parasitics
     set before [dict create]
@@ -77,6 +82,14 @@ proc repair_on_routes {label parasitics} {
     }
     global_route -start_incremental
     repair_design -slew_margin 20 -cap_margin 20 -match_cell_footprint -verbose
+    if {$timing} {
+        # The repair on the extracted parasitics above estimates every net that it changes from a
+        # wire load model (EST-0027), which in run R11 read -0.072 ns where sign-off then read
+        # -0.590. On the fresh global routes every net has an estimate, so setup and hold are
+        # repaired again here, before the diodes, with the flow's margins.
+        repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -repair_tns 100 -match_cell_footprint -verbose
+        repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -match_cell_footprint -verbose
+    }
     set locked {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
@@ -94,7 +107,7 @@ proc repair_on_routes {label parasitics} {
     estimate_parasitics -$parasitics
     report_check_types -max_slew -max_capacitance -violators -format end
 }
-repair_on_routes before_diodes global_routing
+repair_on_routes before_diodes global_routing 1
 repair_antennas -iterations 5 -ratio_margin 30
 # The antenna repair's jumpers and diodes leave the global-route parasitics inconsistent
 # (EST-0104), so the second repair estimates from placement.
