@@ -235,8 +235,15 @@ FF_VIEW = VIEW_CORNER=ff_n40C_1v95 VIEW_RCX=$(RCX_DIR)/rules.openrcx.sky130A.min
 # ECO
 # Slew, capacitance, setup and hold repair on the routed database with both corners' extracted
 # parasitics, then the flow's own fill, final report and GDS in the eco variant.
+# The ECO's GDS is a file target, so that the views and own checks that a make signoff runs after
+# sign-off read the database that was signed off and do not run the ECO again.
 ECO_START := $(WORK)/eco_start
+ECO_GDS := $(FINAL)/6_final.gds
 eco: gds
+	$(MAKE) --no-print-directory $(ECO_GDS)
+
+$(ECO_GDS): $(RESULTS)/6_final.odb $(RESULTS)/5_route.odb scripts/eco.tcl scripts/eco_clock_orphans.tcl \
+		scripts/views.tcl flow/config.mk constraints/func.sdc
 	mkdir -p $(FINAL)
 	VIEW_DIR=$(ECO_START) VIEW_DB=$(RESULTS)/6_final.odb PROJECT_DIR=$(CURDIR) $(SS_VIEW) \
 		$(call CHECK,scripts/views.tcl,eco_start_ss)
