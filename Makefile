@@ -112,6 +112,7 @@ CORE_INSERTION_MAX ?= 3.5
 CORE_SKEW_MAX ?= 0.7
 LANE_INSERTION_MAX ?= 3.0
 LANE_SKEW_MAX ?= 0.5
+CLOCK_PIN_SLEW_MAX ?= 150
 GRAY_DELAY_MAX ?= 6.4
 GRAY_SPREAD_MAX ?= 1.0
 UTILIZATION_MAX ?= 70
@@ -119,7 +120,7 @@ MEASURE = PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd SRAM_VIEW_DIR=$(WORK)/sra
 	SRAM_SLEW_MAX=$(SRAM_SLEW_MAX) \
 	MEASURE_SDC=$(CURDIR)/constraints/func.sdc MEASURE_PARASITICS=$(MEASURE_PARASITICS) \
 	CORE_INSERTION_MAX=$(CORE_INSERTION_MAX) CORE_SKEW_MAX=$(CORE_SKEW_MAX) \
-	LANE_INSERTION_MAX=$(LANE_INSERTION_MAX) LANE_SKEW_MAX=$(LANE_SKEW_MAX) \
+	LANE_INSERTION_MAX=$(LANE_INSERTION_MAX) LANE_SKEW_MAX=$(LANE_SKEW_MAX) CLOCK_PIN_SLEW_MAX=$(CLOCK_PIN_SLEW_MAX) \
 	GRAY_DELAY_MAX=$(GRAY_DELAY_MAX) GRAY_SPREAD_MAX=$(GRAY_SPREAD_MAX) UTILIZATION_MAX=$(UTILIZATION_MAX)
 MEASURE_DB ?= $(if $(filter 6_final,$(MEASURE_STAGE)),$(FINAL),$(RESULTS))/$(MEASURE_STAGE).odb
 MEASURE_LOGS := $(WORK)/measure
@@ -128,9 +129,13 @@ MEASURE_LOGS := $(WORK)/measure
 
 measure: clock-tree gray-bus utilization sram-pins
 
+# The clock tree is measured at the typical corner too, where the clock-pin slew limit applies.
+MEASURE_CORNERS_clock-tree = slow typical fast
+MEASURE_CORNERS_gray-bus = slow fast
+MEASURE_CORNERS_sram-pins = slow fast
 clock-tree gray-bus sram-pins:
 	mkdir -p $(MEASURE_LOGS)
-	for corner in slow fast; do \
+	for corner in $(MEASURE_CORNERS_$@); do \
 		$(MEASURE) MEASURE_DB=$(MEASURE_DB) MEASURE_CORNER=$$corner \
 			$(OPENROAD) scripts/$(subst -,_,$@).tcl 2>&1 | tee $(MEASURE_LOGS)/$@_$(MEASURE_STAGE)_$$corner.log \
 			|| status=1; \
@@ -143,11 +148,12 @@ utilization:
 # Each check is run once with a limit it cannot meet, and the target passes only when the check
 # fails on that limit.
 clock-tree-bad:
-	if $(MAKE) --no-print-directory clock-tree CORE_SKEW_MAX=0.001 MEASURE_LOGS=$(MEASURE_LOGS)/bad; then \
-		echo "clock-tree-bad: the check passed a skew limit of 1 ps"; exit 1; \
+	if $(MAKE) --no-print-directory clock-tree CORE_SKEW_MAX=0.001 CLOCK_PIN_SLEW_MAX=1 MEASURE_LOGS=$(MEASURE_LOGS)/bad; then \
+		echo "clock-tree-bad: the check passed a skew limit of 1 ps and a clock pin slew limit of 1 ps"; exit 1; \
 	fi
 	grep -q "^FAIL core_clk skew: .* limit 0.00" $(MEASURE_LOGS)/bad/clock-tree_$(MEASURE_STAGE)_slow.log
-	@echo "clock-tree-bad: the check refused a skew limit of 1 ps"
+	grep -q "^FAIL lane_clk0 clock pin slew: .* limit 1$$" $(MEASURE_LOGS)/bad/clock-tree_$(MEASURE_STAGE)_typical.log
+	@echo "clock-tree-bad: the check refused a skew limit of 1 ps and a clock pin slew limit of 1 ps"
 
 gray-bus-bad:
 	if $(MAKE) --no-print-directory gray-bus GRAY_SPREAD_MAX=0.001 MEASURE_LOGS=$(MEASURE_LOGS)/bad; then \
@@ -163,9 +169,12 @@ utilization-bad:
 	grep -q "^FAIL utilization: .* limit 10.0%" $(MEASURE_LOGS)/bad/utilization_$(MEASURE_STAGE).log
 	@echo "utilization-bad: the check refused a limit of 10%"
 
-# The report of clock tree and Gray bus figures is written from the measurement logs.
+# The report of clock tree and Gray bus figures is written from the measurement logs; REPORT_RUN
+# names the run that made them and REPORT_COMMIT its commit (the checkout's by default).
+REPORT_COMMIT ?= $(shell git rev-parse --short HEAD)
 backend-report:
-	tclsh scripts/backend_report.tcl $(MEASURE_LOGS) $(MEASURE_STAGE) doc/clock_and_gray_figures.rst
+	tclsh scripts/backend_report.tcl $(MEASURE_LOGS) $(MEASURE_STAGE) doc/clock_and_gray_figures.rst \
+		"$(REPORT_RUN)" "$(REPORT_COMMIT)"
 
 # The committed picture of the routed design, metals and macro outlines only.
 .PHONY: picture
@@ -193,7 +202,7 @@ ci: bench-ci
 # measure, each seen to fail once on a bad input. Every step runs, and the target fails if any did.
 SIGNOFF_OUT ?= build/signoff/shelf_acq
 OWN_CHECKS = clock-tree gray-bus sram-pins utilization scan-shift four-state-reset fixed-latency \
-	views-check model-check \
+	views-check model-check model-check-shift \
 	clock-tree-bad gray-bus-bad sram-pins-bad utilization-bad scan-shift-bad four-state-reset-bad \
 	fixed-latency-bad views-check-bad views-missing-input
 .PHONY: signoff power-sources own-checks

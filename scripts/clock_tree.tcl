@@ -13,7 +13,9 @@ set macro_clock_pins [get_pins -of_objects [get_cells -filter "ref_name =~ sky13
 
 puts "Insertion is the largest late arrival of a rising edge at the clock's sinks (the mean is shown too)."
 puts "Skew is the largest minus the smallest of those arrivals."
-puts [format "%-10s %6s %9s %9s %9s %9s  %s" clock sinks min_ns mean_ns max_ns skew_ns "latest sink"]
+puts "Slew is the largest transition at those sinks' clock pins; its limit is judged at the typical corner."
+puts [format "%-10s %6s %9s %9s %9s %9s %8s %5s  %s" clock sinks min_ns mean_ns max_ns skew_ns slew_ps over "latest sink"]
+set slew_limit $::env(CLOCK_PIN_SLEW_MAX)
 foreach clock {core_clk lane_clk0 lane_clk1 lane_clk2 lane_clk3} {
     set pins [all_registers -clock [get_clocks $clock] -clock_pins -edge_triggered]
     if {$clock eq "core_clk"} {
@@ -22,7 +24,18 @@ foreach clock {core_clk lane_clk0 lane_clk1 lane_clk2 lane_clk3} {
     set arrivals {}
     set latest ""
     set latest_time ""
+    set slew_high 0.0
+    set slew_pin ""
+    set slew_over 0
     foreach pin $pins {
+        set slew [expr {1000.0 * [get_property $pin slew_max]}]
+        if {$slew > $slew_high} {
+            set slew_high $slew
+            set slew_pin [get_full_name $pin]
+        }
+        if {$slew > $slew_limit} {
+            incr slew_over
+        }
         set time [get_property $pin arrival_max_rise]
         if {![string is double -strict $time] || abs($time) > 1e6} {
             verdict 0 $clock "no arrival of $clock at [get_full_name $pin]"
@@ -46,7 +59,10 @@ foreach clock {core_clk lane_clk0 lane_clk1 lane_clk2 lane_clk3} {
     }
     set mean [expr {$total / [llength $arrivals]}]
     set skew [expr {$high - $low}]
-    puts [format "%-10s %6d %9.3f %9.3f %9.3f %9.3f  %s" $clock [llength $arrivals] $low $mean $high $skew $latest]
+    puts [format "%-10s %6d %9.3f %9.3f %9.3f %9.3f %8.1f %5d  %s" $clock [llength $arrivals] $low $mean $high $skew \
+        $slew_high $slew_over $latest]
+    puts [format "figure clock_pin_slew_%s_%s_ps %.1f" $clock $corner $slew_high]
+    puts [format "figure clock_pins_over_%s_%s %d" $clock $corner $slew_over]
     puts [format "figure clock_insertion_%s_%s_ns %.3f" $clock $corner $high]
     puts [format "figure clock_insertion_mean_%s_%s_ns %.3f" $clock $corner $mean]
     puts [format "figure clock_skew_%s_%s_ns %.3f" $clock $corner $skew]
@@ -54,6 +70,10 @@ foreach clock {core_clk lane_clk0 lane_clk1 lane_clk2 lane_clk3} {
     lassign [dict get $limits [expr {$clock eq "core_clk" ? "core_clk" : "lane_clk"}]] insertion_limit skew_limit
     verdict [expr {$high <= $insertion_limit}] "$clock insertion" [format "%.3f ns at %s, limit %.2f" $high $corner $insertion_limit]
     verdict [expr {$skew <= $skew_limit}] "$clock skew" [format "%.3f ns at %s, limit %.2f" $skew $corner $skew_limit]
+    if {$corner eq "typical"} {
+        verdict [expr {$slew_over == 0}] "$clock clock pin slew" [format "%.1f ps at %s on %s, %d of %d pins over, limit %.0f" \
+            $slew_high $corner $slew_pin $slew_over [llength $pins] $slew_limit]
+    }
 }
 
 finish "CLOCK TREE $corner"

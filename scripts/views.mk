@@ -28,7 +28,7 @@ VIEW_MODELS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(V
 VIEW_SDCS := $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/shelf_acq_$(mode).sdc)
 VIEW_FILES := $(VIEW_DIR)/shelf_acq.gds $(VIEW_LAYOUT) $(VIEW_SPEFS) $(VIEW_MODELS) $(VIEW_SDCS)
 
-.PHONY: view-files views-check views-check-bad model-check views-missing-input
+.PHONY: view-files views-check views-check-bad model-check model-check-shift model-report views-missing-input
 
 view-files: $(VIEW_FILES)
 	ls -l $(VIEW_FILES)
@@ -102,6 +102,15 @@ model-check: $(VIEW_DIR)/shelf_acq.lef $(VIEW_SDCS) $(VIEW_MODELS)
 	cat $(foreach corner,$(VIEW_CORNERS),$(VIEW_CHECK_DIR)/$(MODEL_CHECK_MODE)_$(corner)/table.txt) \
 		> $(VIEW_CHECK_DIR)/model_check_$(MODEL_CHECK_MODE).txt || status=1; \
 	exit $$status
+
+# The shift mode's model is checked the same way.
+model-check-shift:
+	$(MAKE) --no-print-directory model-check MODEL_CHECK_MODE=shift
+
+# The report of both modes' model check tables; REPORT_RUN names the run that made them.
+model-report:
+	tclsh scripts/model_report.tcl $(VIEW_CHECK_DIR) doc/model_check_figures.rst \
+		"$(REPORT_RUN)" "$(REPORT_COMMIT)"
 
 # Each check is run once on a damaged input and passes only when the check fails on it. The
 # damaged GDS has the 512x32 SRAM cell emptied and the 256x32 one referenced without a definition,
