@@ -16,6 +16,9 @@ R05  clock tree trials         \-        \-      \-         \-        \-   \-   
 R06  GDS, whole sign-off       -0.267    -1.303  -0.037     0         0    650,017              69,590
 R07  ECO, first attempts       met       0       met        0         0    \-                   \-
 R08  ECO, whole sign-off       +0.111    0       +0.040     0         0    664,795              74,670
+R09  clock tree trials         \-        \-      \-         \-        \-   \-                   \-
+R10  tree stage (stopped)      +0.239    \-      +0.069     \-        \-   \-                   \-
+R11  ECO, whole sign-off       -0.590    -53.52  -0.005     0         0    720,355              76,648
 ===  ========================  ========  ======  =========  ========  ===  ===================  ======
 
 * R01: first synthesis and the choice of PATTERN_LENGTH.
@@ -28,5 +31,10 @@ R08  ECO, whole sign-off       +0.111    0       +0.040     0         0    664,7
 
 * R07: the scripted ECO's first attempts (constraint order, incremental routing, released taps).
 * R08: the ECO that closed setup, hold and antennas, and the second whole sign-off run.
+* R09: core clock tree trials on R08's placement: split clock gates and the tree of our own.
+* R10: first full run with the SRAM pin drivers and the core tree of our own, stopped in detailed
+  routing after the clock review (figures at the tree stage).
+* R11: R10's placement with the reviewed tree, to GDS, the ECO and the third whole sign-off run
+  (hold -0.047 ns at tt as well); R10 and R11 share ``r10_r11_full_pass.rst``.
 
 The RTL freeze is recorded in ``rtl_freeze.rst``.
