@@ -251,7 +251,7 @@ ECO_GDS := $(FINAL)/6_final.gds
 eco: gds
 	$(MAKE) --no-print-directory $(ECO_GDS)
 
-$(ECO_GDS): $(RESULTS)/6_final.odb $(RESULTS)/5_route.odb scripts/eco.tcl scripts/eco_clock_orphans.tcl \
+$(ECO_GDS): $(RESULTS)/6_final.odb $(RESULTS)/5_route.odb scripts/eco.tcl scripts/eco_clock_orphans.tcl flow/antenna_repair.tcl \
 		scripts/views.tcl flow/config.mk constraints/func.sdc
 	mkdir -p $(FINAL)
 	VIEW_DIR=$(ECO_START) VIEW_DB=$(RESULTS)/6_final.odb PROJECT_DIR=$(CURDIR) $(SS_VIEW) \

@@ -14,7 +14,8 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 
 # ANTENNAS
 # The margin leaves room for the wires that detailed routing adds over the global routes.
-repair_antennas -iterations 5 -ratio_margin 30
+source [file join [file dirname [info script]] antenna_repair.tcl]
+repair_antennas_on_kept_nets -iterations 5 -ratio_margin 30
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 write_guides $::env(RESULTS_DIR)/route.guide

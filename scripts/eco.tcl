@@ -7,6 +7,16 @@ set ::env(CORNERS) "slow typ fast"
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_IN)
 set block [ord::get_db_block]
+# Every SRAM input pin net keeps its dont_touch mark through the ECO's repair (flow/sram_drivers.tcl);
+# the marks are set again here in case a stage before has lifted them.
+set kept 0
+foreach inst [$block getInsts] {
+    if {[string match *sram_driver_* [$inst getName]]} {
+        [[$inst findITerm X] getNet] setDoNotTouch 1
+        incr kept
+    }
+}
+puts "eco: dont_touch set on the pin nets of $kept SRAM pin drivers"
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # TIMING
@@ -108,7 +118,8 @@ proc repair_on_routes {label parasitics {timing 0}} {
     report_check_types -max_slew -max_capacitance -violators -format end
 }
 repair_on_routes before_diodes global_routing 1
-repair_antennas -iterations 5 -ratio_margin 30
+source $::env(PROJECT_DIR)/flow/antenna_repair.tcl
+repair_antennas_on_kept_nets -iterations 5 -ratio_margin 30
 # The antenna repair's jumpers and diodes leave the global-route parasitics inconsistent
 # (EST-0104), so the second repair estimates from placement.
 repair_on_routes after_diodes placement
@@ -117,7 +128,7 @@ check_placement -verbose
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1]
 detailed_route {*}$route_args
 for {set round 1} {$round <= 5 && [check_antennas]} {incr round} {
-    repair_antennas
+    repair_antennas_on_kept_nets
     detailed_route {*}$route_args
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
