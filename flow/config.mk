@@ -116,5 +116,8 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/antennas.tcl
 # The stock repair inside the stage has no ratio margin, so the hook repairs instead.
 export SKIP_ANTENNA_REPAIR = 1
 
+# DETAILED ROUTE
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/detail_route.tcl
+
 # FINISH
 export USE_FILL = 1
