@@ -123,7 +123,8 @@ We build the tree in four parts, all as flow hooks that find the root, gates and
   (``clkbuf_16``) drives one wire into its tap net. The branches of a level are equally long.
 * The tree builder adds the local tree of each tap net alone (``-clk_nets``), with clusters of 25
   within 80 um. Registers that it leaves on an inner buffer, or on a leaf net wider than 250 um,
-  get a leaf buffer of their own.
+  get a leaf buffer of their own, and a leaf buffer more than 250 um from a compact group of its
+  registers moves to their centre (run R13).
 * A balance pass then brings the latest sink of every tap net up to the latest tap's with
   ``clkbuf_16`` stages at the feed buffer (0.21 ns each, rounded down), and every leaf driver whose
   registers come in more than 0.15 ns early gets clock delay cells ahead of it (0.2 to 0.85 ns at

@@ -3,7 +3,9 @@
 # also drives the next level, and some leaf nets spread their registers over several hundred
 # microns. Those registers see long wires (up to 0.28 ns of slew at the typical corner). Each such
 # group is cut into compact parts of at most 250 um, and every part gets a leaf buffer of its own
-# at its centre. The lane trees meet their targets as built and are left alone.
+# at its centre. A leaf buffer whose registers form one compact group but lie more than 250 um
+# from it moves to their centre instead. The lane trees meet their targets as built and are left
+# alone.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set leaf_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
@@ -29,6 +31,7 @@ proc compact_groups {points span} {
 }
 
 set added 0
+set moved 0
 foreach inst [$block getInsts] {
     if {![string match clkbuf_*core_clk_feed_* [$inst getName]] || [[$inst getMaster] getName] ne "sky130_fd_sc_hd__clkbuf_16"} {
         continue
@@ -52,6 +55,20 @@ foreach inst [$block getInsts] {
     }
     set groups [compact_groups $registers $leaf_span]
     if {$branches == 0 && [llength $groups] == 1} {
+        # A compact group can still hang far from its buffer (R12: 14 registers 230 to 455 um west
+        # of theirs, 159 ps at tt). The buffer then moves to the group's centre, which keeps the
+        # number of stages and lengthens only the wire to the buffer's own input pin.
+        set box [$inst getBBox]
+        set bx [expr {([$box xMin] + [$box xMax]) / 2}]
+        set by [expr {([$box yMin] + [$box yMax]) / 2}]
+        set reach [tcl::mathfunc::max {*}[lmap point $registers {expr {abs([lindex $point 0] - $bx) + abs([lindex $point 1] - $by)}}]]
+        if {$reach > $leaf_span} {
+            set x [expr {[::tcl::mathop::+ {*}[lmap point $registers {lindex $point 0}]] / [llength $registers]}]
+            set y [expr {[::tcl::mathop::+ {*}[lmap point $registers {lindex $point 1}]] / [llength $registers]}]
+            $inst setLocation [expr {$x - [$leaf_master getWidth] / 2}] [expr {$y - [$leaf_master getHeight] / 2}]
+            $inst setPlacementStatus PLACED
+            incr moved
+        }
         continue
     }
     set index 0
@@ -75,4 +92,4 @@ foreach inst [$block getInsts] {
     }
 }
 global_connect
-puts "clock_leaves: $added leaf buffers added for registers on inner or wide tree nets"
+puts "clock_leaves: $added leaf buffers added for registers on inner or wide tree nets, $moved buffers moved to their registers"
