@@ -6,16 +6,24 @@ read_db $::env(ECO_OUT)
 set block [ord::get_db_block]
 source $::env(PLATFORM_DIR)/setRC.tcl
 
+# The fillers go first and only signal nets are compared: taken before the fillers' removal, the
+# counts changed on the supply nets alone, and run R12 routed again with no pin joined and stopped
+# on two reset pins without an access point (DRT-1231).
+remove_fillers
 set before [dict create]
 foreach net [$block getNets] {
-    dict set before [$net getName] [llength [$net getITerms]]
+    if {![$net isSpecial]} {
+        dict set before [$net getName] [llength [$net getITerms]]
+    }
 }
-remove_fillers
 global_route -start_incremental
 source $::env(PROJECT_DIR)/flow/clock_orphans.tcl
 set changed {}
 foreach net [$block getNets] {
-    if {[llength [$net getITerms]] != [dict get $before [$net getName]]} {
+    if {[$net isSpecial]} {
+        continue
+    }
+    if {![dict exists $before [$net getName]] || [llength [$net getITerms]] != [dict get $before [$net getName]]} {
         lappend changed $net
     }
 }
