@@ -163,7 +163,8 @@ integrator must keep in mind:
 
 The block's port budgets count from the mean clock arrival at its registers. At the top, the same
 budget is an input delay larger by the block's mean arrival, and an output delay smaller by it, both
-against the clock at the block's pin.
+against the clock at the block's pin. The table gives run R08's arrivals; the closing run's
+mean arrivals at ss are in the report *Clock tree and Gray bus figures*.
 
 ==========  ============  ============  ============  =====================================
 clock       mean ss (ns)  mean tt (ns)  mean ff (ns)  model insertion ss, min to max (ns)
@@ -191,12 +192,15 @@ corner's SPEF. Both sides are timed once with the SDC's 5% derates and once with
 The check fails when the abstract and the model disagree on a pin or a direction, when a supply is
 not a power or ground pin of the model, or when a group is timed on one side only.
 
-The block's side agrees with the sign-off of run R08: a mean ``core_clk`` arrival of 5.372 ns at
-ss (sign-off 5.375 ns), and 0.040 ns of hold slack on ``ro_data`` at ff, equal to the sign-off's
-worst hold slack (0.0397 ns).
+The tables of a run, for both modes at ss, tt and ff, go into the report *Model check
+figures*, which ``make model-report`` writes from the check's own tables. The summary and the tables
+below are from run R08 (commit ``a480b56``), where the block's side agreed with that run's sign-off:
+a mean ``core_clk`` arrival of 5.372 ns at ss (sign-off 5.375 ns), and 0.040 ns of hold slack on
+``ro_data`` at ff, equal to the sign-off's worst hold slack (0.0397 ns). They show how the model
+departs from the block; the report for the closing run R12 is not yet generated.
 
 The differences are model less block, so a positive figure means that the model is optimistic.
-In the functional mode the differences range over the port groups as follows:
+In the functional mode of run R08 the differences range over the port groups as follows:
 
 ======  ================  ===============  ===============  ================  ===============
 corner  derates           input setup      input hold       output setup      output hold

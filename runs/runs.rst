@@ -19,6 +19,8 @@ R08  ECO, whole sign-off       +0.111    0       +0.040     0         0    664,7
 R09  clock tree trials         \-        \-      \-         \-        \-   \-                   \-
 R10  tree stage (stopped)      +0.239    \-      +0.069     \-        \-   \-                   \-
 R11  ECO, whole sign-off       -0.590    -53.52  -0.005     0         0    720,355              76,648
+R12  ECO, whole sign-off       +0.092    0       +0.079     0         0    719,848              \-
+R13  tree trial, route         +0.133    \-      +0.055     0         0    \-                   \-
 ===  ========================  ========  ======  =========  ========  ===  ===================  ======
 
 * R01: first synthesis and the choice of PATTERN_LENGTH.
@@ -36,5 +38,9 @@ R11  ECO, whole sign-off       -0.590    -53.52  -0.005     0         0    720,3
   routing after the clock review (figures at the tree stage).
 * R11: R10's placement with the reviewed tree, to GDS, the ECO and the third whole sign-off run
   (hold -0.047 ns at tt as well); R10 and R11 share ``r10_r11_full_pass.rst``.
+* R12: the closing run, ``make signoff`` from a clean checkout: setup and hold met in both modes at
+  every corner; clock-pin slew, slew and capacitance, and core insertion open.
+* R13: tree trial on R12's placement, the leaf buffer move, routed without an ECO (figures at
+  global route; clock-pin slew at tt after routing 143.5 ps). R12 and R13 share ``r12_r13.rst``.
 
 The RTL freeze is recorded in ``rtl_freeze.rst``.

@@ -10,46 +10,59 @@ sky130 SRAM macros, taken through OpenROAD-flow-scripts to GDS.
 
 ![Routed design](doc/images/routed.png)
 
-The picture is the routed design after the ECO of run R08 (metals and macro outlines): the eight
+The picture is the routed design after the ECO of run R12 (metals and macro outlines, `make picture`): the eight
 banks in two columns by four rows with their facing channels, the lane buffers on the west edge,
 the pattern-match array and the two display banks in the east region, readout and registers by the
 east pins.
 
 ## Status
 
-The design is **not signed off**. The closing run R11 (commit `e6f74fb`, whole sign-off run, views
-and own checks; `runs/r10_r11_full_pass.rst`) builds the core clock tree of our own, gives every
-SRAM input its own driver and times `scan_en` in the shift mode. It ended in SIGNOFF FAIL on setup
-(clock gating checks of the split gates), three hold paths, 12 clock pins over 150 ps and the
-`scan_mode` net's slew; each stays open in `signoff/pending` with its figure. Gate-level simulation,
-equivalence, crossings, routing, antennas, IR drop, DRC and LVS pass, and mutants are at 27 of 30.
+The design is **not signed off**. The closing run R12 (`make signoff` from a clean checkout: flow
+at commit `1566c8b`, ECO, sign-off run, views and own checks at `ff3b0aa` and `a107790`;
+`runs/r12_r13.rst`) meets setup and hold in both modes at ss, tt and ff for the first time since
+R08 (+0.092 ns of setup at ss, +0.079 ns of hold at ff), with gate-level simulation, equivalence,
+crossings, routing, antennas, IR drop, DRC and LVS passing and mutants at 27 of 30. Its sign-off run
+ended in SIGNOFF FAIL only because the setup and hold rows of the pending list had nothing left
+under them (they are removed since). Three misses stay open in `signoff/pending`, each with its
+figure and cause:
+
+* clock-pin slew at tt, 171.9 ps on 14 pins of one core leaf net against 150 ps; the tree change
+  made after R12 gave 143.5 ps with no pin over on the routed tree trial R13, not yet signed off;
+* slew and capacitance at ss, 180 and 3 pins over, on a few repeater nets that the antenna repair
+  loaded with 24 to 46 diodes each;
+* `core_clk` insertion, 4.309 ns at ss against 3.5 ns (skew 0.680 ns, within 0.7 ns), after the
+  three attempts of runs R05, R09 and R11.
+
+Release 1.0 is not made: the sign-off's release bar admits no open item, and three are open. The
+views of R12 are built (`make views`) and stand as the hand-off candidate of commit `a107790`;
+their read-back checks were still running when R12 was recorded and are not read here.
 
 ![Core clock tree](doc/images/core_clk_tree.png)
 
 | target | specification | measured | run |
 |---|---|---|---|
-| period, both modes | 12.8 ns at ss_100C_1v60 with 5% OCV | setup slack -0.590 ns (miss, gating checks) | R11 sign-off |
-| hold | no violation | -0.047 ns at tt, -0.005 ns at ff (miss, 3 paths) | R11 sign-off |
-| slew and capacitance | Liberty's and the SDC's limits | 179 and 4 pins over at ss (miss) | R11 sign-off |
-| clock tree, lanes | insertion 3.0 ns, skew 0.5 ns | at most 2.206 and 0.246 ns at ss | R11, `make clock-tree` |
-| clock tree, core | insertion 3.5 ns, skew 0.7 ns | 4.685 and 0.820 ns at ss (miss), 1.697 and 0.296 at ff | R11, `make clock-tree` |
-| clock pins and port registers | 150 ps at tt, port registers near the mean | 164 ps on 12 pins (miss); port skew pass | R11 sign-off |
-| Gray bus delay and spread | 6.4 ns and 1.0 ns | pass | R11, `make gray-bus` |
-| SRAM input slew | 0.25 ns at both corners (estimate) | 0.123 ns at ss, 0.054 ns at ff | R11, `make sram-pins` |
-| static IR drop | 3% per rail | 0.21% (3.8 mV) at 131.3 mW | R11 sign-off |
-| routing, antennas, DRC, LVS | clean | pass | R11 sign-off |
-| utilization | no limit set | 50.6%, 76,648 placed cells | R11 sign-off |
-| instances | about 37,000 (PATTERN_LENGTH 8 to 16) | 46,861 cells after synthesis at 8 | R11 sign-off |
-| testbench | 90% lines and branches; mutants 85% and 70% | 100% and 100%; 90% and 100% | R11 sign-off |
-| scan shift, four-state reset, fixed latencies | pass | pass | R11, own checks |
+| period, both modes | 12.8 ns at ss_100C_1v60 with 5% OCV | setup slack +0.092 ns at ss (func), +0.602 ns (shift) | R12 sign-off |
+| hold | no violation | +0.079 ns at ff, +0.153 ns at tt | R12 sign-off |
+| slew and capacitance | Liberty's and the SDC's limits | 180 and 3 pins over at ss (miss) | R12 sign-off |
+| clock tree, lanes | insertion 3.0 ns, skew 0.5 ns | at most 2.211 and 0.196 ns at ss | R12, `make clock-tree` |
+| clock tree, core | insertion 3.5 ns, skew 0.7 ns | 4.309 ns (miss) and 0.680 ns at ss, 1.555 and 0.213 at ff | R12, `make clock-tree` |
+| clock pins and port registers | 150 ps at tt, port registers near the mean | 171.9 ps on 14 pins (miss); port skew pass | R12 sign-off |
+| Gray bus delay and spread | 6.4 ns and 1.0 ns | at most 1.131 and 0.848 ns at ss | R12, `make gray-bus` |
+| SRAM input slew | 0.25 ns at both corners (estimate) | 0.123 ns at ss, 0.054 ns at ff | R12, `make sram-pins` |
+| static IR drop | 3% per rail | pass, at 130.4 mW | R12 sign-off |
+| routing, antennas, DRC, LVS | clean | pass | R12 sign-off |
+| utilization | no limit set | 50.61% | R12, `make utilization` |
+| instances | about 37,000 (PATTERN_LENGTH 8 to 16) | 46,861 cells after synthesis at 8 | R12 sign-off |
+| testbench | 90% lines and branches; mutants 85% and 70% | pass; 27 of 30 | R12 sign-off |
+| scan shift, four-state reset, fixed latencies | pass | scan shift pass; the others not read (still running when R12 was recorded) | R12, own checks |
 
-The figures come from the runs recorded in `runs/` (R11 at commit `e6f74fb`; the earlier R08 at `a480b56`); the table of runs is
-`runs/runs.rst`, and the clock tree and Gray bus figures are also in
-`doc/clock_and_gray_figures.rst`, which `make backend-report` writes from the measurement logs.
-The design is one flat level, so flat timing is the sign-off's own timing check. The SRAMs have a
-typical timing view only, so every path through them is an estimate; readout reads on port 0 use
-a half-cycle capture that rests on that view (review rows R7 and C1), with 0.114 ns of setup slack
-at ss after the ECO.
+The figures come from the runs recorded in `runs/` (R12 as above; R11 at `e6f74fb`, R08 at
+`a480b56`); the table of runs is `runs/runs.rst`, and the clock tree and Gray bus figures are also
+in `doc/clock_and_gray_figures.rst`, which `make backend-report` writes from the measurement logs. The timing model's check is written
+by `make model-report` (not yet generated from R12). The design is
+one flat level, so flat timing is the sign-off's own timing check. The SRAMs have a typical timing
+view only, so every path through them is an estimate; readout reads on port 0 use a half-cycle
+capture that rests on that view (review rows R7 and C1).
 
 The checks that the sign-off command does not make are the project's own: the clock tree, Gray bus,
 SRAM pin and utilization measurements, the scan shift simulation, the four-state reset check and
