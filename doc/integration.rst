@@ -197,7 +197,7 @@ figures*, which ``make model-report`` writes from the check's own tables. The su
 below are from run R08 (commit ``a480b56``), where the block's side agreed with that run's sign-off:
 a mean ``core_clk`` arrival of 5.372 ns at ss (sign-off 5.375 ns), and 0.040 ns of hold slack on
 ``ro_data`` at ff, equal to the sign-off's worst hold slack (0.0397 ns). They show how the model
-departs from the block; the report for the closing run R12 is not yet generated.
+departs from the block; the report holds the closing run R12's own figures.
 
 The differences are model less block, so a positive figure means that the model is optimistic.
 In the functional mode of run R08 the differences range over the port groups as follows:

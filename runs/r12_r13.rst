@@ -152,6 +152,8 @@ Own checks (R12)
 0.680 ns of skew at ss, 2.394 and 0.354 ns at tt with 171.9 ps of clock-pin slew on 14 pins
 (miss), 1.555 and 0.213 ns at ff; every lane tree within 2.211 and 0.196 ns at ss. Gray buses at
 most 1.131 ns of delay and 0.848 ns of spread at ss; SRAM input pins 0.123 ns at ss and 0.054 ns at
-ff (estimates); utilization 50.61%; the scan shift simulation passed on its chains. The own checks
-were still running (four-state reset, fixed latencies, the view and model checks and the -bad
-twins) when this record was written, and their results are not read here.
+ff (estimates); utilization 50.61%. The scan shift simulation, the four-state reset check, the fixed latencies,
+the view checks and the model checks of both modes passed, and every -bad twin refused its damaged
+input, ``fixed-latency-bad`` included (bank 5's ``din0[7]`` and ``trig_pos[2]``). ``make
+own-checks`` therefore failed on ``clock-tree`` alone. The model check's tables are in the report
+*Model check figures* (``make model-report``).

@@ -34,8 +34,8 @@ figure and cause:
   three attempts of runs R05, R09 and R11.
 
 Release 1.0 is not made: the sign-off's release bar admits no open item, and three are open. The
-views of R12 are built (`make views`) and stand as the hand-off candidate of commit `a107790`;
-their read-back checks were still running when R12 was recorded and are not read here.
+views of R12 are built and read back (`make views views-check model-check model-check-shift`,
+all passing) and stand as the hand-off candidate of commit `a107790`.
 
 ![Core clock tree](doc/images/core_clk_tree.png)
 
@@ -54,12 +54,12 @@ their read-back checks were still running when R12 was recorded and are not read
 | utilization | no limit set | 50.61% | R12, `make utilization` |
 | instances | about 37,000 (PATTERN_LENGTH 8 to 16) | 46,861 cells after synthesis at 8 | R12 sign-off |
 | testbench | 90% lines and branches; mutants 85% and 70% | pass; 27 of 30 | R12 sign-off |
-| scan shift, four-state reset, fixed latencies | pass | scan shift pass; the others not read (still running when R12 was recorded) | R12, own checks |
+| scan shift, four-state reset, fixed latencies | pass | pass, and every -bad twin refused its damaged input | R12, own checks |
 
 The figures come from the runs recorded in `runs/` (R12 as above; R11 at `e6f74fb`, R08 at
 `a480b56`); the table of runs is `runs/runs.rst`, and the clock tree and Gray bus figures are also
-in `doc/clock_and_gray_figures.rst`, which `make backend-report` writes from the measurement logs. The timing model's check is written
-by `make model-report` (not yet generated from R12). The design is
+in `doc/clock_and_gray_figures.rst`, which `make backend-report` writes from the measurement logs, and the timing model's check of R12
+in `doc/model_check_figures.rst` (`make model-report`). The design is
 one flat level, so flat timing is the sign-off's own timing check. The SRAMs have a typical timing
 view only, so every path through them is an estimate; readout reads on port 0 use a half-cycle
 capture that rests on that view (review rows R7 and C1).
