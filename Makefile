@@ -248,6 +248,11 @@ FF_VIEW = VIEW_CORNER=ff_n40C_1v95 VIEW_RCX=$(RCX_DIR)/rules.openrcx.sky130A.min
 # sign-off read the database that was signed off and do not run the ECO again.
 ECO_START := $(WORK)/eco_start
 ECO_GDS := $(FINAL)/6_final.gds
+# The ECO splits signal wires longer than this (um) when it repairs on its fresh global routes.
+# The tool's own bound for sky130hd is 3,160 um; on R12's routed database 400 um split 2,124 nets
+# with 2,594 buffers (739 nets at 600 um, which would have left two of R12's three diode-laden nets
+# of 500 to 760 um whole). The Gray pointer nets are all under 100 um and are not split.
+ECO_MAX_WIRE_LENGTH ?= 400
 eco: gds
 	$(MAKE) --no-print-directory $(ECO_GDS)
 
@@ -261,6 +266,8 @@ $(ECO_GDS): $(RESULTS)/6_final.odb $(RESULTS)/5_route.odb scripts/eco.tcl script
 	VIEW_DIR=$(ECO_START) VIEW_DB=$(RESULTS)/6_final.odb PROJECT_DIR=$(CURDIR) $(TT_VIEW) \
 		$(call CHECK,scripts/views.tcl,eco_start_tt)
 	ECO_IN=$(RESULTS)/5_route.odb ECO_OUT=$(FINAL)/5_route.odb PROJECT_DIR=$(CURDIR) \
+		ECO_MAX_WIRE_LENGTH=$(ECO_MAX_WIRE_LENGTH) ECO_DIODE_CELL=sky130_fd_sc_hd__diode_2 \
+		ECO_RCX_RULES=$(RCX_DIR)/rules.openrcx.sky130A.max.calibre \
 		ECO_SPEF_SLOW=$(ECO_START)/shelf_acq_ss_100C_1v60.spef ECO_SPEF_FAST=$(ECO_START)/shelf_acq_ff_n40C_1v95.spef \
 		ECO_SPEF_TYP=$(ECO_START)/shelf_acq_tt_025C_1v80.spef \
 		$(call CHECK,scripts/eco.tcl,eco)

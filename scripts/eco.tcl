@@ -76,6 +76,19 @@ foreach net [$block getNets] {
         odb::dbWire_destroy [$net getWire]
     }
 }
+# The antenna diodes in the database were placed for the routes just destroyed. Kept, they stay on
+# their nets while the repair below adds diodes for the new routes: in run R12 the net
+# bank4/net13737 ended with 46 diodes from six rounds (11 of them from the flow's route stage), and
+# its buf_4 drove 385 fF against 353 fF at sign-off. They are removed, and the new routes get their
+# own.
+set diodes 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $::env(ECO_DIODE_CELL)} {
+        odb::dbInst_destroy $inst
+        incr diodes
+    }
+}
+puts "eco: $diodes antenna diodes of the old routes removed"
 source $::env(PROJECT_DIR)/flow/global_route.tcl
 global_route -congestion_iterations 30 -verbose -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
@@ -83,6 +96,10 @@ global_route -congestion_iterations 30 -verbose -congestion_report_file $::env(R
 # The repair above sized drivers for the old routes, and the fresh route and its antenna diodes
 # change their loads. Slew and capacitance are repaired again on the global routes, once before the
 # diodes and once after them, so that no diode lands on a net whose driver was too weak for it.
+# Both rounds also split wires longer than ECO_MAX_WIRE_LENGTH (flow/config.mk), since a long
+# single wire is what the antenna repair loads with diodes round after round: each of the three
+# nets over the limits in run R12 was one buffer driving 500 to 760 um of wire to a pin with 24 to
+# 46 diodes around it.
 proc repair_on_routes {label parasitics {timing 0}} {
     set block [ord::get_db_block]
     estimate_parasitics -$parasitics
@@ -91,7 +108,8 @@ proc repair_on_routes {label parasitics {timing 0}} {
         dict set before [$inst getName] [[$inst getMaster] getName]
     }
     global_route -start_incremental
-    repair_design -slew_margin 20 -cap_margin 20 -match_cell_footprint -verbose
+    repair_design -slew_margin 20 -cap_margin 20 -max_wire_length $::env(ECO_MAX_WIRE_LENGTH) \
+        -match_cell_footprint -verbose
     if {$timing} {
         # The repair on the extracted parasitics above estimates every net that it changes from a
         # wire load model (EST-0027), which in run R11 read -0.072 ns where sign-off then read
@@ -134,7 +152,20 @@ for {set round 1} {$round <= 5 && [check_antennas]} {incr round} {
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
 # What is left over slew and capacitance, for the record; sign-off's own extraction judges it.
+# The placement estimate read 0.1 pF of wire on bank4/net13737 in run R12 where the max-RC
+# extraction read 0.3 pF, so the routed wires are extracted here as well (max-RC rules, read into
+# every corner, so the fast and typical figures are pessimistic).
 estimate_parasitics -placement
+report_check_types -max_slew -max_capacitance -violators -format end
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(ECO_RCX_RULES)
+set eco_spef [file rootname $::env(ECO_OUT)]_max.spef
+write_spef $eco_spef
+foreach corner {slow typ fast} {
+    read_spef -corner $corner $eco_spef
+}
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
 report_check_types -max_slew -max_capacitance -violators -format end
 
 # FINISH
