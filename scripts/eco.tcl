@@ -80,11 +80,25 @@ foreach net [$block getNets] {
 # their nets while the repair below adds diodes for the new routes: in run R12 the net
 # bank4/net13737 ended with 46 diodes from six rounds (11 of them from the flow's route stage), and
 # its buf_4 drove 385 fF against 353 fF at sign-off. They are removed, and the new routes get their
-# own.
+# own. A diode on an SRAM pin net is removed with the net's dont_touch mark lifted for the moment
+# (run R14's first ECO stopped on ODB-0372 at display1/sram_drive_addr0_2_15700).
 set diodes 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq $::env(ECO_DIODE_CELL)} {
+        set net NULL
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+                set net [$iterm getNet]
+            }
+        }
+        set kept [expr {$net ne "NULL" && [$net isDoNotTouch]}]
+        if {$kept} {
+            $net setDoNotTouch 0
+        }
         odb::dbInst_destroy $inst
+        if {$kept} {
+            $net setDoNotTouch 1
+        }
         incr diodes
     }
 }
@@ -96,11 +110,18 @@ global_route -congestion_iterations 30 -verbose -congestion_report_file $::env(R
 # The repair above sized drivers for the old routes, and the fresh route and its antenna diodes
 # change their loads. Slew and capacitance are repaired again on the global routes, once before the
 # diodes and once after them, so that no diode lands on a net whose driver was too weak for it.
-# Both rounds also split wires longer than ECO_MAX_WIRE_LENGTH (flow/config.mk), since a long
+# The first round also splits wires longer than ECO_MAX_WIRE_LENGTH (Makefile), since a long
 # single wire is what the antenna repair loads with diodes round after round: each of the three
 # nets over the limits in run R12 was one buffer driving 500 to 760 um of wire to a pin with 24 to
 # 46 diodes around it.
 proc repair_on_routes {label parasitics {timing 0}} {
+    # Wires are split only in the round that repairs timing afterwards: in the trial on R12's input,
+    # the 345 buffers that the round after the diodes put on long wires, with no timing repair
+    # after them, took two of the eight buffers on the worst path (setup -0.355 ns at ss).
+    set wire_args {}
+    if {$timing} {
+        set wire_args [list -max_wire_length $::env(ECO_MAX_WIRE_LENGTH)]
+    }
     set block [ord::get_db_block]
     estimate_parasitics -$parasitics
     set before [dict create]
@@ -108,8 +129,7 @@ proc repair_on_routes {label parasitics {timing 0}} {
         dict set before [$inst getName] [[$inst getMaster] getName]
     }
     global_route -start_incremental
-    repair_design -slew_margin 20 -cap_margin 20 -max_wire_length $::env(ECO_MAX_WIRE_LENGTH) \
-        -match_cell_footprint -verbose
+    repair_design -slew_margin 20 -cap_margin 20 {*}$wire_args -match_cell_footprint -verbose
     if {$timing} {
         # The repair on the extracted parasitics above estimates every net that it changes from a
         # wire load model (EST-0027), which in run R11 read -0.072 ns where sign-off then read
