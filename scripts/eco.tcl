@@ -36,6 +36,19 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_check_types -max_slew -max_capacitance -violators -format end
 
+# ELECTRICAL REPAIR OF HELD NETS
+# Held constant by case analysis, the nets of scan_en and scan_mode are skipped by repair_design,
+# while sign-off still judges their slew and capacitance. On the trial ECO of R12's database the
+# held constraints found no slew miss where the same constraints without the case analysis found 4
+# on scan_en's nets (up to 1.55 ns at its clock gates' SCE pins, max-RC extraction). The case
+# analysis is therefore lifted for each electrical repair, and set again for timing.
+proc repair_design_all_nets {args} {
+    unset_case_analysis [get_ports {scan_en scan_mode}]
+    repair_design {*}$args
+    set_case_analysis 0 [get_ports scan_mode]
+    set_case_analysis 0 [get_ports scan_en]
+}
+
 # STARTING STATE
 remove_fillers
 set before [dict create]
@@ -44,7 +57,7 @@ foreach inst [$block getInsts] {
 }
 
 # REPAIR
-repair_design -slew_margin 20 -cap_margin 20 -match_cell_footprint -verbose
+repair_design_all_nets -slew_margin 20 -cap_margin 20 -match_cell_footprint -verbose
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -match_cell_footprint -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -match_cell_footprint -verbose
 
@@ -129,7 +142,7 @@ proc repair_on_routes {label parasitics {timing 0}} {
         dict set before [$inst getName] [[$inst getMaster] getName]
     }
     global_route -start_incremental
-    repair_design -slew_margin 20 -cap_margin 20 {*}$wire_args -match_cell_footprint -verbose
+    repair_design_all_nets -slew_margin 20 -cap_margin 20 {*}$wire_args -match_cell_footprint -verbose
     if {$timing} {
         # The repair on the extracted parasitics above estimates every net that it changes from a
         # wire load model (EST-0027), which in run R11 read -0.072 ns where sign-off then read
