@@ -185,11 +185,24 @@ for {set round 1} {$round <= 5 && [check_antennas]} {incr round} {
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
 # What is left over slew and capacitance, for the record; sign-off's own extraction judges it.
-# The placement estimate read 0.1 pF of wire on bank4/net13737 in run R12 where the max-RC
-# extraction read 0.3 pF, so the routed wires are extracted here as well (max-RC rules, read into
-# every corner, so the fast and typical figures are pessimistic).
 estimate_parasitics -placement
 report_check_types -max_slew -max_capacitance -violators -format end
+
+# FINISH
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+write_db $::env(ECO_OUT)
+write_sdc -no_timestamp [file rootname $::env(ECO_OUT)].sdc
+puts "eco: wrote $::env(ECO_OUT)"
+
+# EXTRACTED REPORT
+# The placement estimate read 0.1 pF of wire on bank4/net13737 in run R12 where the max-RC
+# extraction read 0.3 pF, so the routed wires are extracted as well (max-RC rules, read into every
+# corner, so the fast and typical figures are pessimistic). extract_parasitics drops the detailed
+# router's patches from the wires: in run R14 it ran before write_db, and sign-off found 2,150
+# met3 minimum-area and 4 met1 spacing violations in the written database. It therefore runs only
+# after the database is written, and nothing is written after it.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(ECO_RCX_RULES)
 set eco_spef [file rootname $::env(ECO_OUT)]_max.spef
@@ -201,10 +214,3 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_check_types -max_slew -max_capacitance -violators -format end
 
-# FINISH
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-write_db $::env(ECO_OUT)
-write_sdc -no_timestamp [file rootname $::env(ECO_OUT)].sdc
-puts "eco: wrote $::env(ECO_OUT)"
