@@ -4,24 +4,26 @@ Runs
 Every run that decided something, with its record. Timing is setup at ss_100C_1v60 and hold at
 ff_n40C_1v95. A dash means that the run did not reach the stage that gives the figure.
 
-===  ========================  ========  ======  =========  ========  ===  ===================  ======
-run  stage reached             WNS (ns)  TNS     hold (ns)  overflow  DRC  std-cell area (um2)  cells
-===  ========================  ========  ======  =========  ========  ===  ===================  ======
-R01  synthesis, L = 12         \-        \-      \-         \-        \-   \-                   50,340
-R01  synthesis, L = 8          \-        \-      \-         \-        \-   435,283              46,871
-R02  detailed placement        +0.40     0       +0.02      \-        \-   435,283 (synthesis)  46,871
-R03  clock tree, global route  -0.508    -248.7  +0.077     ~2,440    \-   672,384              52,221
-R04  global route trials       \-        \-      \-         0 to 273  \-   \-                   \-
-R05  clock tree trials         \-        \-      \-         \-        \-   \-                   \-
-R06  GDS, whole sign-off       -0.267    -1.303  -0.037     0         0    650,017              69,590
-R07  ECO, first attempts       met       0       met        0         0    \-                   \-
-R08  ECO, whole sign-off       +0.111    0       +0.040     0         0    664,795              74,670
-R09  clock tree trials         \-        \-      \-         \-        \-   \-                   \-
-R10  tree stage (stopped)      +0.239    \-      +0.069     \-        \-   \-                   \-
-R11  ECO, whole sign-off       -0.590    -53.52  -0.005     0         0    720,355              76,648
-R12  ECO, whole sign-off       +0.092    0       +0.079     0         0    719,848              \-
-R13  tree trial, route         +0.133    \-      +0.055     0         0    \-                   \-
-===  ========================  ========  ======  =========  ========  ===  ===================  ======
+===  ========================  ========  ======  =========  ========  ====  ===================  ======
+run  stage reached             WNS (ns)  TNS     hold (ns)  overflow  DRC   std-cell area (um2)  cells
+===  ========================  ========  ======  =========  ========  ====  ===================  ======
+R01  synthesis, L = 12         \-        \-      \-         \-        \-    \-                   50,340
+R01  synthesis, L = 8          \-        \-      \-         \-        \-    435,283              46,871
+R02  detailed placement        +0.40     0       +0.02      \-        \-    435,283 (synthesis)  46,871
+R03  clock tree, global route  -0.508    -248.7  +0.077     ~2,440    \-    672,384              52,221
+R04  global route trials       \-        \-      \-         0 to 273  \-    \-                   \-
+R05  clock tree trials         \-        \-      \-         \-        \-    \-                   \-
+R06  GDS, whole sign-off       -0.267    -1.303  -0.037     0         0     650,017              69,590
+R07  ECO, first attempts       met       0       met        0         0     \-                   \-
+R08  ECO, whole sign-off       +0.111    0       +0.040     0         0     664,795              74,670
+R09  clock tree trials         \-        \-      \-         \-        \-    \-                   \-
+R10  tree stage (stopped)      +0.239    \-      +0.069     \-        \-    \-                   \-
+R11  ECO, whole sign-off       -0.590    -53.52  -0.005     0         0     720,355              76,648
+R12  ECO, whole sign-off       +0.092    0       +0.079     0         0     719,848              \-
+R13  tree trial, route         +0.133    \-      +0.055     0         0     \-                   \-
+R14  ECO, whole sign-off       +0.183    0       +0.003     0         2162  734,259              63,669
+R15  ECO trial on R12          -0.355    -2.34   \-         \-        \-    \-                   \-
+===  ========================  ========  ======  =========  ========  ====  ===================  ======
 
 * R01: first synthesis and the choice of PATTERN_LENGTH.
 * R02: first placement on the designed floorplan.
@@ -42,5 +44,10 @@ R13  tree trial, route         +0.133    \-      +0.055     0         0    \-   
   every corner; clock-pin slew, slew and capacitance, and core insertion open.
 * R13: tree trial on R12's placement, the leaf buffer move, routed without an ECO (figures at
   global route; clock-pin slew at tt after routing 143.5 ps). R12 and R13 share ``r12_r13.rst``.
+* R14: the closing run, ``make signoff`` from a clean checkout with the reworked ECO: setup, hold,
+  slew, capacitance and clock-pin slew met; routing failed on the patches that the ECO's closing
+  extraction dropped; core insertion and skew open. R15: a trial of the reworked ECO on R12's
+  routed database (setup and hold from the ECO's own max-RC extraction, read into every corner).
+  R14 and R15 share ``r14_r15.rst``.
 
 The RTL freeze is recorded in ``rtl_freeze.rst``.

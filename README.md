@@ -10,53 +10,53 @@ sky130 SRAM macros, taken through OpenROAD-flow-scripts to GDS.
 
 ![Routed design](doc/images/routed.png)
 
-The picture is the routed design after the ECO of run R12 (metals and macro outlines, `make picture`): the eight
+The picture is the routed design after the ECO of run R14 (metals and macro outlines, `make picture`): the eight
 banks in two columns by four rows with their facing channels, the lane buffers on the west edge,
 the pattern-match array and the two display banks in the east region, readout and registers by the
 east pins.
 
 ## Status
 
-The design is **not signed off**. The closing run R12 (`make signoff` from a clean checkout: flow
-at commit `1566c8b`, ECO, sign-off run, views and own checks at `ff3b0aa` and `a107790`;
-`runs/r12_r13.rst`) meets setup and hold in both modes at ss, tt and ff for the first time since
-R08 (+0.092 ns of setup at ss, +0.079 ns of hold at ff), with gate-level simulation, equivalence,
-crossings, routing, antennas, IR drop, DRC and LVS passing and mutants at 27 of 30. Its sign-off run
-ended in SIGNOFF FAIL only because the setup and hold rows of the pending list had nothing left
-under them (they are removed since). Three misses stay open in `signoff/pending`, each with its
-figure and cause:
+The design is **not signed off**. The closing run R14 (`make signoff` from a clean checkout: flow
+at commit `cfee43b`, ECO at `45e84ef`, sign-off run, views and own checks at `45e84ef`;
+`runs/r14_r15.rst`) meets setup and hold in both modes at ss, tt and ff (+0.183 ns of setup at
+ss, +0.003 ns of hold at ff), and for the first time clears the slew and capacitance limits (no
+pin over at any corner) and the clock-pin slew limit (144.3 ps at tt, no pin over): the ECO now
+removes the old routes' antenna diodes, splits long wires before it adds new ones, and repairs the
+held scan nets too. Its sign-off run ended in SIGNOFF FAIL: routing and DRC on the wires that the ECO's closing report stripped of their patches, and electrical and clocks only because their pending rows had nothing left under them (both rows are now removed); 25 checks passed, among them slack, antennas, LVS, IR drop, gate-level simulation, equivalence and mutants. Open, in `signoff/pending`, each with
+its figure and cause:
 
-* clock-pin slew at tt, 171.9 ps on 14 pins of one core leaf net against 150 ps; the tree change
-  made after R12 gave 143.5 ps with no pin over on the routed tree trial R13, not yet signed off;
-* slew and capacitance at ss, 180 and 3 pins over, on a few repeater nets that the antenna repair
-  loaded with 24 to 46 diodes each;
-* `core_clk` insertion, 4.309 ns at ss against 3.5 ns (skew 0.680 ns, within 0.7 ns), after the
-  three attempts of runs R05, R09 and R11.
+* routing and DRC: 2,150 met3 minimum-area and 4 met1 spacing violations (DRC: 2,150 and 12), made
+  by the ECO's own closing report, which extracted the wires (dropping the router's patches) before it wrote the database;
+  commit `47d9d3e` writes the database first, and the ECO has not been run again with it;
+* `core_clk` insertion, 4.491 ns at ss against 3.5 ns, after the three attempts of runs R05, R09
+  and R11, and its skew at ss, 0.805 ns against 0.7 ns (0.680 ns in R12), new in R14 and not yet
+  attempted.
 
-Release 1.0 is not made: the sign-off's release bar admits no open item, and three are open. The
-views of R12 are built and read back (`make views views-check model-check model-check-shift`,
-all passing) and stand as the hand-off candidate of commit `a107790`.
+Release 1.0 is not made: the sign-off's release bar admits no open item. The views of R14 are
+built from the database with the routing violations, so the hand-off candidate stays the one of
+R12 (commit `a107790`).
 
 ![Core clock tree](doc/images/core_clk_tree.png)
 
 | target | specification | measured | run |
 |---|---|---|---|
-| period, both modes | 12.8 ns at ss_100C_1v60 with 5% OCV | setup slack +0.092 ns at ss (func), +0.602 ns (shift) | R12 sign-off |
-| hold | no violation | +0.079 ns at ff, +0.153 ns at tt | R12 sign-off |
-| slew and capacitance | Liberty's and the SDC's limits | 180 and 3 pins over at ss (miss) | R12 sign-off |
-| clock tree, lanes | insertion 3.0 ns, skew 0.5 ns | at most 2.211 and 0.196 ns at ss | R12, `make clock-tree` |
-| clock tree, core | insertion 3.5 ns, skew 0.7 ns | 4.309 ns (miss) and 0.680 ns at ss, 1.555 and 0.213 at ff | R12, `make clock-tree` |
-| clock pins and port registers | 150 ps at tt, port registers near the mean | 171.9 ps on 14 pins (miss); port skew pass | R12 sign-off |
-| Gray bus delay and spread | 6.4 ns and 1.0 ns | at most 1.131 and 0.848 ns at ss | R12, `make gray-bus` |
-| SRAM input slew | 0.25 ns at both corners (estimate) | 0.123 ns at ss, 0.054 ns at ff | R12, `make sram-pins` |
-| static IR drop | 3% per rail | pass, at 130.4 mW | R12 sign-off |
-| routing, antennas, DRC, LVS | clean | pass | R12 sign-off |
-| utilization | no limit set | 50.61% | R12, `make utilization` |
-| instances | about 37,000 (PATTERN_LENGTH 8 to 16) | 46,861 cells after synthesis at 8 | R12 sign-off |
-| testbench | 90% lines and branches; mutants 85% and 70% | pass; 27 of 30 | R12 sign-off |
-| scan shift, four-state reset, fixed latencies | pass | pass, and every -bad twin refused its damaged input | R12, own checks |
+| period, both modes | 12.8 ns at ss_100C_1v60 with 5% OCV | setup slack +0.183 ns at ss (func), +0.506 ns (shift) | R14 sign-off |
+| hold | no violation | +0.003 ns at ff, +0.007 ns at tt | R14 sign-off |
+| slew and capacitance | Liberty's and the SDC's limits | no pin over at any corner, both modes | R14 sign-off |
+| clock tree, lanes | insertion 3.0 ns, skew 0.5 ns | at most 2.226 and 0.205 ns at ss | R14, `make clock-tree` |
+| clock tree, core | insertion 3.5 ns, skew 0.7 ns | 4.491 ns (miss) and 0.805 ns (miss) at ss, 1.653 and 0.311 at ff | R14, `make clock-tree` |
+| clock pins and port registers | 150 ps at tt, port registers near the mean | 144.3 ps, no pin over; port skew pass | R14 sign-off and `make clock-tree` |
+| Gray bus delay and spread | 6.4 ns and 1.0 ns | at most 1.136 and 0.861 ns at ss | R14, `make gray-bus` |
+| SRAM input slew | 0.25 ns at both corners (estimate) | 0.122 ns at ss, 0.053 ns at ff | R14, `make sram-pins` |
+| static IR drop | 3% per rail | pass, at 132.4 mW | R14 sign-off |
+| routing, antennas, DRC, LVS | clean | routing: 2,150 + 4 violations (miss, the ECO's report); antennas, LVS pass; DRC 2,162 (miss: 2,150 met3 minimum-area and 12 met1, the same patches) | R14 sign-off |
+| utilization | no limit set | 50.82% | R14, `make utilization` |
+| instances | about 37,000 (PATTERN_LENGTH 8 to 16) | 46,861 cells after synthesis at 8 | R14 sign-off |
+| testbench | 90% lines and branches; mutants 85% and 70% | pass; 27 of 30 (90%) | R14 sign-off |
+| scan shift, four-state reset, fixed latencies | pass | pass (scan shift, four-state reset, fixed latencies); the -bad twins were still running at landing | R14, own checks |
 
-The figures come from the runs recorded in `runs/` (R12 as above; R11 at `e6f74fb`, R08 at
+The figures come from the runs recorded in `runs/` (R14 as above; R12 at `a107790`, R11 at `e6f74fb`, R08 at
 `a480b56`); the table of runs is `runs/runs.rst`, and the clock tree and Gray bus figures are also
 in `doc/clock_and_gray_figures.rst`, which `make backend-report` writes from the measurement logs, and the timing model's check of R12
 in `doc/model_check_figures.rst` (`make model-report`). The design is
