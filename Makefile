@@ -9,6 +9,13 @@ export TMPDIR = /tmp
 
 FLOW_HOME ?= /opt/orfs/flow
 WORK := $(abspath $(BUILD))
+# A stage is redone when the content of its inputs changes, not their dates: every committed file
+# whose content was built before gets that build's modification time back (scripts/restamp.py), so
+# that a fresh checkout over a kept build folder redoes only what its changes reach.
+RESTAMP := $(shell python3 scripts/restamp.py $(WORK))
+ifneq ($(RESTAMP),)
+$(info $(RESTAMP))
+endif
 RESULTS := $(WORK)/results/sky130hd/shelf_acq/base
 # The routed database is closed by a scripted ECO into a flow variant of its own, whose final
 # database and GDS are the ones signed off and handed off.
@@ -262,7 +269,7 @@ ECO_MAX_WIRE_LENGTH ?= 400
 eco: gds
 	$(MAKE) --no-print-directory $(ECO_GDS)
 
-$(ECO_GDS): $(RESULTS)/6_final.odb $(RESULTS)/5_route.odb scripts/eco.tcl scripts/eco_clock_orphans.tcl flow/antenna_repair.tcl \
+$(ECO_GDS): $(RESULTS)/6_final.odb $(RESULTS)/5_route.odb scripts/eco.tcl scripts/eco_clock_orphans.tcl flow/antenna_repair.tcl flow/clock_guides.tcl \
 		scripts/views.tcl flow/config.mk constraints/func.sdc
 	mkdir -p $(FINAL)
 	# The three corners' extractions write a file each and run side by side (about 12 minutes

@@ -19,7 +19,12 @@ set slew_limit $::env(CLOCK_PIN_SLEW_MAX)
 foreach clock {core_clk lane_clk0 lane_clk1 lane_clk2 lane_clk3} {
     set pins [all_registers -clock [get_clocks $clock] -clock_pins -edge_triggered]
     if {$clock eq "core_clk"} {
-        set pins [concat $pins $macro_clock_pins]
+        # all_registers may already hold the SRAMs' clock pins: each pin is counted once.
+        set named [dict create]
+        foreach pin [concat $pins $macro_clock_pins] {
+            dict set named [get_full_name $pin] $pin
+        }
+        set pins [dict values $named]
     }
     set arrivals {}
     set latest ""

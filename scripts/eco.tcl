@@ -176,10 +176,16 @@ repair_antennas_on_kept_nets -iterations 5 -ratio_margin 30
 repair_on_routes after_diodes placement
 check_placement -verbose
 
+# The core_clk root and trunk nets' guides are held to met3 and met4 before every detailed route
+# (flow/clock_guides.tcl): the global router leaves them on met1 and met2 in part, and the antenna
+# repair below routes a net again when it adds a diode to it.
+source $::env(PROJECT_DIR)/flow/clock_guides.tcl
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1]
+hold_trunk_guides
 detailed_route {*}$route_args
 for {set round 1} {$round <= 5 && [check_antennas]} {incr round} {
     repair_antennas_on_kept_nets
+    hold_trunk_guides
     detailed_route {*}$route_args
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
