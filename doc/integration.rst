@@ -34,8 +34,8 @@ Clocks and resets
   ``lane_clk{k}`` is the PHY's recovered clock for lane k at the same period but with an arbitrary,
   drifting phase. The block treats all five as asynchronous to each other, so no clock relation
   needs to be kept at the top. Every crossing inside the block is bounded and synchronized.
-* The core tree inside the block takes 3.69 to 4.49 ns at ss from the pin to the registers and
-  SRAM clock pins, 3.99 ns on average, and 1.34 to 1.65 ns at ff (closing run R17); the lane trees
+* The core tree inside the block takes 3.66 to 4.27 ns at ss from the pin to the registers and
+  SRAM clock pins, 3.95 ns on average, and 1.33 to 1.54 ns at ff (closing run R20); the lane trees
   about 2.0 to 2.2 ns at ss. The port budgets below count from the mean arrival, so the top must
   allow for that insertion when it times the block's ports against its own clock.
 * Every reset is asynchronous and active low, and is released inside the block through a two-flop
@@ -72,7 +72,7 @@ Scan
 
 Twelve chains, one for each clock domain group, run from ``scan_in[k]`` to ``scan_out[k]``. Chains
 0 to 3 hold lane k's 587 flops and are clocked by ``lane_clk{k}``; chains 4 to 11 hold 992 to 1,021
-core flops each (closing run R17). No chain crosses a domain, so there is no lockup latch. ``scan_en``
+core flops each (closing runs R17 and R20, which share the flow's stages). No chain crosses a domain, so there is no lockup latch. ``scan_en``
 shifts every chain and opens every clock gate through its test pin. It is timed in the shift mode
 as a port with 20 ns of input delay against the 50 ns shift clock. ``scan_mode`` holds every
 internal reset inactive. In functional use both must be 0.
@@ -198,7 +198,7 @@ figures*, which ``make model-report`` writes from the check's own tables. The su
 below are from run R08 (commit ``a480b56``), where the block's side agreed with that run's sign-off:
 a mean ``core_clk`` arrival of 5.372 ns at ss (sign-off 5.375 ns), and 0.040 ns of hold slack on
 ``ro_data`` at ff, equal to the sign-off's worst hold slack (0.0397 ns). They show how the model
-departs from the block; the report holds the closing run R17's own figures.
+departs from the block; the report holds the closing run R20's own figures.
 
 The differences are model less block, so a positive figure means that the model is optimistic.
 In the functional mode of run R08 the differences range over the port groups as follows:
@@ -289,17 +289,14 @@ session when its input is missing or empty (``make views-missing-input``).
 What is not signed off
 ----------------------
 
-Release 1.0 (closing run R17) passes the sign-off run and its release bars in both modes at ss, tt
+Release 1.1 (closing run R20) passes the sign-off run and its release bars in both modes at ss, tt
 and ff. What the sign-off does not measure and the project's own checks find open is listed in the
 repository's pending list and in the README, each with its figure:
 
-* ``core_clk`` insertion, 4.491 ns at ss against the specification's 3.5 ns. The port budgets
+* ``core_clk`` insertion, 4.265 ns at ss against the specification's 3.5 ns. The port budgets
   above count from the mean arrival, so the top must allow for the block's real insertion.
-* ``core_clk`` skew, 0.805 ns at ss against 0.7 ns, made by the block's closing ECO, which routed
-  one trunk net again partly on met1.
-* Hold at ff is met by +0.0005 ns on ``readout/display_word[12]`` to ``readout/gather_word[11]``'s
-  scan input, a path inside the block. It has no margin for a chip-level flat timing run, which
-  can read hold inside a block a few picoseconds worse than the block's own timing does; that path
-  should be checked there.
+* Hold at ff is met by +0.066 ns (``search_fetch/minmax/write_min[2]`` to ``write_min[7]``'s scan
+  input). A chip-level flat timing run can read hold inside a block a few picoseconds worse than
+  the block's own timing does; the margin allows for that, but the path is worth a look there.
 * The SRAM timing rests on a typical-only view (above), and the readout capture on port 0 stays a
   listed risk.

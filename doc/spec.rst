@@ -121,6 +121,11 @@ We build the tree in four parts, all as flow hooks that find the root, gates and
   pin) drives one wire of 1,150 um to the core's centre, where each ``clkbuf_16`` of a bank drives
   one wire of 1,324 um to a quadrant's centre with at most five feed buffers on it. Each feed
   (``clkbuf_16``) drives one wire into its tap net. The branches of a level are equally long.
+  The root and trunk nets are routed on met3 and met4. The global router does not hold clock nets
+  to those layers by itself, so the ECO, which routes every net again, rewrites the root and trunk
+  nets' guides onto met3 and met4 before each detailed route (``flow/clock_guides.tcl``); without
+  that, one trunk net of release 1.0 came out partly on met1 and its 102 sinks 0.26 to 0.29 ns
+  late at ss (runs R17 to R20).
 * The tree builder adds the local tree of each tap net alone (``-clk_nets``), with clusters of 25
   within 80 um. Registers that it leaves on an inner buffer, or on a leaf net wider than 250 um,
   get a leaf buffer of their own, and a leaf buffer more than 250 um from a compact group of its

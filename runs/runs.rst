@@ -26,6 +26,8 @@ R15  ECO trial on R12          -0.355    -2.34   \-         \-        \-    \-  
 R16  ECO again on R14          +0.185    0       +0.0005    0         0     734,259              63,669
 R17  closing run, release      +0.185    0       +0.0005    0         0     734,259              63,669
 R18  ECO trial, trunk kept     \-        \-      \-         \-        \-    \-                   \-
+R19  ECO trial, trunk guides   +0.225    0       \-         0         \-    \-                   \-
+R20  closing run, release      +0.225    0       +0.066     0         0     734,159              63,629
 ===  ========================  ========  ======  =========  ========  ====  ===================  ======
 
 * R01: first synthesis and the choice of PATTERN_LENGTH.
@@ -59,5 +61,11 @@ R18  ECO trial, trunk kept     \-        \-      \-         \-        \-    \-  
   SIGNOFF PASS, release bars pass; the own clock-tree check fails on core insertion and skew.
 * R18: trial of keeping the ``core_clk`` root and trunk wires through the ECO; its detailed route
   stopped on DRT-1231. R16, R17 and R18 share ``r16_r17.rst``.
+* R19: trial of holding the ``core_clk`` root and trunk guides to met3 and met4 before each of the
+  ECO's detailed routes, on R17's database (setup from the ECO's own max-RC extraction): core skew
+  0.609 ns at ss.
+* R20: the closing run of release 1.1, ``make signoff`` from a clean checkout at ``bba6940`` over
+  R17's build folder (the ECO and everything after it run again): SIGNOFF PASS, release bars pass;
+  the own clock-tree check fails on core insertion alone. R19 and R20 share ``r19_r20.rst``.
 
 The RTL freeze is recorded in ``rtl_freeze.rst``.

@@ -10,53 +10,57 @@ sky130 SRAM macros, taken through OpenROAD-flow-scripts to GDS.
 
 ![Routed design](doc/images/routed.png)
 
-The picture is the routed design of release 1.0 (run R17, `make picture`; metals and macro outlines): the eight
+The picture is the routed design of release 1.1 (run R20, `make picture`; metals and macro outlines): the eight
 banks in two columns by four rows with their facing channels, the lane buffers on the west edge,
 the pattern-match array and the two display banks in the east region, readout and registers by the
 east pins.
 
 ## Status
 
-**Release 1.0 is commit `3ad9ccb`.** Its closing run R17, one `make signoff SIGNOFF_FLAGS=--record`
-from a clean checkout of that commit (its record, *R16 and R17*, is in `runs/`), ends in **SIGNOFF PASS** (29 checks
+**Release 1.1 is commit `bba6940`.** Its closing run R20, one `make signoff SIGNOFF_FLAGS=--record`
+from a clean checkout of that commit (its record, *R19 and R20*, is in `runs/`), ends in **SIGNOFF PASS** (29 checks
 passed; `record` is not applicable to the run that writes the record), and
 `signoff run signoff/shelf_acq.toml --release` on the same database passes the release bars too
-(SIGNOFF PASS, 30 checks passed). Setup and hold are met in both modes at ss, tt and ff (+0.185 ns of
-setup at ss, +0.0005 ns of hold at ff), no pin is over slew or capacitance at any corner, and
+(SIGNOFF PASS, 30 checks passed). Setup and hold are met in both modes at ss, tt and ff (+0.225 ns of
+setup at ss, +0.066 ns of hold at ff), no pin is over slew or capacitance at any corner, and
 routing, antennas, DRC, LVS, IR drop, gate-level simulation, equivalence and mutants pass. The hand-off
 views are built from that database by `make views` and read back by the project's own checks.
 
-The project's own clock-tree check fails, and is open in `signoff/pending` and below:
+R20 ran over the build folder of release 1.0's closing run R17, whose stages had the same inputs:
+make redoes a stage when the content of its inputs changes (`scripts/restamp.py`), so only the ECO,
+whose script had changed, and what follows it ran again (2 h 02 min). From an empty build folder
+`make signoff` runs every stage (4 h 05 min in R17).
 
-* `core_clk` insertion is 4.491 ns at ss against 3.5 ns, after the three attempts of runs R05, R09
-  and R11;
-* `core_clk` skew is 0.805 ns at ss against 0.7 ns. The tree as the flow routes it meets the
-  target (0.583 ns); the ECO, which routes every net again, moves one trunk net onto met1 and makes
-  102 sinks 0.26 to 0.29 ns later. One attempt (trial R18, keeping the trunk wires through the ECO)
-  stopped in detailed routing. The same move leaves the hold margin at ff at +0.0005 ns: met, with
-  nothing to spare, so a chip-level flat timing run should look at that path
-  (`readout/display_word[12]` to `readout/gather_word[11]`'s scan input).
+The project's own clock-tree check fails on one figure, open in `signoff/pending` and below:
+
+* `core_clk` insertion is 4.265 ns at ss against 3.5 ns, after the three attempts of runs R05, R09
+  and R11. The port budgets count from the mean arrival, so the top must allow for that insertion.
+
+The core skew is met: 0.609 ns at ss against 0.7 ns. Release 1.0 had missed it (0.805 ns), since
+the ECO, which routes every net again, let the global router put a trunk net partly on met1; the
+ECO now holds the trunk's guides on met3 and met4 before each detailed route
+(`flow/clock_guides.tcl`), which also brought the hold margin at ff from +0.0005 to +0.066 ns.
 
 ![Core clock tree](doc/images/core_clk_tree.png)
 
 | target | specification | measured | run |
 |---|---|---|---|
-| period, both modes | 12.8 ns at ss_100C_1v60 with 5% OCV | setup slack +0.185 ns at ss (func), +0.506 ns (shift) | R17 sign-off |
-| hold | no violation | +0.0005 ns at ff, +0.004 ns at tt | R17 sign-off |
-| slew and capacitance | Liberty's and the SDC's limits | no pin over at any corner, both modes | R17 sign-off |
-| clock tree, lanes | insertion 3.0 ns, skew 0.5 ns | at most 2.226 and 0.205 ns at ss | R17, `make clock-tree` |
-| clock tree, core | insertion 3.5 ns, skew 0.7 ns | 4.491 ns (miss) and 0.805 ns (miss) at ss, 1.653 and 0.311 at ff | R17, `make clock-tree` |
-| clock pins and port registers | 150 ps at tt, port registers within 0.5 ns of the mean | 144.3 ps, no pin over; port registers at most 0.481 ns | R17 sign-off and `make clock-tree` |
-| Gray bus delay and spread | 6.4 ns and 1.0 ns | at most 1.136 and 0.861 ns at ss | R17, `make gray-bus` |
-| SRAM input slew | 0.25 ns at both corners (estimate) | 0.122 ns at ss, 0.053 ns at ff | R17, `make sram-pins` |
-| static IR drop | 3% per rail | 0.21% (3.81 mV), at 132.4 mW | R17 sign-off |
-| routing, antennas, DRC, LVS | clean | clean: 0 router violations, 0 DRC violations (236 KLayout rules), LVS match | R17 sign-off |
-| utilization | no limit in the specification | 50.82% (the project's check allows 70%) | R17, `make utilization` |
-| instances | about 37,000 (PATTERN_LENGTH 8 to 16) | 46,861 cells after synthesis at 8; 63,669 placed | R17 sign-off |
-| testbench | 90% lines and branches; mutants 85% and 70% | 100% and 100%; 27 of 30 (90%) and 20 of 20 | R17 sign-off |
-| scan shift, four-state reset, fixed latencies | pass | pass (scan shift, four-state reset, fixed latencies, views and model checks); every -bad twin refused its damaged input | R17, own checks |
+| period, both modes | 12.8 ns at ss_100C_1v60 with 5% OCV | setup slack +0.225 ns at ss (func), +0.479 ns (shift) | R20 sign-off |
+| hold | no violation | +0.066 ns at ff, +0.172 ns at tt | R20 sign-off |
+| slew and capacitance | Liberty's and the SDC's limits | no pin over at any corner, both modes | R20 sign-off |
+| clock tree, lanes | insertion 3.0 ns, skew 0.5 ns | at most 2.224 and 0.205 ns at ss | R20, `make clock-tree` |
+| clock tree, core | insertion 3.5 ns, skew 0.7 ns | 4.265 ns (miss) and 0.609 ns at ss, 1.542 and 0.215 at ff | R20, `make clock-tree` |
+| clock pins and port registers | 150 ps at tt, port registers within 0.5 ns of the mean | 141.6 ps, no pin over; port registers at most 0.306 ns | R20 sign-off and `make clock-tree` |
+| Gray bus delay and spread | 6.4 ns and 1.0 ns | at most 1.135 and 0.858 ns at ss | R20, `make gray-bus` |
+| SRAM input slew | 0.25 ns at both corners (estimate) | 0.122 ns at ss, 0.053 ns at ff | R20, `make sram-pins` |
+| static IR drop | 3% per rail | 0.21% (3.84 mV), at 132.4 mW | R20 sign-off |
+| routing, antennas, DRC, LVS | clean | clean: 0 router violations, 0 DRC violations (236 KLayout rules), LVS match | R20 sign-off |
+| utilization | no limit in the specification | 50.82% (the project's check allows 70%) | R20, `make utilization` |
+| instances | about 37,000 (PATTERN_LENGTH 8 to 16) | 46,861 cells after synthesis at 8; 63,629 placed | R20 sign-off |
+| testbench | 90% lines and branches; mutants 85% and 70% | 100% and 100%; 27 of 30 (90%) and 20 of 20 | R20 sign-off |
+| scan shift, four-state reset, fixed latencies | pass | pass (scan shift, four-state reset, fixed latencies, views and model checks); every -bad twin refused its damaged input | R20, own checks |
 
-The figures come from the runs recorded in `runs/` (R17 at `3ad9ccb`; R16 the same ECO on R14's
+The figures come from the runs recorded in `runs/` (R20 at `bba6940`; R17 at `3ad9ccb`; R16 the same ECO on R14's
 database; R14 at `cfee43b` and `45e84ef`, R12 at `a107790`, R08 at `a480b56`); the table of runs is
 `runs/runs.rst`, and the clock tree and Gray bus figures are also in
 `doc/clock_and_gray_figures.rst`, which `make backend-report` writes from the measurement logs,
@@ -103,4 +107,8 @@ illegal macro or an unconnected supply pin), `signoff run --early` on the placed
 floorplan check on a good and a damaged database. Thread counts are pinned at 8. The full flow, the
 ECO, the whole sign-off run, the views and the own checks are run with `make signoff`, which took
 4 h 05 min on 8 threads in run R17 (detailed routing 85 minutes, the ECO 81, sign-off beside the
-views and own checks 45).
+views and own checks 45) from an empty build folder. Every make first runs `scripts/restamp.py`,
+which gives each committed file whose content the build folder has already seen that build's
+modification time back (a manifest in `build/flow`), so that over a kept build folder a fresh
+checkout redoes only the stages that its changes reach: 2 h 02 min in run R20, where only the ECO's
+script had changed.
