@@ -18,8 +18,15 @@ $(info $(RESTAMP))
 endif
 RESULTS := $(WORK)/results/sky130hd/shelf_acq/base
 # The routed database is closed by a scripted ECO into a flow variant of its own, whose final
-# database and GDS are the ones signed off and handed off.
-FINAL := $(WORK)/results/sky130hd/shelf_acq/eco
+# database and GDS are release 1.2's, signed off and handed off.
+ECO_RESULTS := $(WORK)/results/sky130hd/shelf_acq/eco
+# The views, pictures and own checks read one variant's final database: release 1.2's by default,
+# and release 1.3's trigger holdoff ECO with VARIANT=holdoff, whose views and check logs then lie
+# in a folder of its own.
+VARIANT ?= eco
+FINAL := $(WORK)/results/sky130hd/shelf_acq/$(VARIANT)
+CHECK_HOME := $(if $(filter eco,$(VARIANT)),$(WORK),$(WORK)/$(VARIANT))
+VARIANT_STAGE := $(if $(filter eco,$(VARIANT)),eco,$(VARIANT)-eco)
 LOGS := $(WORK)/logs/sky130hd/shelf_acq/base
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) NUM_CORES=$(NUM_CORES)
@@ -114,7 +121,7 @@ ci-flow: floorplan
 # by default, each corner in a session of its own. MEASURE_STAGE=4_cts (or 5_1_grt) measures an
 # earlier database with the stage's estimated parasitics.
 MEASURE_STAGE ?= 6_final
-MEASURE_PARASITICS ?= $(if $(filter 6_final,$(MEASURE_STAGE)),$(WORK)/views/shelf_acq_%CORNER%.spef,$(if $(filter 5%,$(MEASURE_STAGE)),global_routing,placement))
+MEASURE_PARASITICS ?= $(if $(filter 6_final,$(MEASURE_STAGE)),$(CHECK_HOME)/views/shelf_acq_%CORNER%.spef,$(if $(filter 5%,$(MEASURE_STAGE)),global_routing,placement))
 CORE_INSERTION_MAX ?= 3.5
 CORE_SKEW_MAX ?= 0.7
 LANE_INSERTION_MAX ?= 3.0
@@ -130,7 +137,7 @@ MEASURE = PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd SRAM_VIEW_DIR=$(WORK)/sra
 	LANE_INSERTION_MAX=$(LANE_INSERTION_MAX) LANE_SKEW_MAX=$(LANE_SKEW_MAX) CLOCK_PIN_SLEW_MAX=$(CLOCK_PIN_SLEW_MAX) \
 	GRAY_DELAY_MAX=$(GRAY_DELAY_MAX) GRAY_SPREAD_MAX=$(GRAY_SPREAD_MAX) UTILIZATION_MAX=$(UTILIZATION_MAX)
 MEASURE_DB ?= $(if $(filter 6_final,$(MEASURE_STAGE)),$(FINAL),$(RESULTS))/$(MEASURE_STAGE).odb
-MEASURE_LOGS := $(WORK)/measure
+MEASURE_LOGS := $(CHECK_HOME)/measure
 
 .PHONY: measure clock-tree gray-bus sram-pins utilization clock-tree-bad gray-bus-bad utilization-bad backend-report
 
@@ -218,7 +225,7 @@ power-sources: floorplan
 	POWER_DB=$(RESULTS)/2_floorplan.odb POWER_SOURCES=signoff/power_sources.toml \
 		$(OPENROAD) scripts/power_sources.tcl
 
-own-checks: eco
+own-checks: $(VARIANT_STAGE)
 	status=0; for check in $(OWN_CHECKS); do \
 		$(MAKE) --no-print-directory $$check || { echo "own check $$check FAILED"; status=1; }; \
 	done; exit $$status
@@ -243,7 +250,7 @@ signoff: eco power-sources
 # GDS, abstract LEF, netlists with and without supply pins, parasitics for each corner, and a
 # timing model for each mode and corner, each from an openroad session of its own. The file
 # targets are in scripts/views.mk.
-VIEW_DIR := $(WORK)/views
+VIEW_DIR := $(CHECK_HOME)/views
 RCX_DIR := $(PDK_ROOT)/sky130A/libs.tech/openlane
 SRAM_LIB_VIEWS = $(foreach macro,sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8,$(WORK)/sram/$(macro)_TT_1p8V_25C.lib)
 SC_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
@@ -261,7 +268,7 @@ FF_VIEW = VIEW_CORNER=ff_n40C_1v95 VIEW_RCX=$(RCX_DIR)/rules.openrcx.sky130A.min
 # The ECO's GDS is a file target, so that the views and own checks that a make signoff runs after
 # sign-off read the database that was signed off and do not run the ECO again.
 ECO_START := $(WORK)/eco_start
-ECO_GDS := $(FINAL)/6_final.gds
+ECO_GDS := $(ECO_RESULTS)/6_final.gds
 # The ECO splits signal wires longer than this (um) when it repairs on its fresh global routes.
 # The tool's own bound for sky130hd is 3,160 um; on R12's routed database 400 um split 2,124 nets
 # with 2,594 buffers (739 nets at 600 um, which would have left two of R12's three diode-laden nets
@@ -272,7 +279,7 @@ eco: gds
 
 $(ECO_GDS): $(RESULTS)/6_final.odb $(RESULTS)/5_route.odb scripts/eco.tcl scripts/eco_clock_orphans.tcl flow/antenna_repair.tcl flow/clock_guides.tcl \
 		scripts/views.tcl flow/config.mk constraints/func.sdc
-	mkdir -p $(FINAL)
+	mkdir -p $(ECO_RESULTS)
 	# The three corners' extractions write a file each and run side by side (about 12 minutes
 	# each, one after the other, in run R14).
 	VIEW_DIR=$(ECO_START) VIEW_DB=$(RESULTS)/6_final.odb PROJECT_DIR=$(CURDIR) $(SS_VIEW) \
@@ -282,16 +289,16 @@ $(ECO_GDS): $(RESULTS)/6_final.odb $(RESULTS)/5_route.odb scripts/eco.tcl script
 	VIEW_DIR=$(ECO_START) VIEW_DB=$(RESULTS)/6_final.odb PROJECT_DIR=$(CURDIR) $(TT_VIEW) \
 		$(call CHECK,scripts/views.tcl,eco_start_tt) & tt=$$!; \
 	status=0; wait $$ss || status=1; wait $$ff || status=1; wait $$tt || status=1; exit $$status
-	ECO_IN=$(RESULTS)/5_route.odb ECO_OUT=$(FINAL)/5_route.odb PROJECT_DIR=$(CURDIR) \
+	ECO_IN=$(RESULTS)/5_route.odb ECO_OUT=$(ECO_RESULTS)/5_route.odb PROJECT_DIR=$(CURDIR) \
 		ECO_MAX_WIRE_LENGTH=$(ECO_MAX_WIRE_LENGTH) ECO_DIODE_CELL=sky130_fd_sc_hd__diode_2 \
 		ECO_RCX_RULES=$(RCX_DIR)/rules.openrcx.sky130A.max.calibre \
 		ECO_SPEF_SLOW=$(ECO_START)/shelf_acq_ss_100C_1v60.spef ECO_SPEF_FAST=$(ECO_START)/shelf_acq_ff_n40C_1v95.spef \
 		ECO_SPEF_TYP=$(ECO_START)/shelf_acq_tt_025C_1v80.spef \
 		$(call CHECK,scripts/eco.tcl,eco)
-	ECO_OUT=$(FINAL)/5_route.odb PROJECT_DIR=$(CURDIR) $(call CHECK,scripts/eco_clock_orphans.tcl,eco_clock_orphans)
+	ECO_OUT=$(ECO_RESULTS)/5_route.odb PROJECT_DIR=$(CURDIR) $(call CHECK,scripts/eco_clock_orphans.tcl,eco_clock_orphans)
 	$(ORFS) FLOW_VARIANT=eco KLAYOUT_TECH_FILE=$(KLAYOUT_TECH) do-finish do-gds
 
-views: eco
+views: $(VARIANT_STAGE)
 	$(MAKE) --no-print-directory view-files
 
 # ROUTING TRIAL
@@ -309,3 +316,4 @@ route-trial:
 # OWN CHECKS
 # Each check of the project's own keeps its targets in a fragment of its own.
 include $(sort $(wildcard scripts/*.mk))
+include eco/holdoff.mk

@@ -98,6 +98,9 @@ address  name                type  fields
                                    [23:20] trigger position; [24] gap; [25] valid
 0x27     ``REC_W1``          RO    [31:0] timestamp
 0x28     ``REC_W2``          RO    [9:0] pre count; [20:10] post count; [28:21] generation
+0x29     ``ACQ_HOLDOFF``     RW    [15:0] ``HOLDOFF``, trigger holdoff in core cycles (present
+                                   from release 1.3; in release 1.2 the address names no
+                                   register)
 0x30     ``SEARCH_RANGE``    RW    [4:0] ``FIRST``; [12:8] ``LAST``
 0x31     ``SEARCH_CMD``      CMD   [0] ``START``
 0x32     ``SEARCH_STATUS``   RO,   [0] ``BUSY``; [1] ``DONE`` (cleared by ``START``);
@@ -204,14 +207,41 @@ While acquiring, one word address is used every core cycle, so the stored words 
 consecutive samples, with a hole wherever the deskew output was not valid.
 
 Let the first word of a segment be on the deskew output in cycle o. ``trig_armed`` is high in cycle
-v when at least ``ACQ_PRE`` of the segment's words came before cycle v and no trigger has been
-accepted for the segment. A trigger (``trig_in`` high) in cycle v is accepted if and only if
+v when at least ``ACQ_PRE`` of the segment's words came before cycle v, no trigger has been
+accepted for the segment, and no trigger holdoff holds it low (below; release 1.3). A trigger (``trig_in`` high) in cycle v is accepted if and only if
 ``trig_armed`` is high in v. It marks sample ``trig_pos`` of the word on the deskew output in cycle
 v, the trigger word. In cycle v+1 ``trig_armed`` still shows high, and a trigger then is ignored.
 From cycle v+2 on, ``trig_armed`` follows the rule above again, for the next segment once it has
 opened. The trigger word is the first of ``ACQ_POST`` post-trigger words. The segment's last word is the one in cycle
 L = v + ``ACQ_POST`` - 1, and the next segment's first word is the one in L+1. ``trig_seg_done`` is
 high in cycle L+2 only. The record's trigger fields are readable from cycle v+2.
+
+Trigger holdoff
+~~~~~~~~~~~~~~~
+
+Present from release 1.3. Let a trigger be accepted in cycle v, and let H be the value of
+``ACQ_HOLDOFF`` in effect in cycle v+1. A trigger in a later cycle w of the same acquisition is
+accepted only if w - v >= H, on top of every rule above: the holdoff runs in cycles v+1 to v+H-1.
+``trig_armed``, and with it ``ACQ_STATUS.ARMED``, is low in cycles v+2 to v+H-1, the first cycle in
+which the registered flag can show the trigger being v+2. In cycle v+1 it shows what it would show
+without a holdoff, and a trigger then is ignored as before. From cycle v+H on, ``trig_armed``
+follows the rules above again. So, for H >= 3:
+
+* a trigger in cycle v+H-1, the last held-off cycle, is ignored, and ``trig_armed`` is low in it;
+* a trigger in cycle v+H, the first free one, is accepted if and only if ``trig_armed`` is high in
+  v+H, which the segment's own rules decide (with ``ACQ_PRE = 0`` and ``ACQ_POST = 1``, where every
+  trigger closes its segment and the next one opens at once, it is high).
+
+H = 0, 1 and 2 hold nothing, and the block behaves exactly as release 1.2 does, cycle for cycle,
+since a trigger in the cycle after an accepted one is already ignored. A holdoff runs across
+segment boundaries: the next segment opens and stores its words as before, and its pre-trigger
+count runs from its opening, but ``trig_armed`` stays low until both the pre-trigger count and the
+holdoff allow it. ``ARM`` starts an acquisition with no holdoff running. ``STOP`` and a core reset
+end a running holdoff, so the next ``ARM`` starts with none, and a core reset also returns
+``ACQ_HOLDOFF`` to 0. A write to ``ACQ_HOLDOFF`` taken in cycle t is in effect from cycle t+2, as
+for every register, so it applies to triggers accepted in cycle t+1 and later; a holdoff that is
+already running keeps the length with which it started. ``ACQ_HOLDOFF`` reads back bits 15:0 as
+written, and bits 31:16 as zero.
 
 The timestamp is v - s, where s is the cycle of the acquisition's first word. The first address is
 the trigger address less ``ACQ_PRE``, wrapped inside the segment. A segment's words in time order
@@ -281,6 +311,14 @@ trigger in the cycle after an accepted       ignored, even where the next segmen
 trigger                                      (``ACQ_POST = 1``)
 trigger in the cycle after a segment's       belongs to the next segment, accepted only if
 last word                                    ``trig_armed`` is high (``ACQ_PRE = 0``)
+trigger while a holdoff runs (release 1.3)   ignored; ``trig_armed`` is low from the second
+                                             cycle after the accepted trigger
+trigger in the first cycle after a holdoff   accepted if ``trig_armed`` is high, as any other
+(release 1.3)                                trigger
+``ACQ_HOLDOFF`` written while a holdoff      the running holdoff keeps its length; the new
+runs (release 1.3)                           value applies from the next accepted trigger
+``STOP`` or core reset while a holdoff       the holdoff ends; the next ``ARM`` starts with
+runs (release 1.3)                           none
 ``ARM`` while acquiring                      ignored, ``CMD_IGNORED``
 ``ACQ_CFG``, ``ACQ_PRE``, ``ACQ_POST``       written at once, used from the next ``ARM``
 written while acquiring

@@ -653,6 +653,116 @@ output's hold can therefore come out optimistic. With them, the top's hold budge
 counts from the mean arrival, 5% above the early arrival of the block's reference register, and
 that margin must cover it, which the model check verifies at every corner.
 
+Trigger holdoff ECO
+-------------------
+
+Release 1.3 adds a trigger holdoff (``ACQ_HOLDOFF``, whose rule the interface notes give) as a
+functional ECO on the routed database of release 1.2 (run R28). The RTL, testbench, model and flow
+of release 1.2 stay as they are, so ``make signoff`` still builds that release. The holdoff's
+changes are patches to a copy of them (RTL, testbench and model), which the ECO synthesizes and
+copies into the database.
+
+Logic
+~~~~~
+
+The change lies in ``segment_ctrl``. The new register ``cfg_holdoff[15:0]`` is written at 0x29 and
+read back there. A trigger accepted with a holdoff H of 3 or more loads ``holdoff_left[15:0]`` with
+H - 3, which then counts down to zero. ``armed_next`` is forced low in the cycle of the accepted
+trigger and while ``holdoff_left`` is not zero, so ``trig_armed`` is low from the second cycle after
+the trigger's port cycle to the last held-off one. The trigger decision itself is unchanged, since
+it already takes ``trig_armed`` of the trigger's cycle. ``ARM`` clears ``holdoff_left``. After
+``STOP`` or the last segment ``trig_armed`` stays low until the next ``ARM`` anyway, so neither
+clears the count, and a core reset clears both registers.
+
+Three groups of registers take a new next-state function, and nothing else in the block changes:
+
+* the 32 new flops (``cfg_holdoff``, ``holdoff_left``),
+* ``trig_armed``,
+* ``bus_read_data[15:0]`` of ``segment_ctrl``, whose read multiplexer gains the address 0x29.
+  Bits 31:16 read zero at 0x29 as at any unused address, so they keep their function.
+
+Size
+~~~~
+
+The ECO copies each changed register's whole fan-in cone, back to registers, from the patched
+netlist, and removes the old cone's gates that then drive nothing. The figures below come from the
+flow's synthesis of the patched RTL and of release 1.2's RTL, each read by ``eco/holdoff_cones.tcl``,
+and from release 1.2's database.
+
+==============================================  ==========  ==============================================
+part                                            cells       from
+==============================================  ==========  ==============================================
+new cones, patched netlist                      1,955       49 registers, 696 source registers
+synthesis buffers in them, not copied           381         the flow removes them at the floorplan too
+gates copied                                    1,574
+new scan flops                                  32          ``sdfrtp_1``, the scan twins of ``dfrtp_1``
+old cones of the 17 changed registers           1,759       release 1.2's netlist, 1,367 of them in the
+                                                            database (the rest were synthesis buffers)
+==============================================  ==========  ==============================================
+
+Most of each cone is the read multiplexer of the 32-entry record table behind
+``bus_read_data[15:0]``, which is copied whole. We therefore expect about 1,610 cells added (gates,
+flops and a few inverters), and a few tens of repair and hold buffers on top, about 1,200 to 1,400
+cells removed (the old cones less the gates that other registers still use, plus the repair
+buffers on them), and about 2,400 nets routed again: the new cones' own nets, the 696 source nets
+that gain loads, the clock, reset and scan nets of the new flops, and the nets that lose loads.
+The ECO's goals are 1,800 cells added and 3,000 nets routed again.
+
+The old cones lie in ``segment_ctrl`` between x = 1,796 and 2,183 um and y = 1,365 and 1,801 um
+(10th to 90th percentile, 6,784 um2 of cells in release 1.2's database), beside the record table
+whose outputs they read. The new cones connect to the same registers, so they are placed there
+too, on the sites that the removed cells leave and in the 49% of the core that is free.
+
+Timing
+~~~~~~
+
+Release 1.2's timing at ss with its own extracted parasitics (run R28's views) gives the margins
+that the change can use:
+
+* ``trig_armed``'s D has 4.20 ns of setup slack. The holdoff adds a 16-input zero test of
+  ``holdoff_left`` and one AND-OR term to ``armed_next``, about four gates (1.5 ns at ss) from
+  registers that the same clock edge launches, in parallel with the present path of 7.7 ns. The
+  path from ``trig_armed`` to its pin, 1.55 ns of slack against the trigger budget, does not change.
+* ``bus_read_data[15:0]`` have 2.08 to 4.18 ns of setup slack. The read adds one term, the
+  address decode of 0x29 and a bit of ``cfg_holdoff``, to each bit's OR, one or two gates.
+* ``holdoff_left`` feeds itself through a 16-bit decrement, its zero test and a multiplexer, about
+  eight gates (3 ns) in a 12.8 ns cycle. ``cfg_holdoff`` loads from ``bus_write_data`` through a
+  multiplexer, as ``ACQ_PRE`` does.
+
+Hold is the only risk. The new flops' shift paths and the ``cfg_holdoff`` load are short, so they
+get hold buffers in the ECO's repair as the flow's own chains did.
+
+Method
+~~~~~~
+
+``make holdoff-eco`` runs the ECO as a stage of its own, into the flow variant ``holdoff``:
+
+#. The patched RTL is synthesized with release 1.2's flow settings (``make holdoff-synth``).
+#. ``eco/holdoff_cones.tcl`` reads that netlist and writes the cones of the 49 registers. A cone ends
+   at registers, and its source nets are named by register and pin, since register names match
+   between the two netlists while gate and net names do not. The clock and reset of a new flop are
+   named by the registers that they reach.
+#. ``eco/holdoff_eco.tcl`` reads release 1.2's routed database (before its metal fill) with the
+   parasitics extracted for its views, creates the new flops as scan flops and the gates as they
+   are, and connects them. A source net is the database's net on the same register pin. A new flop
+   takes its clock from the leaf net of the nearest release 1.2 flop that the same clock reaches
+   ungated in the patched netlist, and its reset from that flop's reset net. The changed registers
+   get their new D, and the gates of the old cones that drive nothing any more are removed.
+#. Each new cell starts at the mean of the cells that it connects and is legalized with every start
+   cell locked. The new flops join the nearest core chain as one run, in order of distance, with
+   that link's scan enable.
+#. Slew, capacitance, setup (0.10 ns margin) and hold (0.05 ns margin) are repaired. These margins
+   lie below release 1.2's own slack at sign-off (setup +0.230 ns, hold +0.073 ns), so the repair
+   keeps to the patch. New cells are legalized again with the start cells locked.
+#. Only the nets whose pins were added, removed or moved lose their wires. They are routed again by
+   an incremental global route and the detailed router, antennas are repaired, and filler is placed
+   again. The scan chain report is written again from the chains as traced in the database.
+#. The flow's own finish then adds metal fill and writes the GDS of the ``holdoff`` variant.
+
+The ECO's sign-off configuration includes the same locked limits, takes the patched netlist as the
+reference for equivalence, and keeps release 1.2's ports, pins, pin order, outline, placement and
+clock tree, with the removed cells, the new flops and any new clock cell named as exceptions.
+
 Verification
 ------------
 

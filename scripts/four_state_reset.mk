@@ -2,7 +2,7 @@
 # The netlist of NETLIST_DB starts with every flop and SRAM output unknown, goes through the
 # minimum resets, and every control output must then stay known.
 NETLIST_DB ?= $(FINAL)/6_final.odb
-FOUR_STATE_DIR ?= $(WORK)/four_state_reset
+FOUR_STATE_DIR ?= $(CHECK_HOME)/four_state_reset
 FOUR_STATE_DAMAGE ?=
 # A database from before the clock tree stage has unstitched scan flops and needs
 # FOUR_STATE_TIE_SCAN=1.

@@ -2,7 +2,7 @@
 # The clock arrivals, scan chains, abstract, margins and exception accounting of the integration
 # notes, written from one run's build folder and sign-off output. REPORT_RUN names the run and
 # REPORT_COMMIT its commit, whose constraints must be the ones that the sign-off read.
-REPORT_BUILD ?= $(WORK)
+REPORT_BUILD ?= $(CHECK_HOME)
 REPORT_SIGNOFF ?= $(SIGNOFF_OUT)
 INTEGRATION_REPORT = tclsh scripts/integration_report.tcl
 
@@ -16,7 +16,7 @@ integration-report:
 # and once with the first use of an exception cut from the shift audit, so that the exceptions no
 # longer add up to the sign-off's figure. The target passes only when both are refused and no
 # report is written.
-INTEGRATION_BAD = $(WORK)/integration_report/bad
+INTEGRATION_BAD = $(CHECK_HOME)/integration_report/bad
 integration-report-bad:
 	rm -rf $(INTEGRATION_BAD)
 	mkdir -p $(INTEGRATION_BAD)/build/measure $(INTEGRATION_BAD)/build/scan_shift $(INTEGRATION_BAD)/build/views

@@ -2,8 +2,8 @@
 # Icarus runs the kit's functional cell models, whose clock tree has no delay. The flops get a
 # unit delay, so that no flop sees its neighbour's new value at the same clock edge.
 NETLIST_DB ?= $(FINAL)/6_final.odb
-SCAN_CHAINS_REPORT ?= $(WORK)/reports/sky130hd/shelf_acq/base/scan_chains.rpt
-SCAN_SHIFT_DIR ?= $(WORK)/scan_shift
+SCAN_CHAINS_REPORT ?= $(WORK)/reports/sky130hd/shelf_acq/$(if $(filter eco,$(VARIANT)),base,$(VARIANT))/scan_chains.rpt
+SCAN_SHIFT_DIR ?= $(CHECK_HOME)/scan_shift
 SCAN_DAMAGE_CHAIN ?= 5
 SCAN_SHIFT_CELLS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 

@@ -3,7 +3,7 @@
 # Every recipe stops on an input that is missing or empty before it starts a session.
 VIEW_DB ?= $(FINAL)/6_final.odb
 VIEW_GDS ?= $(FINAL)/6_final.gds
-VIEW_CHECK_DIR ?= $(WORK)/views_check
+VIEW_CHECK_DIR ?= $(CHECK_HOME)/views_check
 VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 VIEW_MODES := func shift
 # The hand-off SDC of each mode is written at the setup corner.

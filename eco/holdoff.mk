@@ -1,0 +1,100 @@
+# RELEASE 1.3: THE TRIGGER HOLDOFF ECO
+# Release 1.2's RTL, testbench, model and flow stay as they are, so that make signoff still builds
+# its database. The holdoff's changes to them are the patches in eco/, applied here to a copy in the
+# build folder, which the holdoff's synthesis, bench and sign-off configuration read.
+HOLDOFF_SRC := build/holdoff/src
+HOLDOFF_STAMP := $(HOLDOFF_SRC)/.patched
+HOLDOFF_PATCHES := $(sort $(wildcard eco/*.patch))
+HOLDOFF_RTL := $(patsubst rtl/%,$(abspath $(HOLDOFF_SRC))/rtl/%,$(sort $(wildcard rtl/*.sv)))
+HOLDOFF_RESULTS := $(WORK)/results/sky130hd/shelf_acq/holdoff
+HOLDOFF_LOGS := $(WORK)/logs/sky130hd/shelf_acq/holdoff
+HOLDOFF_SYNTH := $(HOLDOFF_RESULTS)/1_2_yosys.v
+HOLDOFF_SIGNOFF := signoff/shelf_acq_holdoff.toml
+
+.PHONY: holdoff-src holdoff-synth holdoff-bench holdoff-bench-ci
+
+holdoff-src: $(HOLDOFF_STAMP)
+
+$(HOLDOFF_STAMP): $(wildcard rtl/*.sv) $(wildcard tb/*.sv) $(HOLDOFF_PATCHES)
+	rm -rf $(HOLDOFF_SRC)
+	mkdir -p $(HOLDOFF_SRC)
+	cp -r rtl tb $(HOLDOFF_SRC)/
+	for patch in $(HOLDOFF_PATCHES); do \
+		patch -p1 --forward --no-backup-if-mismatch -d $(HOLDOFF_SRC) < $$patch || exit 1; \
+	done
+	touch $@
+
+# The patched RTL through the flow's own synthesis, with every setting of release 1.2, into the flow
+# variant holdoff. Its netlist is the ECO's source of new logic and the sign-off's files.synth.
+holdoff-synth: $(HOLDOFF_SYNTH)
+
+$(HOLDOFF_SYNTH): $(HOLDOFF_STAMP) $(SRAM_VIEWS) flow/config.mk
+	$(ORFS) FLOW_VARIANT=holdoff VERILOG_FILES="$(HOLDOFF_RTL)" \
+		VERILOG_INCLUDE_DIRS=$(abspath $(HOLDOFF_SRC))/rtl $(HOLDOFF_RESULTS)/1_2_yosys.v
+
+# The patched design's bench, coverage and mutants, as the frozen design's in bench-ci.
+holdoff-bench: $(HOLDOFF_STAMP) $(SRAM_VIEWS)
+	signoff run $(HOLDOFF_SIGNOFF) --only lock,design,bench -j $(NUM_CORES) --out build/signoff-holdoff-bench
+
+holdoff-bench-ci: $(HOLDOFF_STAMP) $(SRAM_VIEWS)
+	signoff run $(HOLDOFF_SIGNOFF) --only $(BENCH_CHECKS) -j $(NUM_CORES) --out build/signoff-holdoff-ci
+
+# THE ECO
+# The registers that the holdoff adds or whose next state it changes (specification, trigger
+# holdoff ECO); the bracket of a bus bit is matched by '?', since the names carry it escaped.
+HOLDOFF_REGISTERS := segment_ctrl/cfg_holdoff* segment_ctrl/holdoff_left* segment_ctrl/trig_armed$$* \
+	$(foreach bit,0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15,segment_ctrl/bus_read_data??$(bit)??$$*)
+HOLDOFF_CONES := $(HOLDOFF_RESULTS)/cones.tcl
+
+.PHONY: holdoff-cones
+holdoff-cones: $(HOLDOFF_CONES)
+
+$(HOLDOFF_CONES): $(HOLDOFF_SYNTH) eco/holdoff_cones.tcl
+	CONES_NETLIST=$(HOLDOFF_SYNTH) CONES_OUT=$@ CONES_REGISTERS='$(HOLDOFF_REGISTERS)' \
+		$(call CHECK,eco/holdoff_cones.tcl,holdoff_cones)
+
+# The ECO starts from release 1.2's routed database, before its metal fill, and reads the
+# parasitics that release 1.2's views extracted from it. Its logs and reports go to the holdoff
+# variant.
+RELEASE_1_2 := $(WORK)/results/sky130hd/shelf_acq/eco
+HOLDOFF_REPORTS := $(WORK)/reports/sky130hd/shelf_acq/holdoff
+HOLDOFF_ROUTED := $(HOLDOFF_RESULTS)/5_route.odb
+HOLDOFF_GDS := $(HOLDOFF_RESULTS)/6_final.gds
+HOLDOFF_SETUP_MARGIN ?= 0.10
+HOLDOFF_HOLD_MARGIN ?= 0.05
+HOLDOFF_RUN = $(ORFS) FLOW_VARIANT=holdoff run RUN_SCRIPT=$(CURDIR)/$(1) RUN_LOG_NAME_STEM=$(2)
+
+.PHONY: holdoff-eco
+holdoff-eco: $(HOLDOFF_GDS)
+
+RELEASE_1_2_VIEWS := $(WORK)/views
+$(HOLDOFF_ROUTED): $(HOLDOFF_CONES) eco/holdoff_eco.tcl $(RELEASE_1_2)/5_route.odb
+	mkdir -p $(HOLDOFF_REPORTS)
+	HOLDOFF_IN=$(RELEASE_1_2)/5_route.odb HOLDOFF_OUT=$@ HOLDOFF_CONES=$(HOLDOFF_CONES) PROJECT_DIR=$(CURDIR) \
+		HOLDOFF_SPEF_SLOW=$(RELEASE_1_2_VIEWS)/shelf_acq_ss_100C_1v60.spef HOLDOFF_SPEF_TYP=$(RELEASE_1_2_VIEWS)/shelf_acq_tt_025C_1v80.spef \
+		HOLDOFF_SPEF_FAST=$(RELEASE_1_2_VIEWS)/shelf_acq_ff_n40C_1v95.spef \
+		HOLDOFF_SETUP_MARGIN=$(HOLDOFF_SETUP_MARGIN) HOLDOFF_HOLD_MARGIN=$(HOLDOFF_HOLD_MARGIN) \
+		HOLDOFF_CHAINS_IN=$(WORK)/reports/sky130hd/shelf_acq/base/scan_chains.rpt HOLDOFF_CHAINS_OUT=$(HOLDOFF_REPORTS)/scan_chains.rpt \
+		$(call HOLDOFF_RUN,eco/holdoff_eco.tcl,holdoff_eco)
+	cp $(RELEASE_1_2)/5_route.sdc $(HOLDOFF_RESULTS)/5_route.sdc
+
+$(HOLDOFF_GDS): $(HOLDOFF_ROUTED) $(KLAYOUT_TECH)
+	$(ORFS) FLOW_VARIANT=holdoff KLAYOUT_TECH_FILE=$(KLAYOUT_TECH) do-finish do-gds
+
+# SIGN-OFF OF RELEASE 1.3
+# Release 1.2's views come first, since the ECO reads their parasitics. The ECO's sign-off run then
+# goes beside its views and own checks, as make signoff does for release 1.2.
+HOLDOFF_SIGNOFF_OUT ?= build/signoff/shelf_acq-holdoff
+HOLDOFF_SIGNOFF_LOG = $(WORK)/holdoff/signoff_run.log
+.PHONY: holdoff-signoff
+holdoff-signoff:
+	$(MAKE) --no-print-directory views
+	$(MAKE) --no-print-directory VARIANT=holdoff holdoff-eco
+	mkdir -p $(WORK)/holdoff
+	status=0; \
+	signoff run $(HOLDOFF_SIGNOFF) -j $(NUM_CORES) --out $(HOLDOFF_SIGNOFF_OUT) $(SIGNOFF_FLAGS) > $(HOLDOFF_SIGNOFF_LOG) 2>&1 & run=$$!; \
+	$(MAKE) --no-print-directory VARIANT=holdoff -j3 views || status=1; \
+	$(MAKE) --no-print-directory VARIANT=holdoff own-checks || status=1; \
+	wait $$run || status=1; \
+	cat $(HOLDOFF_SIGNOFF_LOG); \
+	exit $$status

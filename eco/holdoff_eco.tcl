@@ -1,0 +1,581 @@
+# Functional ECO of the trigger holdoff on release 1.2's routed database. The fan-in cones of the
+# changed registers come from the patched netlist (eco/holdoff_cones.tcl), their old gates are swept,
+# and only the new cells are placed and only the touched nets routed again.
+source $::env(SCRIPTS_DIR)/util.tcl
+set ::env(CORNERS) "slow typ fast"
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(HOLDOFF_IN)
+set block [ord::get_db_block]
+set db [ord::get_db]
+source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(HOLDOFF_CONES)
+
+# TIMING
+# Function mode as sign-off times it, on release 1.2's extracted parasitics. Nets that the ECO makes
+# have none until they are routed, so the repair below estimates them.
+set ::env(SCAN_PORTS) held
+foreach {corner spef} [list slow $::env(HOLDOFF_SPEF_SLOW) typ $::env(HOLDOFF_SPEF_TYP) fast $::env(HOLDOFF_SPEF_FAST)] {
+    read_spef -corner $corner $spef
+}
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+set_propagated_clock [all_clocks]
+foreach {corner spef} [list slow $::env(HOLDOFF_SPEF_SLOW) typ $::env(HOLDOFF_SPEF_TYP) fast $::env(HOLDOFF_SPEF_FAST)] {
+    read_spef -corner $corner $spef
+}
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+# STARTING STATE
+remove_fillers
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+set wired_before [dict create]
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        dict set wired_before [$net getName] 1
+    }
+}
+# The global router starts from the database's own guides where it can, and from a global route
+# of its own where it cannot.
+source $::env(PROJECT_DIR)/flow/global_route.tcl
+if {[catch {global_route -start_incremental} message]} {
+    puts "holdoff_eco: no incremental start from the database ($message), global route first"
+    global_route -congestion_iterations 30 -verbose
+    global_route -start_incremental
+}
+
+proc center {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+
+proc master {name} {
+    set found [[ord::get_db] findMaster $name]
+    if {$found eq "NULL"} {
+        error "holdoff_eco: no master $name"
+    }
+    return $found
+}
+
+# NEW REGISTERS
+# The patched netlist's flops are plain, every flop of the database is its scan twin.
+set scan_twin {
+    sky130_fd_sc_hd__dfrtp_1 sky130_fd_sc_hd__sdfrtp_1
+    sky130_fd_sc_hd__dfrtp_2 sky130_fd_sc_hd__sdfrtp_2
+    sky130_fd_sc_hd__dfrtp_4 sky130_fd_sc_hd__sdfrtp_4
+    sky130_fd_sc_hd__dfrbp_1 sky130_fd_sc_hd__sdfrbp_1
+    sky130_fd_sc_hd__dfrbp_2 sky130_fd_sc_hd__sdfrbp_2
+    sky130_fd_sc_hd__dfxtp_1 sky130_fd_sc_hd__sdfxtp_1
+}
+set new_registers {}
+set changed_registers {}
+foreach entry $cone_registers {
+    lassign $entry name cell pins
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        if {![dict exists $scan_twin $cell]} {
+            error "holdoff_eco: no scan twin for $cell of $name"
+        }
+        set inst [odb::dbInst_create $block [master [dict get $scan_twin $cell]] $name]
+        lappend new_registers $inst
+    } else {
+        lappend changed_registers $inst
+    }
+}
+puts "holdoff_eco: [llength $new_registers] new registers, [llength $changed_registers] changed"
+
+# NETS OF THE PATCH
+# Synthesis buffers are taken out, as the flow's floorplan does. A source net is the database's
+# net on the same register pin. A register output that the database's flop lacks (Q_N of a flop
+# that has Q alone) is made with an inverter.
+set alias [dict create]
+dict for {name cell} $cone_cells {
+    lassign $cell cell_master pins
+    if {[regexp {^sky130_fd_sc_hd__(clk)?buf_[0-9]+$} $cell_master]} {
+        dict set alias [dict get $pins X] [dict get $pins A]
+    }
+}
+proc resolve {net} {
+    while {[dict exists $::alias $net]} {
+        set net [dict get $::alias $net]
+    }
+    return $net
+}
+
+set new_insts $new_registers
+set created_nets {}
+set eco_net [dict create]
+set net_index 0
+proc patch_net {name} {
+    set name [resolve $name]
+    if {[dict exists $::eco_net $name]} {
+        return [dict get $::eco_net $name]
+    }
+    if {[dict exists $::cone_sources $name]} {
+        lassign [dict get $::cone_sources $name] kind source pin
+        if {$kind ne "register"} {
+            error "holdoff_eco: source $name is a $kind, which the patch does not connect"
+        }
+        set inst [$::block findInst $source]
+        if {$inst eq "NULL"} {
+            error "holdoff_eco: source register $source is not in the database"
+        }
+        set iterm [$inst findITerm $pin]
+        if {$iterm ne "NULL"} {
+            set net [$iterm getNet]
+            if {$net eq "NULL"} {
+                set net [odb::dbNet_create $::block holdoff_net[incr ::net_index]]
+                lappend ::created_nets $net
+                $iterm connect $net
+            }
+        } else {
+            set other [expr {$pin eq "Q_N" ? "Q" : "Q_N"}]
+            set inverter [odb::dbInst_create $::block [master sky130_fd_sc_hd__inv_1] holdoff_inverter[incr ::net_index]]
+            lappend ::new_insts $inverter
+            [$inverter findITerm A] connect [[$inst findITerm $other] getNet]
+            set net [odb::dbNet_create $::block holdoff_net$::net_index]
+            lappend ::created_nets $net
+            [$inverter findITerm Y] connect $net
+        }
+    } else {
+        set net [odb::dbNet_create $::block holdoff_net[incr ::net_index]]
+        lappend ::created_nets $net
+    }
+    dict set ::eco_net $name $net
+    return $net
+}
+
+# CONE GATES
+set gate_index 0
+dict for {name cell} $cone_cells {
+    lassign $cell cell_master pins
+    if {[regexp {^sky130_fd_sc_hd__(clk)?buf_[0-9]+$} $cell_master]} {
+        continue
+    }
+    set inst [odb::dbInst_create $block [master $cell_master] holdoff_gate[incr gate_index]]
+    lappend new_insts $inst
+    dict for {pin net} $pins {
+        [$inst findITerm $pin] connect [patch_net $net]
+    }
+}
+
+# REGISTER INPUTS
+# A changed register takes its new D alone. A new register's clock and reset are the tree's nets
+# at the nearest database register that the same net reaches in the patched netlist.
+proc anchor_net {net_name location} {
+    lassign $location x y
+    set best ""
+    set distance 0
+    foreach sink [dict get $::cone_anchors $net_name] {
+        lassign $sink name pin
+        set inst [$::block findInst $name]
+        if {$inst eq "NULL" || [$inst findITerm $pin] eq "NULL" || [[$inst findITerm $pin] getNet] eq "NULL"} {
+            continue
+        }
+        lassign [center $inst] sx sy
+        set here [expr {abs($sx - $x) + abs($sy - $y)}]
+        if {$best eq "" || $here < $distance} {
+            set best [[$inst findITerm $pin] getNet]
+            set distance $here
+        }
+    }
+    if {$best eq ""} {
+        error "holdoff_eco: no database register carries $net_name"
+    }
+    return $best
+}
+
+set old_d_nets {}
+foreach entry $cone_registers {
+    lassign $entry name cell pins
+    set inst [$block findInst $name]
+    set d [$inst findITerm D]
+    if {[lsearch -exact $changed_registers $inst] >= 0} {
+        set old [$d getNet]
+        $d disconnect
+        lappend old_d_nets $old
+    }
+    $d connect [patch_net [dict get $pins D]]
+}
+
+# SWEEP
+# Gates whose outputs reach nothing any more are removed, back through the old cones, and so are
+# antenna diodes left alone on a dead net.
+set removed {}
+set stack $old_d_nets
+while {[llength $stack] > 0} {
+    set net [lindex $stack end]
+    set stack [lrange $stack 0 end-1]
+    if {[llength [$net getBTerms]] > 0} {
+        continue
+    }
+    set driver NULL
+    set loads 0
+    set diodes {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        } elseif {[[$iterm getInst] getMaster] eq [master sky130_fd_sc_hd__diode_2]} {
+            lappend diodes [$iterm getInst]
+        } else {
+            incr loads
+        }
+    }
+    if {$loads > 0 || $driver eq "NULL"} {
+        continue
+    }
+    set cell [[$driver getMaster] getName]
+    if {[regexp {^sky130_fd_sc_hd__(s?e?df|s?dl)} $cell] || [[$driver getMaster] getType] ne "CORE"} {
+        continue
+    }
+    set outputs 0
+    foreach iterm [$driver getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [$iterm getNet] ne $net} {
+            incr outputs
+        }
+    }
+    if {$outputs > 0} {
+        continue
+    }
+    foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+            lappend stack [$iterm getNet]
+        }
+    }
+    foreach diode $diodes {
+        lappend removed [$diode getName]
+        odb::dbInst_destroy $diode
+    }
+    lappend removed [$driver getName]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+}
+set removed_names [dict create]
+foreach name $removed {
+    dict set removed_names $name 1
+}
+puts "holdoff_eco: [llength $removed] cells of the old cones removed"
+
+# PLACEMENT
+# Each new cell starts at the mean of the cells that it connects, the fixed ones at their places,
+# and is then legalized with every start cell locked.
+set location [dict create]
+foreach inst $new_insts {
+    dict set location [$inst getName] ""
+}
+proc neighbours {inst} {
+    set found {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {CLOCK POWER GROUND}} {
+            continue
+        }
+        if {[llength [$net getITerms]] > 40} {
+            continue
+        }
+        foreach other [$net getITerms] {
+            if {[$other getInst] ne $inst} {
+                lappend found [$other getInst]
+            }
+        }
+    }
+    return $found
+}
+for {set round 0} {$round < 30} {incr round} {
+    set next [dict create]
+    foreach inst $new_insts {
+        set xs 0.0
+        set ys 0.0
+        set count 0
+        foreach other [neighbours $inst] {
+            set name [$other getName]
+            if {[dict exists $location $name]} {
+                set place [dict get $location $name]
+                if {$place eq ""} {
+                    continue
+                }
+                lassign $place x y
+            } else {
+                lassign [center $other] x y
+            }
+            set xs [expr {$xs + $x}]
+            set ys [expr {$ys + $y}]
+            incr count
+        }
+        if {$count > 0} {
+            dict set next [$inst getName] [list [expr {$xs / $count}] [expr {$ys / $count}]]
+        } else {
+            dict set next [$inst getName] [dict get $location [$inst getName]]
+        }
+    }
+    set location $next
+}
+set core [$block getCoreArea]
+foreach inst $new_insts {
+    set place [dict get $location [$inst getName]]
+    if {$place eq ""} {
+        error "holdoff_eco: [$inst getName] connects no placed cell"
+    }
+    lassign $place x y
+    $inst setLocation [expr {int($x)}] [expr {int($y)}]
+    $inst setPlacementStatus PLACED
+}
+
+# New registers join the tree at their first places.
+foreach entry $cone_registers {
+    lassign $entry name cell pins
+    set inst [$block findInst $name]
+    if {[lsearch -exact $new_registers $inst] < 0} {
+        continue
+    }
+    dict for {pin net} $pins {
+        if {$pin in {D Q Q_N}} {
+            continue
+        }
+        [$inst findITerm $pin] connect [anchor_net $net [center $inst]]
+    }
+}
+
+proc legalize {} {
+    set locked {}
+    foreach inst [$::block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $::before $name] && [lindex [dict get $::before $name] 0] eq [[$inst getMaster] getName]
+                && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+}
+legalize
+
+# SCAN
+# The new flops join the core chain link nearest to them, taken in order of distance from it. The
+# link's scan enable serves them too.
+set anchor ""
+lassign [center [lindex $new_registers 0]] nx ny
+set distance 0
+foreach inst [$block getInsts] {
+    set scd [$inst findITerm SCD]
+    if {$scd eq "NULL" || [lsearch -exact $new_registers $inst] >= 0 || [$scd getNet] eq "NULL"} {
+        continue
+    }
+    if {![string match segment_ctrl/* [$inst getName]] || [string match *sync* [$inst getName]]} {
+        continue
+    }
+    lassign [center $inst] x y
+    set here [expr {abs($x - $nx) + abs($y - $ny)}]
+    if {$anchor eq "" || $here < $distance} {
+        set anchor $inst
+        set distance $here
+    }
+}
+set previous [[$anchor findITerm SCD] getNet]
+set enable [[$anchor findITerm SCE] getNet]
+set remaining $new_registers
+set here [center $anchor]
+set order {}
+while {[llength $remaining] > 0} {
+    set best -1
+    set best_distance 0
+    set index 0
+    foreach inst $remaining {
+        lassign [center $inst] x y
+        set d [expr {abs($x - [lindex $here 0]) + abs($y - [lindex $here 1])}]
+        if {$best < 0 || $d < $best_distance} {
+            set best $index
+            set best_distance $d
+        }
+        incr index
+    }
+    set inst [lindex $remaining $best]
+    set remaining [lreplace $remaining $best $best]
+    lappend order $inst
+    set here [center $inst]
+}
+set order [lreverse $order]
+foreach inst $order {
+    [$inst findITerm SCD] connect $previous
+    [$inst findITerm SCE] connect $enable
+    set previous [[$inst findITerm Q] getNet]
+    if {$previous eq "NULL"} {
+        set previous [odb::dbNet_create $block holdoff_net[incr net_index]]
+        lappend created_nets $previous
+        [$inst findITerm Q] connect $previous
+    }
+}
+[$anchor findITerm SCD] disconnect
+[$anchor findITerm SCD] connect $previous
+puts "holdoff_eco: [llength $order] new flops stitched ahead of [$anchor getName]"
+
+# REPAIR
+# Margins cover the patch's own nets, which are estimated until they are routed. Release 1.2's
+# endpoints have more slack than these margins at sign-off, so the repair keeps to the patch.
+proc repair_all_nets {args} {
+    unset_case_analysis [get_ports {scan_en scan_mode}]
+    repair_design {*}$args
+    set_case_analysis 0 [get_ports scan_mode]
+    set_case_analysis 0 [get_ports scan_en]
+}
+repair_all_nets -slew_margin 20 -cap_margin 20 -match_cell_footprint -verbose
+repair_timing -setup -setup_margin $::env(HOLDOFF_SETUP_MARGIN) -match_cell_footprint -verbose
+repair_timing -hold -hold_margin $::env(HOLDOFF_HOLD_MARGIN) -match_cell_footprint -verbose
+legalize
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+# ROUTING
+# Only nets whose pins were added, removed or moved lose their wires.
+set touched [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set changed 1
+    if {[dict exists $before $name]} {
+        lassign [dict get $before $name] was_master was_location
+        set changed [expr {$was_master ne [[$inst getMaster] getName] || $was_location ne [$inst getLocation]}]
+    }
+    if {!$changed} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+foreach net $created_nets {
+    dict set touched [$net getName] $net
+}
+foreach entry $cone_registers {
+    lassign $entry name cell pins
+    foreach pin {D SCD} {
+        set iterm [[$block findInst $name] findITerm $pin]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+            dict set touched [[$iterm getNet] getName] [$iterm getNet]
+        }
+    }
+}
+dict set touched [[[$anchor findITerm SCD] getNet] getName] [[$anchor findITerm SCD] getNet]
+set destroyed 0
+dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr destroyed
+    }
+}
+puts "holdoff_eco: [dict size $touched] nets touched, $destroyed of them had wires"
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_holdoff.rpt
+
+source $::env(PROJECT_DIR)/flow/antenna_repair.tcl
+set route_args [list -output_drc $::env(REPORTS_DIR)/holdoff_route_drc.rpt -droute_end_iter 64 -verbose 1]
+detailed_route {*}$route_args
+for {set round 1} {$round <= 5 && [check_antennas]} {incr round} {
+    repair_antennas_on_kept_nets
+    detailed_route {*}$route_args
+}
+check_antennas -report_file $::env(REPORTS_DIR)/holdoff_antennas.log
+
+# FINISH
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# FIGURES
+set added 0
+set resized 0
+set moved 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match *FILLER* $name] || [string match *TAP* $name]} {
+        continue
+    }
+    if {![dict exists $before $name]} {
+        incr added
+        continue
+    }
+    lassign [dict get $before $name] was_master was_location
+    if {$was_master ne [[$inst getMaster] getName]} {
+        incr resized
+    } elseif {$was_location ne [$inst getLocation]} {
+        incr moved
+    }
+}
+set rerouted 0
+foreach net [$block getNets] {
+    if {[dict exists $touched [$net getName]]} {
+        incr rerouted
+    }
+}
+puts "holdoff_eco: cells added $added, removed [llength $removed], resized $resized, moved $moved; nets routed again $rerouted"
+
+# SCAN CHAINS
+# Each chain is traced back from its scan output through buffers and delay cells, and the chain
+# report is written again with the new lengths.
+set domains [dict create]
+set report [open $::env(HOLDOFF_CHAINS_IN)]
+gets $report
+while {[gets $report line] >= 0} {
+    dict set domains [lindex $line 0] [lindex $line 1]
+}
+close $report
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+set dbu [$block getDbUnitsPerMicron]
+set report [open $::env(HOLDOFF_CHAINS_OUT) w]
+puts $report [format "%-6s %-10s %7s %10s  %-50s %s" chain domain length wire_um first last]
+dict for {chain domain} $domains {
+    set net [[$block findBTerm scan_out\[$chain\]] getNet]
+    set flops {}
+    while {1} {
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} {
+            error "holdoff_eco: chain $chain ends at undriven net [$net getName]"
+        }
+        set inst [$driver getInst]
+        if {[string match scan_in_buffer* [$inst getName]]} {
+            break
+        }
+        if {[$inst findITerm SCD] ne "NULL"} {
+            lappend flops $inst
+            set net [[$inst findITerm SCD] getNet]
+        } else {
+            set input [$inst findITerm A]
+            if {$input eq "NULL"} {
+                error "holdoff_eco: chain $chain passes [$inst getName], which is no buffer"
+            }
+            set net [$input getNet]
+        }
+    }
+    set flops [lreverse $flops]
+    set wire 0
+    set last ""
+    foreach inst $flops {
+        set here [center $inst]
+        if {$last ne ""} {
+            set wire [expr {$wire + abs([lindex $here 0] - [lindex $last 0]) + abs([lindex $here 1] - [lindex $last 1])}]
+        }
+        set last $here
+    }
+    puts $report [format "%-6d %-10s %7d %10.0f  %-50s %s" $chain $domain [llength $flops] \
+        [expr {$wire / double($dbu)}] [[lindex $flops 0] getName] [[lindex $flops end] getName]]
+    puts "holdoff_eco: chain $chain $domain [llength $flops] flops"
+}
+close $report
+
+write_db $::env(HOLDOFF_OUT)
