@@ -329,3 +329,133 @@ the closing run. Rows C1 to C17 give what was found and what became of it.
      - low
      - Corrected.
      - the cells' tables
+
+Trigger holdoff review
+----------------------
+
+The holdoff change (interface text, RTL patch, the specification's section on the ECO) and the ECO
+scripts were read before the first ECO trial by a reviewer who had no part in them, with a random
+co-simulation of the patched ``segment_ctrl`` against release 1.2's. Each row gives the finding, the
+fix or the reason for none, and the test or run that settles it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - H1
+     - The interface text was one cycle early for a write: a write taken in cycle t reaches
+       ``segment_ctrl`` in t+2 and is seen by a trigger decided in t+3, so a trigger in cycle t+1
+       still takes the old value, while the text said that it took the new one.
+     - medium
+     - Text corrected, RTL unchanged: H is the value of the last write taken in cycle v-2 or
+       earlier, and a write taken in t applies to triggers from t+2. The testbench, written from
+       the first text, failed on the RTL at exactly this point before the correction.
+     - ``trigger`` run, write timing step (triggers in t, t+1 and t+2)
+   * - H2
+     - The first-free-cycle example said that ``trig_armed`` is high there with ``ACQ_PRE = 0`` and
+       ``ACQ_POST = 1``, which is false when the accepted trigger closed the last segment of a
+       single acquisition.
+     - low
+     - Text corrected.
+     - ``trigger`` run, end of an acquisition inside a holdoff
+   * - H3
+     - Apart from H1 and H2 the RTL matched the text in a random co-simulation of the patched
+       ``segment_ctrl`` against release 1.2's (three seeds of 300,000 cycles): H = 0 to 2 equal
+       release 1.2 on every output. ``STOP`` and the last segment leave ``holdoff_left`` counting,
+       which no output shows, since ``trig_armed`` stays low until ``ARM`` clears it.
+     - low
+     - None needed. The bench covers ``STOP`` and ``ARM`` inside a running holdoff and a core reset
+       during one.
+     - ``trigger`` run, ``ARM``, ``STOP`` and core reset steps
+   * - H4
+     - The sweep did not add the nets that lose loads to the nets routed again, so their old wires
+       would end at removed pins, on sites that new cells then take.
+     - high
+     - Every net that loses a pin, and every old D net, is routed again.
+     - ECO trial R30: route DRC report, sign-off ``routing``, ``drc`` and ``lvs``
+   * - H5
+     - The trunk guides were not held before the detailed route, and nothing handled a stop on a
+       pin without an access point (DRT-1231), which release 1.2's first ECO met.
+     - high
+     - ``hold_trunk_guides`` runs before every detailed route. On a stop, the named nets' wires are
+       destroyed too and the route is run again.
+     - ``make clock-tree VARIANT=holdoff``, ECO log
+   * - H6
+     - Timing was repaired only before routing, with release 1.2's parasitics on the source nets
+       that gain loads and no parasitics on the patch's own nets.
+     - high
+     - Kept, with the repair confined to the patch (every untouched net dont_touch) and margins of
+       0.10 ns setup and 0.05 ns hold, on paths with 2 ns or more of setup to spare. The sign-off's
+       timing on the extracted ECO database is the judge, and a miss there would get an ECO round
+       of its own on the extracted parasitics.
+     - sign-off ``slack`` at ss, tt and ff on the ECO database
+   * - H7
+     - The new chain links are shift paths, which the repair in function mode, with ``scan_en``
+       held low, does not see.
+     - high
+     - Hold is repaired a second time with the scan case analysis lifted.
+     - sign-off ``slack`` in the ``shift`` mode, ``make scan-shift VARIANT=holdoff``
+   * - H8
+     - The 32 new flops could pile onto one or two clock leaf nets.
+     - medium
+     - At most four new flops join a leaf net; the ECO log lists each leaf's new sink count.
+     - ECO log, ``make clock-tree VARIANT=holdoff``, sign-off clock slew
+   * - H9
+     - The SRAM pin nets' dont_touch marks and the antenna diodes on rerouted nets.
+     - medium
+     - The marks are kept, since the database carries them and the repair only adds marks. Diodes
+       stay on their nets, which are routed to them again, and the antenna repair adds any that the
+       new routes need. In one round they cannot pile up as in release 1.2's repeated rounds.
+     - sign-off ``antenna`` and ``electrical``, ``make sram-pins VARIANT=holdoff``
+   * - H10
+     - The sweep's test for registers also matched the delay cells ``dlygate4sd3_1`` and
+       ``dlymetal6s2s_1``, which would stop the sweep behind a hold buffer.
+     - low
+     - The test now matches flops, latches and clock gates only.
+     - ECO log (cells removed)
+   * - H11
+     - A register counted as new when its name was missing from the database, so a renamed changed
+       register would have been duplicated.
+     - low
+     - New registers are named by pattern and both counts (32 new, 17 changed) are checked.
+     - ECO log, sign-off ``equiv``
+   * - H12
+     - Copying whole cones brings in about 1,574 gates, mostly the record table's read multiplexer,
+       for what is one term per read bit and one on ``trig_armed``. Cutting each cone at the old D
+       net (``D_old | (read at 0x29 & cfg_holdoff)`` and ``D_old & (arm | !holdoff_hold)``) would
+       add about 100 gates.
+     - medium
+     - Not taken. The ECO copies what synthesis of the patched RTL gives, so no logic is derived by
+       hand, and the equivalence check compares against that netlist gate for gate. The size is
+       estimated and held by goals, and the copied cone's timing is judged on the extracted
+       database.
+     - ECO figures against the goals, sign-off ``equiv`` and ``slack``
+   * - H13
+     - The ``[frozen]`` table and the goals were not yet written.
+     - medium
+     - Written from the trial: start at release 1.2's signed-off database, keep ports, pins, pin
+       order, outline, placement and clock tree, with the removed cells and the new flops and
+       buffers listed by the ECO as exceptions.
+     - sign-off ``frozen`` and ``goals``
+   * - H14
+     - The new flops were ``sdfrtp_1`` where the flow's scan swap chose ``sdfrbp_1``.
+     - low
+     - ``sdfrbp_1`` now, as the flow.
+     - ``make scan-shift`` and ``make four-state-reset`` with ``VARIANT=holdoff``
+   * - H15
+     - The 32 flops lengthen one core chain from 993 to 1,025 flops, under the flow's limit of
+       1,100.
+     - low
+     - None needed.
+     - ``make scan-shift VARIANT=holdoff``
+   * - H16
+     - The holdoff variant is built in the build folder of run R28.
+     - low
+     - Intended: the ECO starts from release 1.2's kept database. The closing run of release 1.3
+       copies that folder and says which stages it reused.
+     - release 1.3 run record

@@ -220,7 +220,8 @@ Trigger holdoff
 ~~~~~~~~~~~~~~~
 
 Present from release 1.3. Let a trigger be accepted in cycle v, and let H be the value of
-``ACQ_HOLDOFF`` in effect in cycle v+1. A trigger in a later cycle w of the same acquisition is
+``ACQ_HOLDOFF`` written by the last write taken in cycle v-2 or earlier (0 after a core reset). A
+trigger in a later cycle w of the same acquisition is
 accepted only if w - v >= H, on top of every rule above: the holdoff runs in cycles v+1 to v+H-1.
 ``trig_armed``, and with it ``ACQ_STATUS.ARMED``, is low in cycles v+2 to v+H-1, the first cycle in
 which the registered flag can show the trigger being v+2. In cycle v+1 it shows what it would show
@@ -229,8 +230,9 @@ follows the rules above again. So, for H >= 3:
 
 * a trigger in cycle v+H-1, the last held-off cycle, is ignored, and ``trig_armed`` is low in it;
 * a trigger in cycle v+H, the first free one, is accepted if and only if ``trig_armed`` is high in
-  v+H, which the segment's own rules decide (with ``ACQ_PRE = 0`` and ``ACQ_POST = 1``, where every
-  trigger closes its segment and the next one opens at once, it is high).
+  v+H, which the segment's own rules decide. With ``ACQ_PRE = 0`` and ``ACQ_POST = 1`` every
+  trigger closes its segment and the next one opens at once, so it is high, unless the trigger
+  closed the last segment of a single acquisition.
 
 H = 0, 1 and 2 hold nothing, and the block behaves exactly as release 1.2 does, cycle for cycle,
 since a trigger in the cycle after an accepted one is already ignored. A holdoff runs across
@@ -238,9 +240,10 @@ segment boundaries: the next segment opens and stores its words as before, and i
 count runs from its opening, but ``trig_armed`` stays low until both the pre-trigger count and the
 holdoff allow it. ``ARM`` starts an acquisition with no holdoff running. ``STOP`` and a core reset
 end a running holdoff, so the next ``ARM`` starts with none, and a core reset also returns
-``ACQ_HOLDOFF`` to 0. A write to ``ACQ_HOLDOFF`` taken in cycle t is in effect from cycle t+2, as
-for every register, so it applies to triggers accepted in cycle t+1 and later; a holdoff that is
-already running keeps the length with which it started. ``ACQ_HOLDOFF`` reads back bits 15:0 as
+``ACQ_HOLDOFF`` to 0. A write to ``ACQ_HOLDOFF`` taken in cycle t takes effect in cycle t+2, as for
+every register, and applies to triggers accepted in cycle t+2 and later. A trigger accepted in
+cycle t+1 still starts a holdoff of the old value, and a holdoff that is already running keeps the
+length with which it started. ``ACQ_HOLDOFF`` reads back bits 15:0 as
 written, and bits 31:16 as zero.
 
 The timestamp is v - s, where s is the cycle of the acquisition's first word. The first address is
@@ -316,7 +319,8 @@ trigger while a holdoff runs (release 1.3)   ignored; ``trig_armed`` is low from
 trigger in the first cycle after a holdoff   accepted if ``trig_armed`` is high, as any other
 (release 1.3)                                trigger
 ``ACQ_HOLDOFF`` written while a holdoff      the running holdoff keeps its length; the new
-runs (release 1.3)                           value applies from the next accepted trigger
+runs (release 1.3)                           value applies to triggers from cycle t+2, for a
+                                             write taken in cycle t
 ``STOP`` or core reset while a holdoff       the holdoff ends; the next ``ARM`` starts with
 runs (release 1.3)                           none
 ``ARM`` while acquiring                      ignored, ``CMD_IGNORED``

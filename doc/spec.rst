@@ -743,20 +743,25 @@ Method
    between the two netlists while gate and net names do not. The clock and reset of a new flop are
    named by the registers that they reach.
 #. ``eco/holdoff_eco.tcl`` reads release 1.2's routed database (before its metal fill) with the
-   parasitics extracted for its views, creates the new flops as scan flops and the gates as they
-   are, and connects them. A source net is the database's net on the same register pin. A new flop
-   takes its clock from the leaf net of the nearest release 1.2 flop that the same clock reaches
-   ungated in the patched netlist, and its reset from that flop's reset net. The changed registers
+   parasitics extracted for its views, creates the new flops as the scan twins that the flow chose
+   for such flops (``sdfrbp_1``) and the gates as they are, and connects them. A source net is the
+   database's net on the same register pin. A new flop takes its clock from the leaf net of the
+   nearest release 1.2 flop that the same clock reaches ungated in the patched netlist, at most four
+   new flops to a leaf, and its reset from the nearest such flop's reset net. The changed registers
    get their new D, and the gates of the old cones that drive nothing any more are removed.
 #. Each new cell starts at the mean of the cells that it connects and is legalized with every start
    cell locked. The new flops join the nearest core chain as one run, in order of distance, with
    that link's scan enable.
-#. Slew, capacitance, setup (0.10 ns margin) and hold (0.05 ns margin) are repaired. These margins
-   lie below release 1.2's own slack at sign-off (setup +0.230 ns, hold +0.073 ns), so the repair
-   keeps to the patch. New cells are legalized again with the start cells locked.
-#. Only the nets whose pins were added, removed or moved lose their wires. They are routed again by
-   an incremental global route and the detailed router, antennas are repaired, and filler is placed
-   again. The scan chain report is written again from the chains as traced in the database.
+#. Slew, capacitance, setup (0.10 ns margin) and hold (0.05 ns margin) are repaired, with every net
+   that the patch did not touch marked dont_touch, so that only the patch's nets are buffered. Hold
+   is repaired once more with the scan case analysis lifted, for the new chain links. The margins
+   lie below release 1.2's own slack at sign-off (setup +0.230 ns, hold +0.073 ns), so no start
+   endpoint calls for repair. New cells are legalized again with the start cells locked.
+#. Only the nets whose pins were added, removed or moved lose their wires, including every net
+   that lost a pin to the sweep. They are routed again by an incremental global route and the
+   detailed router, with the ``core_clk`` trunk's guides held to met3 and met4 as in release 1.2's
+   ECO, antennas are repaired, and filler is placed again. The scan chain report is written again
+   from the chains as traced in the database.
 #. The flow's own finish then adds metal fill and writes the GDS of the ``holdoff`` variant.
 
 The ECO's sign-off configuration includes the same locked limits, takes the patched netlist as the

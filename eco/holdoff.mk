@@ -3,8 +3,8 @@
 # its database. The holdoff's changes to them are the patches in eco/, applied here to a copy in the
 # build folder, which the holdoff's synthesis, bench and sign-off configuration read.
 HOLDOFF_SRC := build/holdoff/src
-HOLDOFF_STAMP := $(HOLDOFF_SRC)/.patched
-HOLDOFF_PATCHES := $(sort $(wildcard eco/*.patch))
+HOLDOFF_RTL_STAMP := $(HOLDOFF_SRC)/.rtl_patched
+HOLDOFF_TB_STAMP := $(HOLDOFF_SRC)/.tb_patched
 HOLDOFF_RTL := $(patsubst rtl/%,$(abspath $(HOLDOFF_SRC))/rtl/%,$(sort $(wildcard rtl/*.sv)))
 HOLDOFF_RESULTS := $(WORK)/results/sky130hd/shelf_acq/holdoff
 HOLDOFF_LOGS := $(WORK)/logs/sky130hd/shelf_acq/holdoff
@@ -13,13 +13,22 @@ HOLDOFF_SIGNOFF := signoff/shelf_acq_holdoff.toml
 
 .PHONY: holdoff-src holdoff-synth holdoff-bench holdoff-bench-ci
 
-holdoff-src: $(HOLDOFF_STAMP)
+holdoff-src: $(HOLDOFF_RTL_STAMP) $(HOLDOFF_TB_STAMP)
 
-$(HOLDOFF_STAMP): $(wildcard rtl/*.sv) $(wildcard tb/*.sv) $(HOLDOFF_PATCHES)
-	rm -rf $(HOLDOFF_SRC)
+# The RTL and the bench are copied and patched apart, so that a change to the bench alone does not
+# synthesize the design again.
+$(HOLDOFF_RTL_STAMP): $(wildcard rtl/*.sv) eco/rtl.patch
+	rm -rf $(HOLDOFF_SRC)/rtl
 	mkdir -p $(HOLDOFF_SRC)
-	cp -r rtl tb $(HOLDOFF_SRC)/
-	for patch in $(HOLDOFF_PATCHES); do \
+	cp -r rtl $(HOLDOFF_SRC)/
+	patch -p1 --forward --no-backup-if-mismatch -d $(HOLDOFF_SRC) < eco/rtl.patch
+	touch $@
+
+$(HOLDOFF_TB_STAMP): $(wildcard tb/*.sv) eco/tb.patch eco/model.patch
+	rm -rf $(HOLDOFF_SRC)/tb
+	mkdir -p $(HOLDOFF_SRC)
+	cp -r tb $(HOLDOFF_SRC)/
+	for patch in eco/tb.patch eco/model.patch; do \
 		patch -p1 --forward --no-backup-if-mismatch -d $(HOLDOFF_SRC) < $$patch || exit 1; \
 	done
 	touch $@
@@ -28,15 +37,15 @@ $(HOLDOFF_STAMP): $(wildcard rtl/*.sv) $(wildcard tb/*.sv) $(HOLDOFF_PATCHES)
 # variant holdoff. Its netlist is the ECO's source of new logic and the sign-off's files.synth.
 holdoff-synth: $(HOLDOFF_SYNTH)
 
-$(HOLDOFF_SYNTH): $(HOLDOFF_STAMP) $(SRAM_VIEWS) flow/config.mk
+$(HOLDOFF_SYNTH): $(HOLDOFF_RTL_STAMP) $(SRAM_VIEWS) flow/config.mk
 	$(ORFS) FLOW_VARIANT=holdoff VERILOG_FILES="$(HOLDOFF_RTL)" \
 		VERILOG_INCLUDE_DIRS=$(abspath $(HOLDOFF_SRC))/rtl $(HOLDOFF_RESULTS)/1_2_yosys.v
 
 # The patched design's bench, coverage and mutants, as the frozen design's in bench-ci.
-holdoff-bench: $(HOLDOFF_STAMP) $(SRAM_VIEWS)
+holdoff-bench: holdoff-src $(SRAM_VIEWS)
 	signoff run $(HOLDOFF_SIGNOFF) --only lock,design,bench -j $(NUM_CORES) --out build/signoff-holdoff-bench
 
-holdoff-bench-ci: $(HOLDOFF_STAMP) $(SRAM_VIEWS)
+holdoff-bench-ci: holdoff-src $(SRAM_VIEWS)
 	signoff run $(HOLDOFF_SIGNOFF) --only $(BENCH_CHECKS) -j $(NUM_CORES) --out build/signoff-holdoff-ci
 
 # THE ECO
@@ -62,6 +71,8 @@ HOLDOFF_ROUTED := $(HOLDOFF_RESULTS)/5_route.odb
 HOLDOFF_GDS := $(HOLDOFF_RESULTS)/6_final.gds
 HOLDOFF_SETUP_MARGIN ?= 0.10
 HOLDOFF_HOLD_MARGIN ?= 0.05
+# New flops join a clock leaf net at most this many to a leaf (release 1.2's leaves carry up to 25).
+HOLDOFF_LEAF_SINKS ?= 4
 HOLDOFF_RUN = $(ORFS) FLOW_VARIANT=holdoff run RUN_SCRIPT=$(CURDIR)/$(1) RUN_LOG_NAME_STEM=$(2)
 
 .PHONY: holdoff-eco
@@ -74,7 +85,8 @@ $(HOLDOFF_ROUTED): $(HOLDOFF_CONES) eco/holdoff_eco.tcl $(RELEASE_1_2)/5_route.o
 		HOLDOFF_SPEF_SLOW=$(RELEASE_1_2_VIEWS)/shelf_acq_ss_100C_1v60.spef HOLDOFF_SPEF_TYP=$(RELEASE_1_2_VIEWS)/shelf_acq_tt_025C_1v80.spef \
 		HOLDOFF_SPEF_FAST=$(RELEASE_1_2_VIEWS)/shelf_acq_ff_n40C_1v95.spef \
 		HOLDOFF_SETUP_MARGIN=$(HOLDOFF_SETUP_MARGIN) HOLDOFF_HOLD_MARGIN=$(HOLDOFF_HOLD_MARGIN) \
-		HOLDOFF_CHAINS_IN=$(WORK)/reports/sky130hd/shelf_acq/base/scan_chains.rpt HOLDOFF_CHAINS_OUT=$(HOLDOFF_REPORTS)/scan_chains.rpt \
+		HOLDOFF_LEAF_SINKS=$(HOLDOFF_LEAF_SINKS) HOLDOFF_NEW='segment_ctrl/*holdoff*' HOLDOFF_NEW_COUNT=32 HOLDOFF_CHANGED_COUNT=17 \
+		HOLDOFF_CHAINS_IN=$(WORK)/reports/sky130hd/shelf_acq/base/scan_chains.rpt HOLDOFF_CHAINS_OUT=$(HOLDOFF_REPORTS)/scan_chains.rpt HOLDOFF_BOXES=$(HOLDOFF_REPORTS)/patch_boxes.txt \
 		$(call HOLDOFF_RUN,eco/holdoff_eco.tcl,holdoff_eco)
 	cp $(RELEASE_1_2)/5_route.sdc $(HOLDOFF_RESULTS)/5_route.sdc
 
@@ -98,3 +110,10 @@ holdoff-signoff:
 	wait $$run || status=1; \
 	cat $(HOLDOFF_SIGNOFF_LOG); \
 	exit $$status
+
+# The committed picture of the patch: its new cells in red, the removed ones in blue, on the die and
+# the macros.
+.PHONY: holdoff-picture
+holdoff-picture:
+	klayout -zz -r eco/patch_picture.py -rd boxes=$(HOLDOFF_REPORTS)/patch_boxes.txt \
+		-rd png=doc/images/holdoff_patch.png -rd width=1600

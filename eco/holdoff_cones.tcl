@@ -16,7 +16,7 @@ proc sequential {inst} {
     if {[$master getType] ne "CORE"} {
         return 1
     }
-    return [regexp {^sky130_fd_sc_hd__(s?e?df|s?dl)} [$master getName]]
+    return [regexp {^sky130_fd_sc_hd__(s?e?df|s?dl(x|r|clkp))} [$master getName]]
 }
 
 proc signal_iterms {inst} {

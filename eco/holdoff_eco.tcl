@@ -62,20 +62,21 @@ proc master {name} {
 
 # NEW REGISTERS
 # The patched netlist's flops are plain, every flop of the database is its scan twin.
+# The twins are the ones that the flow's scan swap chose for the same flops.
 set scan_twin {
-    sky130_fd_sc_hd__dfrtp_1 sky130_fd_sc_hd__sdfrtp_1
-    sky130_fd_sc_hd__dfrtp_2 sky130_fd_sc_hd__sdfrtp_2
-    sky130_fd_sc_hd__dfrtp_4 sky130_fd_sc_hd__sdfrtp_4
+    sky130_fd_sc_hd__dfrtp_1 sky130_fd_sc_hd__sdfrbp_1
     sky130_fd_sc_hd__dfrbp_1 sky130_fd_sc_hd__sdfrbp_1
-    sky130_fd_sc_hd__dfrbp_2 sky130_fd_sc_hd__sdfrbp_2
-    sky130_fd_sc_hd__dfxtp_1 sky130_fd_sc_hd__sdfxtp_1
 }
 set new_registers {}
 set changed_registers {}
 foreach entry $cone_registers {
     lassign $entry name cell pins
     set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
+    set new [expr {[string match $::env(HOLDOFF_NEW) $name]}]
+    if {$new != ($inst eq "NULL")} {
+        error "holdoff_eco: register $name is [expr {$new ? {new but in} : {changed but not in}}] the database"
+    }
+    if {$new} {
         if {![dict exists $scan_twin $cell]} {
             error "holdoff_eco: no scan twin for $cell of $name"
         }
@@ -86,6 +87,9 @@ foreach entry $cone_registers {
     }
 }
 puts "holdoff_eco: [llength $new_registers] new registers, [llength $changed_registers] changed"
+if {[llength $new_registers] != $::env(HOLDOFF_NEW_COUNT) || [llength $changed_registers] != $::env(HOLDOFF_CHANGED_COUNT)} {
+    error "holdoff_eco: expected $::env(HOLDOFF_NEW_COUNT) new and $::env(HOLDOFF_CHANGED_COUNT) changed registers"
+}
 
 # NETS OF THE PATCH
 # Synthesis buffers are taken out, as the flow's floorplan does. A source net is the database's
@@ -165,6 +169,7 @@ dict for {name cell} $cone_cells {
 # REGISTER INPUTS
 # A changed register takes its new D alone. A new register's clock and reset are the tree's nets
 # at the nearest database register that the same net reaches in the patched netlist.
+set added_sinks [dict create]
 proc anchor_net {net_name location} {
     lassign $location x y
     set best ""
@@ -173,6 +178,11 @@ proc anchor_net {net_name location} {
         lassign $sink name pin
         set inst [$::block findInst $name]
         if {$inst eq "NULL" || [$inst findITerm $pin] eq "NULL" || [[$inst findITerm $pin] getNet] eq "NULL"} {
+            continue
+        }
+        set net [[$inst findITerm $pin] getNet]
+        if {$pin eq "CLK" && [dict exists $::added_sinks [$net getName]]
+                && [dict get $::added_sinks [$net getName]] >= $::env(HOLDOFF_LEAF_SINKS)} {
             continue
         }
         lassign [center $inst] sx sy
@@ -185,6 +195,7 @@ proc anchor_net {net_name location} {
     if {$best eq ""} {
         error "holdoff_eco: no database register carries $net_name"
     }
+    dict incr ::added_sinks [$best getName]
     return $best
 }
 
@@ -204,7 +215,16 @@ foreach entry $cone_registers {
 # SWEEP
 # Gates whose outputs reach nothing any more are removed, back through the old cones, and so are
 # antenna diodes left alone on a dead net.
+proc box_of {inst} {
+    set box [$inst getBBox]
+    return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
 set removed {}
+set removed_boxes {}
+set lost_pins [dict create]
+foreach net $old_d_nets {
+    dict set lost_pins [$net getName] 1
+}
 set stack $old_d_nets
 while {[llength $stack] > 0} {
     set net [lindex $stack end]
@@ -228,7 +248,7 @@ while {[llength $stack] > 0} {
         continue
     }
     set cell [[$driver getMaster] getName]
-    if {[regexp {^sky130_fd_sc_hd__(s?e?df|s?dl)} $cell] || [[$driver getMaster] getType] ne "CORE"} {
+    if {[regexp {^sky130_fd_sc_hd__(s?e?df|s?dl(x|r|clkp))} $cell] || [[$driver getMaster] getType] ne "CORE"} {
         continue
     }
     set outputs 0
@@ -243,13 +263,16 @@ while {[llength $stack] > 0} {
     foreach iterm [$driver getITerms] {
         if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
             lappend stack [$iterm getNet]
+            dict set lost_pins [[$iterm getNet] getName] 1
         }
     }
     foreach diode $diodes {
         lappend removed [$diode getName]
+        lappend removed_boxes [box_of $diode]
         odb::dbInst_destroy $diode
     }
     lappend removed [$driver getName]
+    lappend removed_boxes [box_of $driver]
     odb::dbInst_destroy $driver
     odb::dbNet_destroy $net
 }
@@ -266,14 +289,16 @@ set location [dict create]
 foreach inst $new_insts {
     dict set location [$inst getName] ""
 }
-proc neighbours {inst} {
+# Wide nets are left out while a cell has narrower ones, so that a decode shared by many gates does
+# not pull them all to one point.
+proc neighbours {inst {limit 40}} {
     set found {}
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {CLOCK POWER GROUND}} {
             continue
         }
-        if {[llength [$net getITerms]] > 40} {
+        if {[llength [$net getITerms]] > $limit} {
             continue
         }
         foreach other [$net getITerms] {
@@ -290,7 +315,11 @@ for {set round 0} {$round < 30} {incr round} {
         set xs 0.0
         set ys 0.0
         set count 0
-        foreach other [neighbours $inst] {
+        set others [neighbours $inst]
+        if {[llength $others] == 0} {
+            set others [neighbours $inst 1000000]
+        }
+        foreach other $others {
             set name [$other getName]
             if {[dict exists $location $name]} {
                 set place [dict get $location $name]
@@ -416,19 +445,57 @@ foreach inst $order {
 [$anchor findITerm SCD] disconnect
 [$anchor findITerm SCD] connect $previous
 puts "holdoff_eco: [llength $order] new flops stitched ahead of [$anchor getName]"
+dict for {name count} $added_sinks {
+    set net [$block findNet $name]
+    puts "holdoff_eco: $count new sinks on $name, now [llength [$net getITerms]] pins"
+}
 
 # REPAIR
-# Margins cover the patch's own nets, which are estimated until they are routed. Release 1.2's
-# endpoints have more slack than these margins at sign-off, so the repair keeps to the patch.
-proc repair_all_nets {args} {
+# The repair keeps to the patch: every net that the patch did not touch is dont_touch while it runs,
+# so only the patch's nets can be buffered, and no start endpoint is short of the margins below.
+# Start cells stay free to be sized, since a dont_touch load stops buffering on its net (RSZ-3006). The patch's nets carry no parasitics until they are routed,
+# which is pessimistic for hold and optimistic for setup, and the setup margin stands for that on
+# paths with 2 ns or more to spare (specification, trigger holdoff ECO). The new chain links are
+# shift paths, so hold is repaired once more with the scan case analysis lifted.
+proc patch_nets {} {
+    set found [dict create]
+    foreach inst [$::block getInsts] {
+        if {[dict exists $::before [$inst getName]]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+                dict set found [[$iterm getNet] getName] 1
+            }
+        }
+    }
+    dict for {name value} $::lost_pins {
+        dict set found $name 1
+    }
+    return $found
+}
+set free_nets [patch_nets]
+set held_nets {}
+foreach net [$block getNets] {
+    if {![$net isSpecial] && ![dict exists $free_nets [$net getName]] && ![$net isDoNotTouch]} {
+        $net setDoNotTouch 1
+        lappend held_nets $net
+    }
+}
+puts "holdoff_eco: repair held off [llength $held_nets] nets"
+proc with_scan_free {args} {
     unset_case_analysis [get_ports {scan_en scan_mode}]
-    repair_design {*}$args
+    {*}$args
     set_case_analysis 0 [get_ports scan_mode]
     set_case_analysis 0 [get_ports scan_en]
 }
-repair_all_nets -slew_margin 20 -cap_margin 20 -match_cell_footprint -verbose
+with_scan_free repair_design -slew_margin 20 -cap_margin 20 -match_cell_footprint -verbose
 repair_timing -setup -setup_margin $::env(HOLDOFF_SETUP_MARGIN) -match_cell_footprint -verbose
 repair_timing -hold -hold_margin $::env(HOLDOFF_HOLD_MARGIN) -match_cell_footprint -verbose
+with_scan_free repair_timing -hold -hold_margin $::env(HOLDOFF_HOLD_MARGIN) -match_cell_footprint -verbose
+foreach net $held_nets {
+    $net setDoNotTouch 0
+}
 legalize
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
@@ -456,6 +523,12 @@ foreach inst [$block getInsts] {
 foreach net $created_nets {
     dict set touched [$net getName] $net
 }
+dict for {name value} $lost_pins {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+        dict set touched $name $net
+    }
+}
 foreach entry $cone_registers {
     lassign $entry name cell pins
     foreach pin {D SCD} {
@@ -476,12 +549,35 @@ dict for {name net} $touched {
 puts "holdoff_eco: [dict size $touched] nets touched, $destroyed of them had wires"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_holdoff.rpt
 
+# The core_clk trunk's guides are held to met3 and met4 before every detailed route, as in release
+# 1.2's ECO (flow/clock_guides.tcl). A route that stops on a pin without an access point (DRT-1231)
+# is tried once more with the named nets' wires destroyed too.
 source $::env(PROJECT_DIR)/flow/antenna_repair.tcl
+source $::env(PROJECT_DIR)/flow/clock_guides.tcl
 set route_args [list -output_drc $::env(REPORTS_DIR)/holdoff_route_drc.rpt -droute_end_iter 64 -verbose 1]
-detailed_route {*}$route_args
+proc route_patch {} {
+    hold_trunk_guides
+    if {[catch {detailed_route {*}$::route_args} message]} {
+        puts "holdoff_eco: detailed route stopped ($message)"
+        set nets {}
+        foreach name [regexp -all -inline {net [^ ]+} $message] {
+            set net [$::block findNet [lindex $name 1]]
+            if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                lappend nets $net
+            }
+        }
+        puts "holdoff_eco: wires of [llength $nets] more nets destroyed, routing again"
+        global_route -start_incremental
+        global_route -end_incremental
+        hold_trunk_guides
+        detailed_route {*}$::route_args
+    }
+}
+route_patch
 for {set round 1} {$round <= 5 && [check_antennas]} {incr round} {
     repair_antennas_on_kept_nets
-    detailed_route {*}$route_args
+    route_patch
 }
 check_antennas -report_file $::env(REPORTS_DIR)/holdoff_antennas.log
 
@@ -516,6 +612,24 @@ foreach net [$block getNets] {
         incr rerouted
     }
 }
+
+# The boxes of the die, the macros, the new cells and the removed ones, for the picture of the patch
+# (eco/patch_picture.py).
+set boxes [open $::env(HOLDOFF_BOXES) w]
+set die [$block getDieArea]
+puts $boxes "die [$die xMin] [$die yMin] [$die xMax] [$die yMax]"
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[[$inst getMaster] getType] eq "BLOCK"} {
+        puts $boxes "macro [box_of $inst]"
+    } elseif {![dict exists $before $name] && ![string match *FILLER* $name]} {
+        puts $boxes "added [box_of $inst]"
+    }
+}
+foreach box $removed_boxes {
+    puts $boxes "removed $box"
+}
+close $boxes
 puts "holdoff_eco: cells added $added, removed [llength $removed], resized $resized, moved $moved; nets routed again $rerouted"
 
 # SCAN CHAINS
