@@ -1,5 +1,5 @@
 BUILD ?= build/flow
-NUM_CORES ?= 8
+NUM_CORES ?= 12
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
@@ -208,7 +208,7 @@ bench-ci: $(SRAM_VIEWS)
 
 # CONTINUOUS INTEGRATION
 # The README's test command. Each step fails the run on its own failure.
-ci: bench-ci
+ci: bench-ci holdoff-bench-ci
 	$(MAKE) --no-print-directory PLACED_STAGE=ci-flow early check-floorplan-bad
 
 # SIGN-OFF

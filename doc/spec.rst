@@ -749,8 +749,10 @@ Method
    nearest release 1.2 flop that the same clock reaches ungated in the patched netlist, at most four
    new flops to a leaf, and its reset from the nearest such flop's reset net. The changed registers
    get their new D, and the gates of the old cones that drive nothing any more are removed.
-#. Each new cell starts at the mean of the cells that it connects and is legalized with every start
-   cell locked. The new flops join the nearest core chain as one run, in order of distance, with
+#. Each new cell starts at the mean of the cells that it connects, kept inside ``segment_ctrl``'s own
+   region, and is legalized with every start cell locked. In trial R30 an unconfined inverter
+   between ``reg_block``'s write data and its register was placed at display bank 1's edge, where
+   the detailed router reached it only across the macro (eight shorts). The new flops join the nearest core chain as one run, in order of distance, with
    that link's scan enable.
 #. Slew, capacitance, setup (0.10 ns margin) and hold (0.05 ns margin) are repaired, with every net
    that the patch did not touch marked dont_touch, so that only the patch's nets are buffered. Hold
@@ -758,10 +760,24 @@ Method
    lie below release 1.2's own slack at sign-off (setup +0.230 ns, hold +0.073 ns), so no start
    endpoint calls for repair. New cells are legalized again with the start cells locked.
 #. Only the nets whose pins were added, removed or moved lose their wires, including every net
-   that lost a pin to the sweep. They are routed again by an incremental global route and the
+   that lost a pin to the sweep. The edited database is saved, and a second session
+   (``eco/holdoff_route.tcl``) routes those nets again by an incremental global route and the
    detailed router, with the ``core_clk`` trunk's guides held to met3 and met4 as in release 1.2's
-   ECO, antennas are repaired, and filler is placed again. The scan chain report is written again
-   from the chains as traced in the database.
+   ECO, repairs antennas and places filler again. The scan chain report is written again from the
+   chains as traced in the database.
+#. The detailed router can stop on a pin without an access point (DRT-1231) on a net that the
+   patch did not touch. The routing stage is then run again from the edited database, with the
+   nets of the pins that the log names routed again too (two pins in trial R30, which the stage
+   now routes again from the start). A second route in the same session started from the first
+   one's unfinished state and ended with 25,000 violations in trial R30, so each attempt is a
+   session of its own.
+#. The global route is incremental, from the database's own guides, with no capacity on met1 to
+   met3 over the macros. A global route of every net in trial R30 counted the kept wires on top of
+   the flow's layer adjustments, overflowed by over 1,000 tracks and left the detailed router
+   27,000 violations after its first pass.
+#. Antennas are repaired in a third session (``eco/holdoff_antennas.tcl``), after a global route
+   that routes no net but gives the repair the router's state of every net. In the routing
+   session the repair stopped on a segmentation fault (trial R30).
 #. The flow's own finish then adds metal fill and writes the GDS of the ``holdoff`` variant.
 
 The ECO's sign-off configuration includes the same locked limits, takes the patched netlist as the
@@ -793,3 +809,94 @@ beside the test that comes nearest to it.
 
 Only a core reset that ends between two clock edges could show the last two, and that needs a pulse
 on ``scan_mode``, which is static and 0 in functional use.
+
+Trigger holdoff tests
+~~~~~~~~~~~~~~~~~~~~~
+
+The holdoff is tested in the ``trigger`` run, after release 1.2's trigger steps. The bench may have
+at most twelve runs and release 1.2 uses all of them, so the holdoff has no run of its own and the
+run list is the same as release 1.2's. The model keeps every write to ``ACQ_HOLDOFF`` with the cycle
+in which it was taken, and holds off a trigger accepted in cycle v by the last write taken in v-2 or
+earlier. A core reset clears that list. Every acquisition below is replayed through the model, so
+``trig_armed`` and ``trig_seg_done`` are compared in every cycle, and every record and stored word
+is checked. The checks in the right-hand column come on top of that and use only the port trace and
+the records.
+
+=============================  ================================================  =========================================
+rule                           steps                                             own check
+=============================  ================================================  =========================================
+H = 0, 1 and 2 as release 1.2  at each value: ``trig_in`` held high into 32      segments close exactly 2 cycles apart,
+                               segments (``ACQ_PRE`` 0, ``ACQ_POST`` 1),         timestamps of consecutive segments
+                               triggers as soon as armed, random triggers        differ by 2
+                               (``ACQ_PRE`` 5, ``ACQ_POST`` 7)
+holdoff length                 ``trig_in`` held high with H = 3, 4, 5, 7, 8,     segments close exactly H cycles apart
+                               9, 16, 17, 100, 1000, one value from 1100 to
+                               3000, and 32769, with junk in bits 31:16 of
+                               every write
+last held-off and first free   single triggers in v, v+H-1, a few cycles after   ``trig_armed`` high in v and v+1, low
+cycle                          v+H, and exactly H cycles after that, for every   in v+2 to v+H-1, high from v+H. The
+                               H below 300 above                                 trigger in v+H-1 is ignored and the one
+                                                                                 in the first free cycle is accepted
+                                                                                 (``trig_seg_done`` two cycles later)
+across segment boundaries      ``ACQ_PRE`` 0 and ``ACQ_POST`` 1 (above),         timestamps of consecutive segments
+                               ``ACQ_PRE`` 6 and ``ACQ_POST`` 3 with H = 8, 9,   differ by the largest of H,
+                               10 and 40, ``ACQ_PRE`` 2 and ``ACQ_POST`` 12      ``ACQ_PRE + ACQ_POST`` and 2
+                               with H = 5 and 15, triggers as soon as armed
+``ACQ_STATUS.ARMED``           read during a holdoff of 300 and after one of 40  ``ARMED`` 0 with ``ACQUIRING`` 1, then
+                                                                                 both 1
+write during a holdoff         40 written during a holdoff of 300, triggers 120  the running holdoff keeps 300 and the
+                               and 299 cycles after the first, then at 300, 39   next one runs 40
+                               and 40
+write timing                   10 written over 50 in the cycle of a trigger,     only the last trigger gets 10
+                               one cycle before one and two cycles before one
+random                         four acquisitions into 32 segments, single and    model only
+                               continuous, random triggers and counts,
+                               ``ACQ_HOLDOFF`` from 0 to 24 rewritten six
+                               times while acquiring
+``ARM``, ``STOP``, end of an   ``ACQ_HOLDOFF`` 65535: ``ARM`` during a           the ignored ``ARM`` sets ``CMD_IGNORED``
+acquisition, core reset        holdoff, then ``STOP``, a single acquisition      with ``ARMED`` 0. After each case the
+                               that ends inside a holdoff, and a core reset      next acquisition takes a trigger in its
+                               during a holdoff with 65535 written again after   first cycle (timestamp 0) and its second
+                               it                                                segment stays open. ``ACQ_HOLDOFF`` reads
+                                                                                 0 after the core reset
+=============================  ================================================  =========================================
+
+The register itself is checked by the ``registers`` run through the model's register map: its reset
+value, a random and an all-ones write (bits 15:0 read back, bits 31:16 read zero) and reads that
+carry write data. The ``reset_core`` run reads it after every core reset. Against release 1.2's RTL
+the patched bench fails in ``trigger`` at its first holdoff of 3 and in ``registers`` at the
+read-back, while the steps at H = 0, 1 and 2 pass.
+
+Results
+.......
+
+The figures below are those of the holdoff's sign-off run, ``signoff run signoff/shelf_acq_holdoff.toml``
+on the patched copy (run RELEASE_RUN).
+
+========  ===================================================================================
+check     result
+========  ===================================================================================
+bench     12 of 12 runs pass. The ``trigger`` run now simulates about 105,000 core cycles
+          (1.3 ms) against about 14,000 in release 1.2, and takes 2.8 s.
+coverage  lines 880 of 880 (100%), branches 353 of 353 (100%)
+mutants   27 of 30 caught (90%, bar 85%), control logic 20 of 20 (100%, bar 70%)
+========  ===================================================================================
+
+The three survivors are the ones described above under the mutants that no output shows.
+
+Weaknesses
+..........
+
+* No mutant of the sign-off's draw lies in the holdoff logic, so the mutant figure says nothing
+  about it. Two further draws (``--seed 2`` and ``--seed 3``) placed none there either.
+* Those two draws left survivors in release 1.2's logic, which the release 1.2 bench does not
+  kill either and which stay open: ``segment_ctrl.cfg_segments_log2[1]`` stuck at 0 in
+  ``cfg_size``, ``segment_ctrl.entry[16].decide`` inverted (in ``entry[16].pre``), bit 7 of
+  ``minmax.half_min[0]`` in ``write_min``, and ``minmax.half_valid``, ``deskew.timeout_seen`` and
+  ``lane0.lane_reset.stage2`` never reset, and ``lane3.read_sync.stage1[0]`` inverted. None of
+  them has been worked through to a test or to a reason why no output shows it.
+* The longest holdoff that is watched to its end is 32769 cycles. The value 65535 is written and
+  read back, and it is used where a holdoff must be cut short, but it never runs out.
+* A core reset during a holdoff is applied once, at a random point of a holdoff of 65535 cycles.
+* A failure in the holdoff steps fails the ``trigger`` run, which also carries release 1.2's trigger
+  checks.

@@ -79,18 +79,47 @@ HOLDOFF_RUN = $(ORFS) FLOW_VARIANT=holdoff run RUN_SCRIPT=$(CURDIR)/$(1) RUN_LOG
 holdoff-eco: $(HOLDOFF_GDS)
 
 RELEASE_1_2_VIEWS := $(WORK)/views
-$(HOLDOFF_ROUTED): $(HOLDOFF_CONES) eco/holdoff_eco.tcl $(RELEASE_1_2)/5_route.odb
+HOLDOFF_EDITED := $(HOLDOFF_RESULTS)/5_1_edit.odb
+HOLDOFF_HANDOVER = HOLDOFF_EDIT_OUT=$(HOLDOFF_EDITED) HOLDOFF_TOUCHED=$(HOLDOFF_REPORTS)/touched_nets.txt \
+	HOLDOFF_START_CELLS=$(HOLDOFF_REPORTS)/start_cells.txt HOLDOFF_REMOVED=$(HOLDOFF_REPORTS)/removed_cells.txt
+
+# The edit stage: the new logic, the sweep, placement, scan and repair, saved before routing.
+$(HOLDOFF_EDITED): $(HOLDOFF_CONES) eco/holdoff_eco.tcl $(RELEASE_1_2)/5_route.odb
 	mkdir -p $(HOLDOFF_REPORTS)
-	HOLDOFF_IN=$(RELEASE_1_2)/5_route.odb HOLDOFF_OUT=$@ HOLDOFF_CONES=$(HOLDOFF_CONES) PROJECT_DIR=$(CURDIR) \
+	HOLDOFF_IN=$(RELEASE_1_2)/5_route.odb HOLDOFF_CONES=$(HOLDOFF_CONES) PROJECT_DIR=$(CURDIR) $(HOLDOFF_HANDOVER) \
 		HOLDOFF_SPEF_SLOW=$(RELEASE_1_2_VIEWS)/shelf_acq_ss_100C_1v60.spef HOLDOFF_SPEF_TYP=$(RELEASE_1_2_VIEWS)/shelf_acq_tt_025C_1v80.spef \
 		HOLDOFF_SPEF_FAST=$(RELEASE_1_2_VIEWS)/shelf_acq_ff_n40C_1v95.spef \
 		HOLDOFF_SETUP_MARGIN=$(HOLDOFF_SETUP_MARGIN) HOLDOFF_HOLD_MARGIN=$(HOLDOFF_HOLD_MARGIN) \
 		HOLDOFF_LEAF_SINKS=$(HOLDOFF_LEAF_SINKS) HOLDOFF_NEW='segment_ctrl/*holdoff*' HOLDOFF_NEW_COUNT=32 HOLDOFF_CHANGED_COUNT=17 \
-		HOLDOFF_CHAINS_IN=$(WORK)/reports/sky130hd/shelf_acq/base/scan_chains.rpt HOLDOFF_CHAINS_OUT=$(HOLDOFF_REPORTS)/scan_chains.rpt HOLDOFF_BOXES=$(HOLDOFF_REPORTS)/patch_boxes.txt \
 		$(call HOLDOFF_RUN,eco/holdoff_eco.tcl,holdoff_eco)
-	cp $(RELEASE_1_2)/5_route.sdc $(HOLDOFF_RESULTS)/5_route.sdc
+
+# The routing stage. A route that stops on pins without an access point (DRT-1231) is run again,
+# up to three times, with the pins that the log names added to those known from the trials.
+HOLDOFF_DROUTED := $(HOLDOFF_RESULTS)/5_2_droute.odb
+HOLDOFF_ACCESS_PINS := $(HOLDOFF_REPORTS)/access_pins.txt
+HOLDOFF_ROUTED_NETS := $(HOLDOFF_REPORTS)/routed_nets.txt
+$(HOLDOFF_DROUTED): $(HOLDOFF_EDITED) eco/holdoff_route.tcl eco/access_pins.txt
+	cp eco/access_pins.txt $(HOLDOFF_ACCESS_PINS)
+	for attempt in 1 2 3; do \
+		HOLDOFF_DROUTE_OUT=$@ PROJECT_DIR=$(CURDIR) $(HOLDOFF_HANDOVER) HOLDOFF_ACCESS_PINS=$(HOLDOFF_ACCESS_PINS) \
+			HOLDOFF_ROUTED_NETS=$(HOLDOFF_ROUTED_NETS) \
+			$(call HOLDOFF_RUN,eco/holdoff_route.tcl,holdoff_route) && exit 0; \
+		grep -q "DRT-1231" $(HOLDOFF_LOGS)/holdoff_route.log || exit 1; \
+		sed -n 's/.*DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' $(HOLDOFF_LOGS)/holdoff_route.log \
+			>> $(HOLDOFF_ACCESS_PINS); \
+		cp $(HOLDOFF_LOGS)/holdoff_route.log $(HOLDOFF_LOGS)/holdoff_route_attempt$$attempt.log; \
+	done; exit 1
+
+# Antennas, filler, the scan chain report and the figures.
+$(HOLDOFF_ROUTED): $(HOLDOFF_DROUTED) eco/holdoff_antennas.tcl
+	HOLDOFF_DROUTE_OUT=$(HOLDOFF_DROUTED) HOLDOFF_OUT=$@ PROJECT_DIR=$(CURDIR) $(HOLDOFF_HANDOVER) \
+		HOLDOFF_ROUTED_NETS=$(HOLDOFF_ROUTED_NETS) \
+		HOLDOFF_CHAINS_IN=$(WORK)/reports/sky130hd/shelf_acq/base/scan_chains.rpt HOLDOFF_CHAINS_OUT=$(HOLDOFF_REPORTS)/scan_chains.rpt \
+		HOLDOFF_BOXES=$(HOLDOFF_REPORTS)/patch_boxes.txt \
+		$(call HOLDOFF_RUN,eco/holdoff_antennas.tcl,holdoff_antennas)
 
 $(HOLDOFF_GDS): $(HOLDOFF_ROUTED) $(KLAYOUT_TECH)
+	cp $(RELEASE_1_2)/5_route.sdc $(HOLDOFF_RESULTS)/5_route.sdc
 	$(ORFS) FLOW_VARIANT=holdoff KLAYOUT_TECH_FILE=$(KLAYOUT_TECH) do-finish do-gds
 
 # SIGN-OFF OF RELEASE 1.3
@@ -117,3 +146,9 @@ holdoff-signoff:
 holdoff-picture:
 	klayout -zz -r eco/patch_picture.py -rd boxes=$(HOLDOFF_REPORTS)/patch_boxes.txt \
 		-rd png=doc/images/holdoff_patch.png -rd width=1600
+
+# The sign-off's [frozen] table lists the cells that the edit stage removed. It is committed, and
+# written again from a run's list with make holdoff-frozen-table REPORT_RUN=name.
+.PHONY: holdoff-frozen-table
+holdoff-frozen-table:
+	python3 eco/frozen_table.py $(HOLDOFF_REPORTS)/removed_cells.txt signoff/shelf_acq_holdoff_frozen.toml "$(REPORT_RUN)"

@@ -38,15 +38,6 @@ foreach net [$block getNets] {
         dict set wired_before [$net getName] 1
     }
 }
-# The global router starts from the database's own guides where it can, and from a global route
-# of its own where it cannot.
-source $::env(PROJECT_DIR)/flow/global_route.tcl
-if {[catch {global_route -start_incremental} message]} {
-    puts "holdoff_eco: no incremental start from the database ($message), global route first"
-    global_route -congestion_iterations 30 -verbose
-    global_route -start_incremental
-}
-
 proc center {inst} {
     set box [$inst getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
@@ -309,6 +300,29 @@ proc neighbours {inst {limit 40}} {
     }
     return $found
 }
+# Every new cell belongs to segment_ctrl, so its start is kept inside the unit's own region (2nd to
+# 98th percentile of its cells). Left free, an inverter between reg_block's write data and its
+# register started between them, over display bank 1, and was legalized at that bank's edge, where
+# the detailed router could reach it only across the macro (trial R30).
+set xs {}
+set ys {}
+foreach inst [$block getInsts] {
+    if {[string match segment_ctrl/* [$inst getName]] && [dict exists $before [$inst getName]]} {
+        lassign [center $inst] x y
+        lappend xs $x
+        lappend ys $y
+    }
+}
+set xs [lsort -real $xs]
+set ys [lsort -real $ys]
+set last [expr {[llength $xs] - 1}]
+set region [list [lindex $xs [expr {$last * 2 / 100}]] [lindex $ys [expr {$last * 2 / 100}]] \
+    [lindex $xs [expr {$last * 98 / 100}]] [lindex $ys [expr {$last * 98 / 100}]]]
+puts "holdoff_eco: new cells start inside segment_ctrl's region $region (dbu)"
+proc inside {x y} {
+    lassign $::region x0 y0 x1 y1
+    return [list [expr {min(max($x, $x0), $x1)}] [expr {min(max($y, $y0), $y1)}]]
+}
 for {set round 0} {$round < 30} {incr round} {
     set next [dict create]
     foreach inst $new_insts {
@@ -335,7 +349,7 @@ for {set round 0} {$round < 30} {incr round} {
             incr count
         }
         if {$count > 0} {
-            dict set next [$inst getName] [list [expr {$xs / $count}] [expr {$ys / $count}]]
+            dict set next [$inst getName] [inside [expr {$xs / $count}] [expr {$ys / $count}]]
         } else {
             dict set next [$inst getName] [dict get $location [$inst getName]]
         }
@@ -547,44 +561,25 @@ dict for {name net} $touched {
     }
 }
 puts "holdoff_eco: [dict size $touched] nets touched, $destroyed of them had wires"
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_holdoff.rpt
 
-# The core_clk trunk's guides are held to met3 and met4 before every detailed route, as in release
-# 1.2's ECO (flow/clock_guides.tcl). A route that stops on a pin without an access point (DRT-1231)
-# is tried once more with the named nets' wires destroyed too.
-source $::env(PROJECT_DIR)/flow/antenna_repair.tcl
-source $::env(PROJECT_DIR)/flow/clock_guides.tcl
-set route_args [list -output_drc $::env(REPORTS_DIR)/holdoff_route_drc.rpt -droute_end_iter 64 -verbose 1]
-proc route_patch {} {
-    hold_trunk_guides
-    if {[catch {detailed_route {*}$::route_args} message]} {
-        puts "holdoff_eco: detailed route stopped ($message)"
-        set nets {}
-        foreach name [regexp -all -inline {net [^ ]+} $message] {
-            set net [$::block findNet [lindex $name 1]]
-            if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-                lappend nets $net
-            }
-        }
-        puts "holdoff_eco: wires of [llength $nets] more nets destroyed, routing again"
-        global_route -start_incremental
-        global_route -end_incremental
-        hold_trunk_guides
-        detailed_route {*}$::route_args
-    }
+# HAND-OVER
+# The routing stage takes the edited database, the nets to route again, the start cells and the
+# removed cells' boxes.
+set listing [open $::env(HOLDOFF_TOUCHED) w]
+dict for {name net} $touched {
+    puts $listing $name
 }
-route_patch
-for {set round 1} {$round <= 5 && [check_antennas]} {incr round} {
-    repair_antennas_on_kept_nets
-    route_patch
+close $listing
+set listing [open $::env(HOLDOFF_START_CELLS) w]
+dict for {name value} $before {
+    puts $listing [list $name {*}$value]
 }
-check_antennas -report_file $::env(REPORTS_DIR)/holdoff_antennas.log
-
-# FINISH
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
+close $listing
+set listing [open $::env(HOLDOFF_REMOVED) w]
+foreach name $removed box $removed_boxes {
+    puts $listing [list $name {*}$box]
+}
+close $listing
 
 # FIGURES
 set added 0
@@ -592,9 +587,6 @@ set resized 0
 set moved 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[string match *FILLER* $name] || [string match *TAP* $name]} {
-        continue
-    }
     if {![dict exists $before $name]} {
         incr added
         continue
@@ -606,90 +598,5 @@ foreach inst [$block getInsts] {
         incr moved
     }
 }
-set rerouted 0
-foreach net [$block getNets] {
-    if {[dict exists $touched [$net getName]]} {
-        incr rerouted
-    }
-}
-
-# The boxes of the die, the macros, the new cells and the removed ones, for the picture of the patch
-# (eco/patch_picture.py).
-set boxes [open $::env(HOLDOFF_BOXES) w]
-set die [$block getDieArea]
-puts $boxes "die [$die xMin] [$die yMin] [$die xMax] [$die yMax]"
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[[$inst getMaster] getType] eq "BLOCK"} {
-        puts $boxes "macro [box_of $inst]"
-    } elseif {![dict exists $before $name] && ![string match *FILLER* $name]} {
-        puts $boxes "added [box_of $inst]"
-    }
-}
-foreach box $removed_boxes {
-    puts $boxes "removed $box"
-}
-close $boxes
-puts "holdoff_eco: cells added $added, removed [llength $removed], resized $resized, moved $moved; nets routed again $rerouted"
-
-# SCAN CHAINS
-# Each chain is traced back from its scan output through buffers and delay cells, and the chain
-# report is written again with the new lengths.
-set domains [dict create]
-set report [open $::env(HOLDOFF_CHAINS_IN)]
-gets $report
-while {[gets $report line] >= 0} {
-    dict set domains [lindex $line 0] [lindex $line 1]
-}
-close $report
-proc driver_of {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return $iterm
-        }
-    }
-    return NULL
-}
-set dbu [$block getDbUnitsPerMicron]
-set report [open $::env(HOLDOFF_CHAINS_OUT) w]
-puts $report [format "%-6s %-10s %7s %10s  %-50s %s" chain domain length wire_um first last]
-dict for {chain domain} $domains {
-    set net [[$block findBTerm scan_out\[$chain\]] getNet]
-    set flops {}
-    while {1} {
-        set driver [driver_of $net]
-        if {$driver eq "NULL"} {
-            error "holdoff_eco: chain $chain ends at undriven net [$net getName]"
-        }
-        set inst [$driver getInst]
-        if {[string match scan_in_buffer* [$inst getName]]} {
-            break
-        }
-        if {[$inst findITerm SCD] ne "NULL"} {
-            lappend flops $inst
-            set net [[$inst findITerm SCD] getNet]
-        } else {
-            set input [$inst findITerm A]
-            if {$input eq "NULL"} {
-                error "holdoff_eco: chain $chain passes [$inst getName], which is no buffer"
-            }
-            set net [$input getNet]
-        }
-    }
-    set flops [lreverse $flops]
-    set wire 0
-    set last ""
-    foreach inst $flops {
-        set here [center $inst]
-        if {$last ne ""} {
-            set wire [expr {$wire + abs([lindex $here 0] - [lindex $last 0]) + abs([lindex $here 1] - [lindex $last 1])}]
-        }
-        set last $here
-    }
-    puts $report [format "%-6d %-10s %7d %10.0f  %-50s %s" $chain $domain [llength $flops] \
-        [expr {$wire / double($dbu)}] [[lindex $flops 0] getName] [[lindex $flops end] getName]]
-    puts "holdoff_eco: chain $chain $domain [llength $flops] flops"
-}
-close $report
-
-write_db $::env(HOLDOFF_OUT)
+puts "holdoff_eco: cells added $added, removed [llength $removed], resized $resized, moved $moved; nets to route again [dict size $touched]"
+write_db $::env(HOLDOFF_EDIT_OUT)

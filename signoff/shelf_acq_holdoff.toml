@@ -2,7 +2,8 @@
 # (specification, trigger holdoff ECO). The same locked limits and shared settings as release 1.2;
 # the design is the patched copy that make holdoff-src writes, and its synthesized netlist is the
 # reference for equivalence.
-include = ["signoff/shelf_acq.limits.toml", "signoff/power_sources.toml", "signoff/shelf_acq_common.toml"]
+include = ["signoff/shelf_acq.limits.toml", "signoff/power_sources.toml", "signoff/shelf_acq_common.toml",
+           "signoff/shelf_acq_holdoff_frozen.toml"]
 name = "shelf_acq-holdoff"
 design = "eco/design.json"
 # Every tool time-out is multiplied for the 100,000-instance layout.
@@ -16,3 +17,21 @@ final = "build/flow/results/sky130hd/shelf_acq/holdoff"
 synth = "$final/1_2_yosys.v"
 odb = "$final/6_final.odb"
 gds = "$final/6_final.gds"
+
+
+# The ECO's own targets, from the specification's estimate (trigger holdoff ECO, size).
+[[goal]]
+figure = "cells_added"
+max = 1800
+
+[[goal]]
+figure = "cells_removed"
+max = 1400
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 3000
