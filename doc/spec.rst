@@ -749,11 +749,14 @@ Method
    nearest release 1.2 flop that the same clock reaches ungated in the patched netlist, at most four
    new flops to a leaf, and its reset from the nearest such flop's reset net. The changed registers
    get their new D, and the gates of the old cones that drive nothing any more are removed.
-#. Each new cell starts at the mean of the cells that it connects, kept inside ``segment_ctrl``'s own
-   region, and is legalized with every start cell locked. In trial R30 an unconfined inverter
-   between ``reg_block``'s write data and its register was placed at display bank 1's edge, where
-   the detailed router reached it only across the macro (eight shorts). The new flops join the nearest core chain as one run, in order of distance, with
-   that link's scan enable.
+#. Each new cell starts at the mean of the cells that it connects, or at its loads where that
+   mean falls on a macro, and is legalized with every start cell locked. In trial R30 an inverter
+   between ``reg_block``'s write data and its register started over display bank 1 and was placed
+   at its edge, where the detailed router reached it only across the macro (eight shorts). Moving
+   such starts just off the macro, or keeping every start inside ``segment_ctrl``'s own region,
+   piled cells up in the channels and left the detailed router about 200 violations (trial R30
+   and the first attempt of run R31, stopped). The new flops join the nearest core chain as one
+   run, in order of distance, with that link's scan enable.
 #. Slew, capacitance, setup (0.10 ns margin) and hold (0.05 ns margin) are repaired, with every net
    that the patch did not touch marked dont_touch, so that only the patch's nets are buffered. Hold
    is repaired once more with the scan case analysis lifted, for the new chain links. The margins
@@ -771,8 +774,7 @@ Method
    now routes again from the start). A second route in the same session started from the first
    one's unfinished state and ended with 25,000 violations in trial R30, so each attempt is a
    session of its own.
-#. The global route is incremental, from the database's own guides, with no capacity on met1 to
-   met3 over the macros. A global route of every net in trial R30 counted the kept wires on top of
+#. The global route is incremental, from the database's own guides. A global route of every net in trial R30 counted the kept wires on top of
    the flow's layer adjustments, overflowed by over 1,000 tracks and left the detailed router
    27,000 violations after its first pass.
 #. Antennas are repaired in a third session (``eco/holdoff_antennas.tcl``), after a global route

@@ -300,29 +300,6 @@ proc neighbours {inst {limit 40}} {
     }
     return $found
 }
-# Every new cell belongs to segment_ctrl, so its start is kept inside the unit's own region (2nd to
-# 98th percentile of its cells). Left free, an inverter between reg_block's write data and its
-# register started between them, over display bank 1, and was legalized at that bank's edge, where
-# the detailed router could reach it only across the macro (trial R30).
-set xs {}
-set ys {}
-foreach inst [$block getInsts] {
-    if {[string match segment_ctrl/* [$inst getName]] && [dict exists $before [$inst getName]]} {
-        lassign [center $inst] x y
-        lappend xs $x
-        lappend ys $y
-    }
-}
-set xs [lsort -real $xs]
-set ys [lsort -real $ys]
-set last [expr {[llength $xs] - 1}]
-set region [list [lindex $xs [expr {$last * 2 / 100}]] [lindex $ys [expr {$last * 2 / 100}]] \
-    [lindex $xs [expr {$last * 98 / 100}]] [lindex $ys [expr {$last * 98 / 100}]]]
-puts "holdoff_eco: new cells start inside segment_ctrl's region $region (dbu)"
-proc inside {x y} {
-    lassign $::region x0 y0 x1 y1
-    return [list [expr {min(max($x, $x0), $x1)}] [expr {min(max($y, $y0), $y1)}]]
-}
 for {set round 0} {$round < 30} {incr round} {
     set next [dict create]
     foreach inst $new_insts {
@@ -349,13 +326,71 @@ for {set round 0} {$round < 30} {incr round} {
             incr count
         }
         if {$count > 0} {
-            dict set next [$inst getName] [inside [expr {$xs / $count}] [expr {$ys / $count}]]
+            dict set next [$inst getName] [list [expr {$xs / $count}] [expr {$ys / $count}]]
         } else {
             dict set next [$inst getName] [dict get $location [$inst getName]]
         }
     }
     set location $next
 }
+# A cell whose start falls on a macro starts at its loads instead. In trial R30 an inverter between
+# reg_block's write data and its register started over display bank 1, was legalized at the bank's
+# edge, and its input net was routed across the macro on met2 (eight shorts). Moving every such
+# start just off the macro, or keeping every start inside segment_ctrl's own region, piled the
+# cells up in the channels and left the detailed router about 200 violations (trials R30 and the
+# first attempt of run R31).
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "BLOCK"} {
+        set box [$inst getBBox]
+        lappend macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+proc on_macro {x y} {
+    foreach box $::macros {
+        lassign $box x0 y0 x1 y1
+        if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+            return 1
+        }
+    }
+    return 0
+}
+set moved_starts 0
+foreach inst $new_insts {
+    set place [dict get $location [$inst getName]]
+    if {$place eq "" || ![on_macro {*}$place]} {
+        continue
+    }
+    set xs 0.0
+    set ys 0.0
+    set count 0
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        foreach load [[$iterm getNet] getITerms] {
+            set other [$load getInst]
+            if {$other eq $inst} {
+                continue
+            }
+            if {[dict exists $location [$other getName]]} {
+                lassign [dict get $location [$other getName]] x y
+            } else {
+                lassign [center $other] x y
+            }
+            if {![on_macro $x $y]} {
+                set xs [expr {$xs + $x}]
+                set ys [expr {$ys + $y}]
+                incr count
+            }
+        }
+    }
+    if {$count > 0} {
+        dict set location [$inst getName] [list [expr {$xs / $count}] [expr {$ys / $count}]]
+        incr moved_starts
+    }
+}
+puts "holdoff_eco: $moved_starts starts on a macro moved to their loads"
 set core [$block getCoreArea]
 foreach inst $new_insts {
     set place [dict get $location [$inst getName]]

@@ -35,11 +35,10 @@ close $listing
 # GLOBAL ROUTE
 # The edit stage changed the netlist in a session of its own, so each net to route again is marked
 # for the incremental global route by taking one of its pins off and on again. The router keeps the
-# database's guides for every other net. Trial R30 showed two hazards. Started so, the router laid
-# bus_write_data[1] across display bank 1 on met2, where the detailed router left eight shorts with
-# the macro, so met1 to met3 get no capacity over any macro. A global route of every net instead
-# counted the kept wires on top of the flow's layer adjustments, overflowed by over 1,000 tracks,
-# and left the detailed router 27,000 violations.
+# database's guides for every other net. A global route of every net instead counted the kept wires
+# on top of the flow's layer adjustments, overflowed by over 1,000 tracks, and left the detailed
+# router 27,000 violations (trial R30). No capacity on met1 to met3 over the macros changed nothing
+# in the incremental route (trial R30).
 proc mark_dirty {nets} {
     foreach net $nets {
         set iterms [$net getITerms]
@@ -74,16 +73,6 @@ if {[file exists $::env(HOLDOFF_ACCESS_PINS)]} {
 }
 
 source $::env(PROJECT_DIR)/flow/global_route.tcl
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] eq "BLOCK"} {
-        set box [$inst getBBox]
-        set area [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
-            [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
-        foreach layer {met1 met2 met3} {
-            set_global_routing_region_adjustment $area -layer $layer -adjustment 1.0
-        }
-    }
-}
 global_route -start_incremental
 mark_dirty [dict values $touched]
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_holdoff.rpt
