@@ -43,6 +43,15 @@ trial  what happened                                   change
        of the layer adjustments, overflowed by 1,151   net
        tracks, and the detailed router had 27,231
        violations after its first pass; stopped
+7      starts moved 10 um off any macro (in place of   a start that falls on a macro is taken to the
+       the region of trial 5's fix, whose first        cell's loads, the other starts are left as in
+       attempt of R31 also stalled at about 175        trials 1 to 5
+       violations): the router stalled at about 200
+       violations; stopped
+8      as 7, with no capacity over the macros only     the capacity cut is dropped
+       inside a 20 um inset: the same router figures,
+       iteration for iteration, so the cut never took
+       effect in the incremental route; stopped
 =====  ==============================================  =============================================
 
 The sign-off's ``frozen`` check, run on trial 5's edited database, printed the removed cells in

@@ -17,16 +17,27 @@ east pins.
 
 ## Status
 
-**Release 1.2 is commit `8d57e6e`.** Its closing run R28, one `make signoff SIGNOFF_FLAGS=--record`
-from a clean checkout of that commit with an empty build folder (2 h 41 min on 12 threads; its
-record, *R21 to R28*, is in `runs/`), ends in **SIGNOFF PASS** (29 checks passed; `record` is not
-applicable to the run that writes the record), and `signoff run signoff/shelf_acq.toml --release` on
-the same database passes the release bars too (SIGNOFF PASS, 30 checks passed). Setup and hold are met in both modes at
-ss, tt and ff (+0.230 ns of setup at ss, +0.073 ns of hold at ff), no pin is over slew or
-capacitance at any corner, and routing, antennas, DRC, LVS, IR drop, gate-level simulation,
-equivalence and mutants pass. The hand-off views are built from that database by `make views` and
-read back by the project's own checks, and every timing model is pessimistic or within 50 ps of the
-block on every port group when read as the integration notes say.
+**The design is not signed off against all of its targets, in release 1.2 or in release 1.3.** By
+the project's own rule a release is signed off only when `signoff run` ends in SIGNOFF PASS and every
+own check passes. The own clock-tree check fails on one figure in both releases: the `core_clk`
+insertion is 3.976 ns at ss against the specification's 3.5 ns (release 1.2, run R28).
+Release 1.3 has further misses of its own, listed below.
+
+**Release 1.3** (the trigger holdoff, `ACQ_HOLDOFF`, made as a functional ECO on release 1.2's
+routed database) is not complete. RELEASE13_STATUS
+
+**Release 1.2 is commit `8d57e6e`** (tag `v1.2`). Its closing run R28, one
+`make signoff SIGNOFF_FLAGS=--record NUM_CORES=12` from a clean checkout of that commit with an
+empty build folder (2 h 41 min on 12 threads; its record, *R21 to R28*, is in `runs/`), ends in
+**SIGNOFF PASS** (29 checks passed; `record` is not applicable to the run that writes the record),
+and `signoff run signoff/shelf_acq.toml --release` on the same database passes the release bars too
+(SIGNOFF PASS, 30 checks passed). Setup and hold are met in both modes at ss, tt and ff (+0.230 ns
+of setup at ss, +0.073 ns of hold at ff), no pin is over slew or capacitance at any corner, and
+routing, antennas, DRC, LVS, IR drop, gate-level simulation, equivalence and mutants pass. The
+hand-off views are built from that database by `make views` and read back by the project's own
+checks, and every timing model is pessimistic or within 50 ps of the block on every port group when
+read as the integration notes say. Release 1.2 stays buildable from its tag, and from any later
+commit, since the holdoff changes only patched copies in the build folder.
 
 The project's own clock-tree check fails on one figure, open in `signoff/pending` and below:
 
@@ -109,11 +120,24 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs `signoff run signoff/shelf_acq.toml --only lock,design,bench,coverage,mutants`, the flow through
-global placement (failing on an unconstrained endpoint, a constraint that matches nothing, an
-illegal macro or an unconnected supply pin), `signoff run --early` on the placed database, and the
-floorplan check on a good and a damaged database. Thread counts are pinned at 8. The full flow, the
-ECO, the whole sign-off run, the views and the own checks are run with `make signoff`, which took
+It runs `signoff run --only lock,design,bench,coverage,mutants` on release 1.2's configuration
+(`signoff/shelf_acq.toml`) and on release 1.3's patched copy (`signoff/shelf_acq_holdoff.toml`),
+the flow through global placement (failing on an unconstrained endpoint, a constraint that matches
+nothing, an illegal macro or an unconnected supply pin), `signoff run --early` on the placed
+database, and the floorplan check on a good and a damaged database.
+
+Thread counts are pinned. The Makefile's default is 12 threads (`NUM_CORES`), the count of the
+release runs, since detailed routing and the ECOs repeat exactly only at the same count; placement
+was shown to repeat across 4 and 12 threads (bit-identical placed databases). CI runs at 8 threads
+(`.ci/run`), since it stops after global placement. The commands that repeat a release's figures
+are:
+
+| release | from a clean checkout of | command |
+|---|---|---|
+| 1.2 | `v1.2` (`8d57e6e`), empty build folder | `make signoff SIGNOFF_FLAGS=--record NUM_CORES=12` |
+| 1.3 | this branch, over release 1.2's build folder | `make holdoff-signoff SIGNOFF_FLAGS=--record NUM_CORES=12` |
+
+The full flow, the ECO, the whole sign-off run, the views and the own checks are run with `make signoff`, which took
 2 h 41 min on 12 threads in run R28 from an empty build folder (detailed routing 44 minutes, the ECO
 53, sign-off beside the views and own checks 42; R17 took 4 h 05 min on 8 threads). Every make
 first runs `scripts/restamp.py`, which gives each committed file whose content the build folder has
