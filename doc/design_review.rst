@@ -377,14 +377,16 @@ fix or the reason for none, and the test or run that settles it.
        would end at removed pins, on sites that new cells then take.
      - high
      - Every net that loses a pin, and every old D net, is routed again.
-     - ECO trial R30: route DRC report, sign-off ``routing``, ``drc`` and ``lvs``
+     - Open: in run R31 the nets were kept from the global route by another fault (the
+       incremental route marked none), and routing and LVS fail on 1,655 open nets
    * - H5
      - The trunk guides were not held before the detailed route, and nothing handled a stop on a
        pin without an access point (DRT-1231), which release 1.2's first ECO met.
      - high
      - ``hold_trunk_guides`` runs before every detailed route. On a stop, the named nets' wires are
        destroyed too and the route is run again.
-     - ``make clock-tree VARIANT=holdoff``, ECO log
+     - R31: the trunk guides were held and DRT-1231 was met once and retried; the core tree's
+       figures equal release 1.2's
    * - H6
      - Timing was repaired only before routing, with release 1.2's parasitics on the source nets
        that gain loads and no parasitics on the patch's own nets.
@@ -393,25 +395,28 @@ fix or the reason for none, and the test or run that settles it.
        0.10 ns setup and 0.05 ns hold, on paths with 2 ns or more of setup to spare. The sign-off's
        timing on the extracted ECO database is the judge, and a miss there would get an ECO round
        of its own on the extracted parasitics.
-     - sign-off ``slack`` at ss, tt and ff on the ECO database
+     - Open: run R31 misses setup by 0.776 ns at ss on ``reg_block``'s bus nets, whose routes
+       are among the faulty ones, and a repair on extracted parasitics is still to be added
    * - H7
      - The new chain links are shift paths, which the repair in function mode, with ``scan_en``
        held low, does not see.
      - high
      - Hold is repaired a second time with the scan case analysis lifted.
-     - sign-off ``slack`` in the ``shift`` mode, ``make scan-shift VARIANT=holdoff``
+     - R31: hold passes in both modes at every corner
    * - H8
      - The 32 new flops could pile onto one or two clock leaf nets.
      - medium
      - At most four new flops join a leaf net; the ECO log lists each leaf's new sink count.
-     - ECO log, ``make clock-tree VARIANT=holdoff``, sign-off clock slew
+     - Open: run R31 misses the clock-pin slew at tt on 44 pins (196.4 ps), new flops among
+       them, on clock nets that the faulty route left unfinished
    * - H9
      - The SRAM pin nets' dont_touch marks and the antenna diodes on rerouted nets.
      - medium
      - The marks are kept, since the database carries them and the repair only adds marks. Diodes
        stay on their nets, which are routed to them again, and the antenna repair adds any that the
        new routes need. In one round they cannot pile up as in release 1.2's repeated rounds.
-     - sign-off ``antenna`` and ``electrical``, ``make sram-pins VARIANT=holdoff``
+     - Open: run R31's antenna repair stopped on a segmentation fault, and nine nets break the
+       rule
    * - H10
      - The sweep's test for registers also matched the delay cells ``dlygate4sd3_1`` and
        ``dlymetal6s2s_1``, which would stop the sweep behind a hold buffer.
@@ -423,7 +428,7 @@ fix or the reason for none, and the test or run that settles it.
        register would have been duplicated.
      - low
      - New registers are named by pattern and both counts (32 new, 17 changed) are checked.
-     - ECO log, sign-off ``equiv``
+     - R31: 32 new and 17 changed, ``equiv`` passes
    * - H12
      - Copying whole cones brings in about 1,574 gates, mostly the record table's read multiplexer,
        for what is one term per read bit and one on ``trig_armed``. Cutting each cone at the old D
@@ -441,7 +446,7 @@ fix or the reason for none, and the test or run that settles it.
      - Written from the trial: start at release 1.2's signed-off database, keep ports, pins, pin
        order, outline, placement and clock tree, with the removed cells and the new flops and
        buffers listed by the ECO as exceptions.
-     - sign-off ``frozen`` and ``goals``
+     - R31: ``frozen`` passes
    * - H14
      - The new flops were ``sdfrtp_1`` where the flow's scan swap chose ``sdfrbp_1``.
      - low

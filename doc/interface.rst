@@ -208,11 +208,12 @@ consecutive samples, with a hole wherever the deskew output was not valid.
 
 Let the first word of a segment be on the deskew output in cycle o. ``trig_armed`` is high in cycle
 v when at least ``ACQ_PRE`` of the segment's words came before cycle v, no trigger has been
-accepted for the segment, and no trigger holdoff holds it low (below; release 1.3). A trigger (``trig_in`` high) in cycle v is accepted if and only if
-``trig_armed`` is high in v. It marks sample ``trig_pos`` of the word on the deskew output in cycle
-v, the trigger word. In cycle v+1 ``trig_armed`` still shows high, and a trigger then is ignored.
-From cycle v+2 on, ``trig_armed`` follows the rule above again, for the next segment once it has
-opened. The trigger word is the first of ``ACQ_POST`` post-trigger words. The segment's last word is the one in cycle
+accepted for the segment, and no trigger holdoff holds it low (below; release 1.3). A trigger
+(``trig_in`` high) in cycle v is accepted if and only if ``trig_armed`` is high in v. It marks
+sample ``trig_pos`` of the word on the deskew output in cycle v, the trigger word. In cycle v+1
+``trig_armed`` still shows high, and a trigger then is ignored. From cycle v+2 on, ``trig_armed``
+follows the rule above again, for the next segment once it has opened. The trigger word is the
+first of ``ACQ_POST`` post-trigger words. The segment's last word is the one in cycle
 L = v + ``ACQ_POST`` - 1, and the next segment's first word is the one in L+1. ``trig_seg_done`` is
 high in cycle L+2 only. The record's trigger fields are readable from cycle v+2.
 
@@ -221,8 +222,8 @@ Trigger holdoff
 
 Present from release 1.3. Let a trigger be accepted in cycle v, and let H be the value of
 ``ACQ_HOLDOFF`` written by the last write taken in cycle v-2 or earlier (0 after a core reset). A
-trigger in a later cycle w of the same acquisition is
-accepted only if w - v >= H, on top of every rule above: the holdoff runs in cycles v+1 to v+H-1.
+trigger in a later cycle w of the same acquisition is accepted only if w - v >= H, on top of every
+rule above: the holdoff runs in cycles v+1 to v+H-1.
 ``trig_armed``, and with it ``ACQ_STATUS.ARMED``, is low in cycles v+2 to v+H-1, the first cycle in
 which the registered flag can show the trigger being v+2. In cycle v+1 it shows what it would show
 without a holdoff, and a trigger then is ignored as before. From cycle v+H on, ``trig_armed``
@@ -243,8 +244,8 @@ end a running holdoff, so the next ``ARM`` starts with none, and a core reset al
 ``ACQ_HOLDOFF`` to 0. A write to ``ACQ_HOLDOFF`` taken in cycle t takes effect in cycle t+2, as for
 every register, and applies to triggers accepted in cycle t+2 and later. A trigger accepted in
 cycle t+1 still starts a holdoff of the old value, and a holdoff that is already running keeps the
-length with which it started. ``ACQ_HOLDOFF`` reads back bits 15:0 as
-written, and bits 31:16 as zero.
+length with which it started. ``ACQ_HOLDOFF`` reads back bits 15:0 as written, and bits 31:16 as
+zero.
 
 The timestamp is v - s, where s is the cycle of the acquisition's first word. The first address is
 the trigger address less ``ACQ_PRE``, wrapped inside the segment. A segment's words in time order

@@ -706,7 +706,10 @@ flops and a few inverters), and a few tens of repair and hold buffers on top, ab
 cells removed (the old cones less the gates that other registers still use, plus the repair
 buffers on them), and about 2,400 nets routed again: the new cones' own nets, the 696 source nets
 that gain loads, the clock, reset and scan nets of the new flops, and the nets that lose loads.
-The ECO's goals are 1,800 cells added and 3,000 nets routed again.
+The ECO's goals are 1,800 cells added and 3,000 nets routed again. Run R31 added 1,655 cells
+(1,574 gates, 32 flops and 49 repair buffers) and removed 892, fewer than expected, since more of
+the old cones' gates also serve registers that keep their function (61 antenna diodes on dead
+nets went with them), and 2,590 nets lost their wires.
 
 The old cones lie in ``segment_ctrl`` between x = 1,796 and 2,183 um and y = 1,365 and 1,801 um
 (10th to 90th percentile, 6,784 um2 of cells in release 1.2's database), beside the record table
@@ -785,6 +788,21 @@ Method
 The ECO's sign-off configuration includes the same locked limits, takes the patched netlist as the
 reference for equivalence, and keeps release 1.2's ports, pins, pin order, outline, placement and
 clock tree, with the removed cells, the new flops and any new clock cell named as exceptions.
+
+Status
+~~~~~~
+
+Release 1.3 is not made. Its closing attempt, run R31, passes equivalence against the patched
+netlist, the RTL check against the patched RTL, the frozen layout (892 cells removed, 1,655 added,
+none moved), the bench, coverage, mutants and gate-level simulation on the routed netlist, but not
+routing. The routing stage above does not work as written: taking a pin off and on again marks no
+net for the incremental global route, which therefore routed nothing, so the detailed router left
+the 1,655 new nets unrouted and routed the old ones along release 1.2's guides across the display
+banks. Slew, capacitance, setup (-0.776 ns at ss on ``reg_block``'s bus nets), clock-pin slew and
+antennas fail with it, and the antenna repair stopped on a segmentation fault. The conclusions of
+the trials on start points and on macro capacity were drawn from those routes and do not stand.
+The next attempt routes with a global route of every net, which routes only the nets without
+wires, and repairs on extracted parasitics after the route (run record, R30 and R31).
 
 Verification
 ------------
@@ -873,7 +891,7 @@ Results
 .......
 
 The figures below are those of the holdoff's sign-off run, ``signoff run signoff/shelf_acq_holdoff.toml``
-on the patched copy (run RELEASE_RUN).
+on the patched copy (run R31, whose bench checks were run beside its sign-off run).
 
 ========  ===================================================================================
 check     result

@@ -124,13 +124,14 @@ $(HOLDOFF_GDS): $(HOLDOFF_ROUTED) $(KLAYOUT_TECH)
 
 # SIGN-OFF OF RELEASE 1.3
 # Release 1.2's views come first, since the ECO reads their parasitics. The ECO's sign-off run then
-# goes beside its views and own checks, as make signoff does for release 1.2.
+# goes beside its views and own checks, as make signoff does for release 1.2, and reads the patched
+# bench as well as the patched RTL.
 HOLDOFF_SIGNOFF_OUT ?= build/signoff/shelf_acq-holdoff
 HOLDOFF_SIGNOFF_LOG = $(WORK)/holdoff/signoff_run.log
 .PHONY: holdoff-signoff
 holdoff-signoff:
 	$(MAKE) --no-print-directory views
-	$(MAKE) --no-print-directory VARIANT=holdoff holdoff-eco
+	$(MAKE) --no-print-directory VARIANT=holdoff holdoff-eco holdoff-src
 	mkdir -p $(WORK)/holdoff
 	status=0; \
 	signoff run $(HOLDOFF_SIGNOFF) -j $(NUM_CORES) --out $(HOLDOFF_SIGNOFF_OUT) $(SIGNOFF_FLAGS) > $(HOLDOFF_SIGNOFF_LOG) 2>&1 & run=$$!; \

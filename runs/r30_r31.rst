@@ -54,6 +54,110 @@ trial  what happened                                   change
        effect in the incremental route; stopped
 =====  ==============================================  =============================================
 
+R31 showed later (cause, below) that the incremental global route of trials 3 to 5, 7 and 8, and
+of R31, routed nothing: the detailed router worked on the old nets alone, along stale guides, and
+left the new nets unrouted. The violation counts of those trials describe the old nets only, and
+their conclusions on the start points and the macro capacity do not stand.
+
 The sign-off's ``frozen`` check, run on trial 5's edited database, printed the removed cells in
 its own naming, from which ``eco/frozen_table.py`` writes the ``[frozen]`` table, and passed with
 it: 892 cells removed, 1,655 added, none resized or moved.
+
+R31: the closing attempt
+------------------------
+
+R31 ran from a clean clone of ``db6fb1e`` with R28's build folder copied in, without its
+``holdoff`` variant folders, on 12 threads (``make holdoff-signoff SIGNOFF_FLAGS=--record
+NUM_CORES=12``). Every stage of release 1.2 was reused; of them only the base GDS merge ran again
+(17 s, which the flow's own rule redid). A first attempt at ``a92f0d7``, with the new cells' starts
+kept inside ``segment_ctrl``'s region, was stopped at about 175 router violations (trial table
+above).
+
+The edit stage repeated trial 5's figures, with 52 starts that fell on a macro taken to their
+loads. The routing stage stopped once on DRT-1231 at a third reset pin
+(``segment_ctrl/entry[2].first[1]``) and was run again with its net routed too. The second attempt
+converged slowly and ended after 64 passes with 108 violations, 107 of them shorts of
+``reg_block``'s bus nets (``bus_write_data``, ``bus_address``, ``bus_write``) with display banks
+0 and 1 on met1 and met2::
+
+    violation type: Short
+        srcs: net:bus_write_data\[10\] inst:display0/macro
+        bbox = (2313.9600, 1287.0000) - (2314.1000, 1287.8200) on Layer met1
+
+The antenna stage then stopped on the same segmentation fault as trial 5, in the antenna repair
+(``RepairAntennas::setDiodeLoc``), after a global route of its own. The stage was therefore run
+once more from a run-time copy of ``eco/holdoff_antennas.tcl`` with the repair left out, which
+placed filler, wrote the chain report and the figures, and the flow's finish and the sign-off ran
+on that database. ``make holdoff-signoff`` also failed to copy the patched bench into the build
+folder, so the sign-off run's bench checks stopped on a missing file. They were run again beside
+it once the copy was made (``--only design,bench,coverage,mutants,gatesim``). The target now makes
+the copy.
+
+Results
+~~~~~~~
+
+The sign-off run (``build/signoff/shelf_acq-holdoff``) and the bench run beside it
+(``build/signoff/shelf_acq-holdoff-bench``) gave the items below. The run does not sign off, and
+release 1.3 is not made: no tag was set.
+
+==============================  ======================================================================
+check                           R31
+==============================  ======================================================================
+lock, size, structure           pass
+equiv                           pass: the routed netlist equals the patched netlist, register for
+                                register (scan held off)
+rtl                             pass: the routed netlist against the patched RTL
+crossings, sdc, constrained,    pass
+exceptions, corners, grid,
+macros, placement
+frozen                          pass: ports, pins, pin order, outline, placement and clock tree kept
+                                but for the 892 removed cells and the 32 new flops; 1,655 cells
+                                added, none resized or moved
+bench, coverage, mutants        pass (run beside): 12 runs, lines and branches 100%, mutants 27 of 30
+                                (90%), control 20 of 20
+gatesim                         pass (run beside): all 12 runs on the synthesized and on the routed
+                                netlist
+routing                         fail: 1,655 nets open, 88 shorts on met1 and more on met2 of the bus
+                                nets with display banks 0 and 1, one met2 spacing
+lvs                             fail: the same 1,655 opens, 2,517 wires touching the display
+                                banks' inner met1
+parasitics                      fail: the 1,655 open nets have no or partial parasitics
+antenna                         fail: 9 nets (repair left out), worst ``bus_write_data[6]`` at a
+                                ratio of 1,554 against 400
+electrical                      fail: 50 pins over slew at ss (worst 2.43 ns on a new gate), 10 over
+                                capacitance (``reg_block``'s ``bus_address[4]`` 186.9 fF)
+slack                           fail: setup -0.776 ns at ss in function mode, ``bus_address[4]`` to
+                                a record entry's clock gate, 235 endpoints; hold and every other
+                                mode and corner pass
+clocks                          fail: clock-pin slew 196.4 ps at tt on the new flops (44 pins)
+power, ir                       error: the patched bench was missing when they started
+==============================  ======================================================================
+
+The own clock-tree check on the same database gave the release 1.2 figures for every tree
+(``core_clk`` insertion 3.976 ns at ss, the listed miss, skew 0.650 ns) and failed the clock-pin
+slew at tt on the new flops as well.
+
+Cause
+~~~~~
+
+The routing stage's log holds no message of the global router between its start and the detailed
+router's, and the detailed router read 593,936 guides, all from the database. Taking one pin off
+each net and on again did not mark the nets for the incremental global route, so it routed
+nothing. The detailed router then routed the 935 old nets that had lost their wires along release
+1.2's guides, which do not reach the new pins, across the display banks, and left the 1,655 new
+nets, which had no guides, unrouted, with no message. Every routing, LVS, parasitic, antenna,
+electrical, slack and clock figure above follows from that. Trial 6, the one global route of every
+net, was the only attempt that gave the new nets guides; its detailed route was stopped after its
+first pass at 27,231 violations, before it could be judged.
+
+Next
+~~~~
+
+* Route with a global route of every net in the routing session, which routes only the nets
+  without wires and keeps the others' wires as used tracks, with lighter layer adjustments than
+  the flow's, and give the detailed router its 64 passes.
+* Check in the routing stage that every net with pins has wires before the database is written.
+* Repair slew, capacitance and timing on extracted parasitics after the route, as review row H6
+  asked, and join the new flops' clock at their leaf buffers.
+* Find why the antenna repair stops in ``setDiodeLoc`` (with the new nets routed, it may not), or
+  place the diodes by script.

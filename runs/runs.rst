@@ -75,5 +75,12 @@ R20  closing run, release      +0.225    0       +0.066     0         0     734,
 * R28: the closing run of release 1.2, ``make signoff`` from a clean checkout at ``8d57e6e`` with an
   empty build folder: SIGNOFF PASS, release bars pass; the own clock-tree check fails on core
   insertion alone (3.976 ns). R21 to R29 share ``r21_r28.rst``.
+* R30: trials of the trigger holdoff ECO (release 1.3) on R28's database: the edit stage, the
+  incremental route, DRT-1231 retries, start points of the new cells and the antenna repair.
+* R31: the trigger holdoff ECO and its sign-off from a clean checkout at ``db6fb1e`` over R28's
+  build folder: SIGNOFF FAIL. Equivalence, the frozen layout, the bench and gate-level simulation
+  pass, but the incremental global route marked no net, so 1,655 new nets were left unrouted and
+  the old ones were routed along stale guides across the display banks. Release 1.3 is not made.
+  R30 and R31 share ``r30_r31.rst``.
 
 The RTL freeze is recorded in ``rtl_freeze.rst``.

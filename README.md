@@ -21,10 +21,22 @@ east pins.
 the project's own rule a release is signed off only when `signoff run` ends in SIGNOFF PASS and every
 own check passes. The own clock-tree check fails on one figure in both releases: the `core_clk`
 insertion is 3.976 ns at ss against the specification's 3.5 ns (release 1.2, run R28).
-Release 1.3 has further misses of its own, listed below.
+Release 1.3 has not been made at all, since its ECO does not yet route.
 
 **Release 1.3** (the trigger holdoff, `ACQ_HOLDOFF`, made as a functional ECO on release 1.2's
-routed database) is not complete. RELEASE13_STATUS
+routed database; interface notes and the specification's trigger holdoff ECO section) is not
+made, and no tag is set. Its closing attempt, run R31 (`make holdoff-signoff` from a clean checkout
+of `db6fb1e` over run R28's build folder, record *R30 and R31* in `runs/`), ends in **SIGNOFF
+FAIL**. The patch itself is in place and checked: the routed netlist equals the patched netlist
+register for register (`equiv`) and the patched RTL (`rtl`), the layout keeps release 1.2's ports,
+pins, outline, placement and clock tree but for the 892 removed and 1,655 added cells (`frozen`),
+and the patched bench passes on the RTL and on the routed netlist (12 runs, coverage 100%, mutants
+27 of 30). The ECO's routing stage does not work as written: its incremental global route marked no
+net, so 1,655 new nets are unrouted and the old ones that lost their wires were routed across the
+display banks. Routing, LVS, parasitics, antennas (the repair stopped on a segmentation fault),
+slew and capacitance, setup (-0.776 ns at ss) and the clock-pin slew (196.4 ps at tt) fail with it,
+and power and IR drop did not run (the patched bench was missing when they started). The sign-off
+rows are listed in `signoff/pending`.
 
 **Release 1.2 is commit `8d57e6e`** (tag `v1.2`). Its closing run R28, one
 `make signoff SIGNOFF_FLAGS=--record NUM_CORES=12` from a clean checkout of that commit with an
