@@ -88,7 +88,7 @@ The antenna stage then stopped on the same segmentation fault as trial 5, in the
 (``RepairAntennas::setDiodeLoc``), after a global route of its own. The stage was therefore run
 once more from a run-time copy of ``eco/holdoff_antennas.tcl`` with the repair left out, which
 placed filler, wrote the chain report and the figures, and the flow's finish and the sign-off ran
-on that database. ``make holdoff-signoff`` also failed to copy the patched bench into the build
+on that database. The sign-off run's verdict was SIGNOFF FAIL, with 14 checks passed. ``make holdoff-signoff`` also failed to copy the patched bench into the build
 folder, so the sign-off run's bench checks stopped on a missing file. They were run again beside
 it once the copy was made (``--only design,bench,coverage,mutants,gatesim``). The target now makes
 the copy.
@@ -130,12 +130,24 @@ slack                           fail: setup -0.776 ns at ss in function mode, ``
                                 a record entry's clock gate, 235 endpoints; hold and every other
                                 mode and corner pass
 clocks                          fail: clock-pin slew 196.4 ps at tt on the new flops (44 pins)
+drc                             fail: m1.2 (412), m2.2 (45) and m2.7 (5), all by display banks 0
+                                and 1
+goals                           fail: 3,016 nets rerouted against 3,000 (the frozen check's count);
+                                1,655 cells added and 892 removed pass
 power, ir                       error: the patched bench was missing when they started
 ==============================  ======================================================================
 
-The own clock-tree check on the same database gave the release 1.2 figures for every tree
-(``core_clk`` insertion 3.976 ns at ss, the listed miss, skew 0.650 ns) and failed the clock-pin
-slew at tt on the new flops as well.
+The own checks ran on the same database (``make VARIANT=holdoff own-checks``, views beside):
+
+* clock tree: the release 1.2 figures for every tree (``core_clk`` insertion 3.976 ns at ss, the
+  listed miss, skew 0.650 ns), and a second miss, the clock-pin slew at tt on the new flops
+  (196.3 ps, 44 pins);
+* scan shift: pass through all twelve chains, chain 11 now 1,025 flops long (993 before);
+* four-state reset, fixed latencies, Gray buses (at most 1.157 ns and 0.777 ns), SRAM pins (0.121 ns
+  at ss), utilization (50.92%): pass;
+* views and the model check: pass at ss, tt and ff in both modes, on views of a database whose
+  new nets are unrouted, so they are no hand-off;
+* every ``-bad`` twin refused its damaged input.
 
 Cause
 ~~~~~

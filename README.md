@@ -33,10 +33,17 @@ pins, outline, placement and clock tree but for the 892 removed and 1,655 added 
 and the patched bench passes on the RTL and on the routed netlist (12 runs, coverage 100%, mutants
 27 of 30). The ECO's routing stage does not work as written: its incremental global route marked no
 net, so 1,655 new nets are unrouted and the old ones that lost their wires were routed across the
-display banks. Routing, LVS, parasitics, antennas (the repair stopped on a segmentation fault),
-slew and capacitance, setup (-0.776 ns at ss) and the clock-pin slew (196.4 ps at tt) fail with it,
+display banks. Routing, LVS, DRC, parasitics, antennas (the repair stopped on a segmentation
+fault), slew and capacitance, setup (-0.776 ns at ss), the clock-pin slew (196.4 ps at tt) and the
+goal on nets routed again (3,016 against 3,000) fail with it,
 and power and IR drop did not run (the patched bench was missing when they started). The sign-off
 rows are listed in `signoff/pending`.
+
+![Trigger holdoff patch](doc/images/holdoff_patch.png)
+
+The picture (`make holdoff-picture`, run R31) shows the patch on the die: its 1,655 new cells in
+red, the 892 removed cells and 61 antenna diodes in blue, by `segment_ctrl` between the bank block
+and display banks 0 and 1, with the macros' outlines.
 
 **Release 1.2 is commit `8d57e6e`** (tag `v1.2`). Its closing run R28, one
 `make signoff SIGNOFF_FLAGS=--record NUM_CORES=12` from a clean checkout of that commit with an
