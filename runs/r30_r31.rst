@@ -162,6 +162,13 @@ electrical, slack and clock figure above follows from that. Trial 6, the one glo
 net, was the only attempt that gave the new nets guides; its detailed route was stopped after its
 first pass at 27,231 violations, before it could be judged.
 
+A trial of that route on R31's edited database (trial 9, a run-time copy of the routing stage
+with a global route of every net, layer adjustments of 0.20 on met1 and none above) confirmed the
+cause: before the detailed route 2,593 nets had no wires, and the global route routed exactly those
+(1,220 tracks of overflow). Its detailed router fell from 28,042 violations after the first pass to
+17,893 and 16,652 after the next two, and was stopped there at the end of the session, so whether
+it converges is not known.
+
 Next
 ~~~~
 
