@@ -752,14 +752,20 @@ Method
    nearest release 1.2 flop that the same clock reaches ungated in the patched netlist, at most four
    new flops to a leaf, and its reset from the nearest such flop's reset net. The changed registers
    get their new D, and the gates of the old cones that drive nothing any more are removed.
-#. Each new cell starts at the mean of the cells that it connects, or at its loads where that
-   mean falls on a macro, and is legalized with every start cell locked. In trial R30 an inverter
-   between ``reg_block``'s write data and its register started over display bank 1 and was placed
-   at its edge, where the detailed router reached it only across the macro (eight shorts). Moving
-   such starts just off the macro, or keeping every start inside ``segment_ctrl``'s own region,
-   piled cells up in the channels and left the detailed router about 200 violations (trial R30
-   and the first attempt of run R31, stopped). The new flops join the nearest core chain as one
-   run, in order of distance, with that link's scan enable.
+#. The new cells are placed by the global placer with every start cell locked, so that only they
+   move, and are then legalized with the start cells locked again. Until run R31 each new cell
+   started at the mean of the cells that it connects and was legalized from there: the cones'
+   gates piled up on a few points, the legalizer spread them far, and the touched nets came to
+   222,614 um of half-perimeter wire, with two-pin nets of up to 930 um. On the same edited
+   database the global placer took that to 171,864 um, and the global route of those nets from
+   584,043 um with 1,220 tracks of overflow to 391,230 um with 399 (run record, R32). The placer
+   counts the macros and the locked cells in its density, so no new cell starts on a macro. Its
+   target density is the flow's own, 0.50, and each new cell keeps one free site on either side in
+   the placer and the legalizer: the global route then overflowed by 278 tracks beside the record
+   table, where release 1.2's cells already fill 55% of the core, and the detailed router cleared
+   them in 16 passes, while at 0.60 with no free sites it still had 3,215 violations after six
+   (run R32, trials a and b). The new flops join the nearest core chain as one run, in order of distance, with that link's scan
+   enable.
 #. Slew, capacitance, setup (0.10 ns margin) and hold (0.05 ns margin) are repaired, with every net
    that the patch did not touch marked dont_touch, so that only the patch's nets are buffered. Hold
    is repaired once more with the scan case analysis lifted, for the new chain links. The margins
@@ -767,22 +773,29 @@ Method
    endpoint calls for repair. New cells are legalized again with the start cells locked.
 #. Only the nets whose pins were added, removed or moved lose their wires, including every net
    that lost a pin to the sweep. The edited database is saved, and a second session
-   (``eco/holdoff_route.tcl``) routes those nets again by an incremental global route and the
-   detailed router, with the ``core_clk`` trunk's guides held to met3 and met4 as in release 1.2's
-   ECO, repairs antennas and places filler again. The scan chain report is written again from the
-   chains as traced in the database.
+   (``eco/holdoff_route.tcl``) routes those nets again by a global route and the detailed router,
+   with the ``core_clk`` trunk's guides held to met3 and met4 as in release 1.2's ECO, and fails if
+   any net with pins is left without wires. A third session repairs antennas and places filler
+   again, and the scan chain report is written again from the chains as traced in the database.
 #. The detailed router can stop on a pin without an access point (DRT-1231) on a net that the
    patch did not touch. The routing stage is then run again from the edited database, with the
-   nets of the pins that the log names routed again too (two pins in trial R30, which the stage
-   now routes again from the start). A second route in the same session started from the first
+   nets of the pins that the log names routed again too (two pins in trial R30 and a third in runs
+   R31 and R32, which the stage now routes again from the start). A second route in the same session started from the first
    one's unfinished state and ended with 25,000 violations in trial R30, so each attempt is a
    session of its own.
-#. The global route is incremental, from the database's own guides. A global route of every net in trial R30 counted the kept wires on top of
-   the flow's layer adjustments, overflowed by over 1,000 tracks and left the detailed router
-   27,000 violations after its first pass.
-#. Antennas are repaired in a third session (``eco/holdoff_antennas.tcl``), after a global route
-   that routes no net but gives the repair the router's state of every net. In the routing
-   session the repair stopped on a segmentation fault (trial R30).
+#. The global route is of every net. It routes the nets without wires alone, and counts the kept
+   wires as blockages, so the flow's layer adjustments, which stand for wires not yet made, are
+   lowered to 0.20 on met1 (its pins and rails) and none above. Freeing kept nets at its overflow
+   until it had none cost 191 nets more and did not speed the detailed router (run R32, trial e). Run R31's incremental global
+   route, with each net marked by taking one of its pins off and on again, routed nothing: the
+   detailed router then routed the old nets along release 1.2's guides, across the display banks,
+   and left the new nets without wires (run record, R31).
+#. Antennas are repaired in a third session (``eco/holdoff_antennas.tcl``) by the ECO's own diodes:
+   one ``sky130_fd_sc_hd__diode_2`` beside each gate pin that ``check_antennas`` names, legalized
+   with every other cell locked, after which the nets that gained a diode lose their wires and are
+   routed again as above; up to three rounds. The router's own antenna repair stopped on a
+   segmentation fault in ``setDiodeLoc`` on this database in every session that it ran (trial R30,
+   run R31).
 #. The flow's own finish then adds metal fill and writes the GDS of the ``holdoff`` variant.
 
 The ECO's sign-off configuration includes the same locked limits, takes the patched netlist as the

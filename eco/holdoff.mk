@@ -71,6 +71,10 @@ HOLDOFF_ROUTED := $(HOLDOFF_RESULTS)/5_route.odb
 HOLDOFF_GDS := $(HOLDOFF_RESULTS)/6_final.gds
 HOLDOFF_SETUP_MARGIN ?= 0.10
 HOLDOFF_HOLD_MARGIN ?= 0.05
+# Target density of the global placer for the new cells (eco/holdoff_eco.tcl).
+HOLDOFF_DENSITY ?= 0.50
+# Sites kept free beside each new cell, by the global placer and the legalizer.
+HOLDOFF_PAD ?= 1
 # New flops join a clock leaf net at most this many to a leaf (release 1.2's leaves carry up to 25).
 HOLDOFF_LEAF_SINKS ?= 4
 HOLDOFF_RUN = $(ORFS) FLOW_VARIANT=holdoff run RUN_SCRIPT=$(CURDIR)/$(1) RUN_LOG_NAME_STEM=$(2)
@@ -90,7 +94,7 @@ $(HOLDOFF_EDITED): $(HOLDOFF_CONES) eco/holdoff_eco.tcl $(RELEASE_1_2)/5_route.o
 		HOLDOFF_SPEF_SLOW=$(RELEASE_1_2_VIEWS)/shelf_acq_ss_100C_1v60.spef HOLDOFF_SPEF_TYP=$(RELEASE_1_2_VIEWS)/shelf_acq_tt_025C_1v80.spef \
 		HOLDOFF_SPEF_FAST=$(RELEASE_1_2_VIEWS)/shelf_acq_ff_n40C_1v95.spef \
 		HOLDOFF_SETUP_MARGIN=$(HOLDOFF_SETUP_MARGIN) HOLDOFF_HOLD_MARGIN=$(HOLDOFF_HOLD_MARGIN) \
-		HOLDOFF_LEAF_SINKS=$(HOLDOFF_LEAF_SINKS) HOLDOFF_NEW='segment_ctrl/*holdoff*' HOLDOFF_NEW_COUNT=32 HOLDOFF_CHANGED_COUNT=17 \
+		HOLDOFF_LEAF_SINKS=$(HOLDOFF_LEAF_SINKS) HOLDOFF_DENSITY=$(HOLDOFF_DENSITY) HOLDOFF_PAD=$(HOLDOFF_PAD) HOLDOFF_NEW='segment_ctrl/*holdoff*' HOLDOFF_NEW_COUNT=32 HOLDOFF_CHANGED_COUNT=17 \
 		$(call HOLDOFF_RUN,eco/holdoff_eco.tcl,holdoff_eco)
 
 # The routing stage. A route that stops on pins without an access point (DRT-1231) is run again,
@@ -110,13 +114,22 @@ $(HOLDOFF_DROUTED): $(HOLDOFF_EDITED) eco/holdoff_route.tcl eco/access_pins.txt
 		cp $(HOLDOFF_LOGS)/holdoff_route.log $(HOLDOFF_LOGS)/holdoff_route_attempt$$attempt.log; \
 	done; exit 1
 
-# Antennas, filler, the scan chain report and the figures.
+# Antennas, filler, the scan chain report and the figures. A stop on DRT-1231 is handled as in the
+# routing stage, with a list of its own that starts empty.
+HOLDOFF_ANTENNA_ACCESS_PINS := $(HOLDOFF_REPORTS)/antenna_access_pins.txt
 $(HOLDOFF_ROUTED): $(HOLDOFF_DROUTED) eco/holdoff_antennas.tcl
-	HOLDOFF_DROUTE_OUT=$(HOLDOFF_DROUTED) HOLDOFF_OUT=$@ PROJECT_DIR=$(CURDIR) $(HOLDOFF_HANDOVER) \
-		HOLDOFF_ROUTED_NETS=$(HOLDOFF_ROUTED_NETS) \
-		HOLDOFF_CHAINS_IN=$(WORK)/reports/sky130hd/shelf_acq/base/scan_chains.rpt HOLDOFF_CHAINS_OUT=$(HOLDOFF_REPORTS)/scan_chains.rpt \
-		HOLDOFF_BOXES=$(HOLDOFF_REPORTS)/patch_boxes.txt \
-		$(call HOLDOFF_RUN,eco/holdoff_antennas.tcl,holdoff_antennas)
+	rm -f $(HOLDOFF_ANTENNA_ACCESS_PINS)
+	for attempt in 1 2 3; do \
+		HOLDOFF_DROUTE_OUT=$(HOLDOFF_DROUTED) HOLDOFF_OUT=$@ PROJECT_DIR=$(CURDIR) $(HOLDOFF_HANDOVER) \
+			HOLDOFF_ROUTED_NETS=$(HOLDOFF_ROUTED_NETS) HOLDOFF_ANTENNA_ACCESS_PINS=$(HOLDOFF_ANTENNA_ACCESS_PINS) \
+			HOLDOFF_CHAINS_IN=$(WORK)/reports/sky130hd/shelf_acq/base/scan_chains.rpt HOLDOFF_CHAINS_OUT=$(HOLDOFF_REPORTS)/scan_chains.rpt \
+			HOLDOFF_BOXES=$(HOLDOFF_REPORTS)/patch_boxes.txt \
+			$(call HOLDOFF_RUN,eco/holdoff_antennas.tcl,holdoff_antennas) && exit 0; \
+		grep -q "DRT-1231" $(HOLDOFF_LOGS)/holdoff_antennas.log || exit 1; \
+		sed -n 's/.*DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' $(HOLDOFF_LOGS)/holdoff_antennas.log \
+			>> $(HOLDOFF_ANTENNA_ACCESS_PINS); \
+		cp $(HOLDOFF_LOGS)/holdoff_antennas.log $(HOLDOFF_LOGS)/holdoff_antennas_attempt$$attempt.log; \
+	done; exit 1
 
 $(HOLDOFF_GDS): $(HOLDOFF_ROUTED) $(KLAYOUT_TECH)
 	cp $(RELEASE_1_2)/5_route.sdc $(HOLDOFF_RESULTS)/5_route.sdc

@@ -33,29 +33,125 @@ while {[gets $listing name] >= 0} {
 close $listing
 
 # ANTENNAS
-# The antenna repair needs the global router's state of every net. A global route in this session
-# routes no net, since every one has its wires, and gives it that. In the routing stage's session,
-# started incrementally, the repair stopped on a segmentation fault (trial R30).
+# The router's antenna repair stopped on a segmentation fault in setDiodeLoc (dbInst::getBBox) on
+# this database, in the routing session and in a session of its own (trial R30, run R31), which
+# suits a database whose removed cells left holes in its instance table. Diodes are therefore put
+# in here: one sky130_fd_sc_hd__diode_2 beside each gate pin that check_antennas names, legalized
+# with every other cell locked. The nets that gained a diode lose their wires, and a global route
+# of every net (which routes the nets without wires alone) and the detailed router route them
+# again. Up to three rounds; what is left is judged by the sign-off's antenna check.
 source $::env(PROJECT_DIR)/flow/global_route.tcl
-source $::env(PROJECT_DIR)/flow/antenna_repair.tcl
+set_global_routing_layer_adjustment met1 0.20
+set_global_routing_layer_adjustment met2 0.00
+set_global_routing_layer_adjustment met3 0.00
+set_global_routing_layer_adjustment met4 0.00
 source $::env(PROJECT_DIR)/flow/clock_guides.tcl
-global_route -allow_congestion -verbose
 set route_args [list -output_drc $::env(REPORTS_DIR)/holdoff_antenna_drc.rpt -droute_end_iter 64 -verbose 1]
-for {set round 1} {$round <= 5 && [check_antennas]} {incr round} {
-    repair_antennas_on_kept_nets
+set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
+
+# Gate pins over the rule, from check_antennas' report: {net inst pin} for each.
+proc antenna_pins {report} {
+    set found {}
+    set net ""
+    set pin ""
+    set listing [open $report]
+    while {[gets $listing line] >= 0} {
+        if {[regexp {^Net: (.*)$} $line -> net]} {
+            set pin ""
+        } elseif {[regexp {^  Pin: +(\S+) \(} $line -> pin]} {
+        } elseif {[string match *(VIOLATED)* $line]} {
+            if {$net eq "" || $pin eq ""} {
+                error "holdoff_antennas: a violation in $report outside a net and pin"
+            }
+            if {[lsearch -exact $found [list $net $pin]] < 0} {
+                lappend found [list $net $pin]
+            }
+        }
+    }
+    close $listing
+    return $found
+}
+
+# The detailed router can stop on a pin without an access point (DRT-1231) beside a new diode, as in
+# the routing stage. The stage is then run again from the routed database with the nets of the pins
+# that its log named routed again from the start too (eco/holdoff.mk).
+set access_nets [dict create]
+if {[file exists $::env(HOLDOFF_ANTENNA_ACCESS_PINS)]} {
+    set listing [open $::env(HOLDOFF_ANTENNA_ACCESS_PINS)]
+    while {[gets $listing pin] >= 0} {
+        if {[string match #* $pin] || $pin eq ""} {
+            continue
+        }
+        regexp {^(.*)/([^/]+)$} $pin -> inst_name pin_name
+        set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
+        dict set access_nets [$net getName] $net
+        dict set touched [$net getName] $net
+        puts "holdoff_antennas: $pin without an access point, [$net getName] routed again"
+    }
+    close $listing
+}
+
+set diodes 0
+for {set round 1} {$round <= 3} {incr round} {
+    set report $::env(REPORTS_DIR)/holdoff_antennas_round$round.log
+    check_antennas -report_file $report
+    set pins [antenna_pins $report]
+    puts "holdoff_antennas: round $round, [llength $pins] gate pins over the rule"
+    if {[llength $pins] == 0 && ($round > 1 || [dict size $access_nets] == 0)} {
+        break
+    }
+    set nets [dict create]
+    if {$round == 1} {
+        set nets $access_nets
+    }
+    foreach entry $pins {
+        lassign $entry net_name pin_name
+        regexp {^(.*)/([^/]+)$} $pin_name -> inst_name term
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {\\ {}} $inst_name]]
+        }
+        if {$inst eq "NULL"} {
+            error "holdoff_antennas: no cell $inst_name"
+        }
+        set net [[$inst findITerm $term] getNet]
+        set diode [odb::dbInst_create $block $diode_master holdoff_diode[incr diodes]]
+        $diode setLocation {*}[$inst getLocation]
+        $diode setPlacementStatus PLACED
+        # An SRAM input pin net is dont_touch (flow/sram_drivers.tcl); a diode adds a load to it and
+        # moves neither its driver nor its pin, so the mark is lifted for the connection alone.
+        set kept [$net isDoNotTouch]
+        $net setDoNotTouch 0
+        [$diode findITerm DIODE] connect $net
+        $net setDoNotTouch $kept
+        dict set nets [$net getName] $net
+        dict set touched [$net getName] $net
+    }
+    global_connect
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && ![string match holdoff_diode* [$inst getName]]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+    dict for {name net} $nets {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -congestion_iterations 30 -allow_congestion -verbose
     hold_trunk_guides
     detailed_route {*}$route_args
 }
 check_antennas -report_file $::env(REPORTS_DIR)/holdoff_antennas.log
-foreach inst [$block getInsts] {
-    if {![dict exists $before [$inst getName]] && [[$inst getMaster] getName] eq "sky130_fd_sc_hd__diode_2"} {
-        foreach iterm [$inst getITerms] {
-            if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
-                dict set touched [[$iterm getNet] getName] [$iterm getNet]
-            }
-        }
-    }
-}
+puts "holdoff_antennas: $diodes diodes added"
 
 # FINISH
 filler_placement $::env(FILL_CELLS)

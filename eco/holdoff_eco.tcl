@@ -274,132 +274,39 @@ foreach name $removed {
 puts "holdoff_eco: [llength $removed] cells of the old cones removed"
 
 # PLACEMENT
-# Each new cell starts at the mean of the cells that it connects, the fixed ones at their places,
-# and is then legalized with every start cell locked.
-set location [dict create]
-foreach inst $new_insts {
-    dict set location [$inst getName] ""
+# The new cells are placed by the global placer with every start cell locked, so that only they
+# move, and are then legalized. Before run R32 each new cell started at the mean of the cells that
+# it connects, iterated 30 times, and was legalized from there: the cones' gates piled up on a few
+# points, the legalizer spread them far, and the touched nets came to 222,614 um of half-perimeter
+# wire, with two-pin nets of up to 930 um. On the same edited database the global placer took that
+# to 171,864 um, and a global route of the touched nets from 584,043 um with 1,220 tracks of
+# overflow to 391,230 um with 399 (run record, R32). The placer counts the locked cells and the
+# macros in its density, so no new cell starts on a macro. A target density of 0.50 (the flow's
+# own) and one free site beside each new cell, in the placer and the legalizer, left the global
+# route 278 tracks of overflow, which the detailed router cleared in 16 passes; at 0.60 without
+# the free sites (428 tracks) it still had 3,215 violations after six passes (run R32, trials a
+# and b).
+proc lock_start_cells {} {
+    set locked {}
+    foreach inst [$::block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $::before $name] && [lindex [dict get $::before $name] 0] eq [[$inst getMaster] getName]
+                && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    return $locked
 }
-# Wide nets are left out while a cell has narrower ones, so that a decode shared by many gates does
-# not pull them all to one point.
-proc neighbours {inst {limit 40}} {
-    set found {}
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {CLOCK POWER GROUND}} {
-            continue
-        }
-        if {[llength [$net getITerms]] > $limit} {
-            continue
-        }
-        foreach other [$net getITerms] {
-            if {[$other getInst] ne $inst} {
-                lappend found [$other getInst]
-            }
-        }
-    }
-    return $found
-}
-for {set round 0} {$round < 30} {incr round} {
-    set next [dict create]
-    foreach inst $new_insts {
-        set xs 0.0
-        set ys 0.0
-        set count 0
-        set others [neighbours $inst]
-        if {[llength $others] == 0} {
-            set others [neighbours $inst 1000000]
-        }
-        foreach other $others {
-            set name [$other getName]
-            if {[dict exists $location $name]} {
-                set place [dict get $location $name]
-                if {$place eq ""} {
-                    continue
-                }
-                lassign $place x y
-            } else {
-                lassign [center $other] x y
-            }
-            set xs [expr {$xs + $x}]
-            set ys [expr {$ys + $y}]
-            incr count
-        }
-        if {$count > 0} {
-            dict set next [$inst getName] [list [expr {$xs / $count}] [expr {$ys / $count}]]
-        } else {
-            dict set next [$inst getName] [dict get $location [$inst getName]]
-        }
-    }
-    set location $next
-}
-# A cell whose start falls on a macro starts at its loads instead. In trial R30 an inverter between
-# reg_block's write data and its register started over display bank 1, was legalized at the bank's
-# edge, and its input net was routed across the macro on met2 (eight shorts). Moving every such
-# start just off the macro, or keeping every start inside segment_ctrl's own region, piled the
-# cells up in the channels and left the detailed router about 200 violations (trials R30 and the
-# first attempt of run R31).
-set macros {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] eq "BLOCK"} {
-        set box [$inst getBBox]
-        lappend macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-}
-proc on_macro {x y} {
-    foreach box $::macros {
-        lassign $box x0 y0 x1 y1
-        if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
-            return 1
-        }
-    }
-    return 0
-}
-set moved_starts 0
-foreach inst $new_insts {
-    set place [dict get $location [$inst getName]]
-    if {$place eq "" || ![on_macro {*}$place]} {
-        continue
-    }
-    set xs 0.0
-    set ys 0.0
-    set count 0
-    foreach iterm [$inst getITerms] {
-        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
-            continue
-        }
-        foreach load [[$iterm getNet] getITerms] {
-            set other [$load getInst]
-            if {$other eq $inst} {
-                continue
-            }
-            if {[dict exists $location [$other getName]]} {
-                lassign [dict get $location [$other getName]] x y
-            } else {
-                lassign [center $other] x y
-            }
-            if {![on_macro $x $y]} {
-                set xs [expr {$xs + $x}]
-                set ys [expr {$ys + $y}]
-                incr count
-            }
-        }
-    }
-    if {$count > 0} {
-        dict set location [$inst getName] [list [expr {$xs / $count}] [expr {$ys / $count}]]
-        incr moved_starts
-    }
-}
-puts "holdoff_eco: $moved_starts starts on a macro moved to their loads"
-set core [$block getCoreArea]
-foreach inst $new_insts {
-    set place [dict get $location [$inst getName]]
-    if {$place eq ""} {
-        error "holdoff_eco: [$inst getName] connects no placed cell"
-    }
-    lassign $place x y
-    $inst setLocation [expr {int($x)}] [expr {int($y)}]
+set locked [lock_start_cells]
+global_placement -skip_io -density $::env(HOLDOFF_DENSITY) -pad_left $::env(HOLDOFF_PAD) -pad_right $::env(HOLDOFF_PAD)
+foreach inst $locked {
     $inst setPlacementStatus PLACED
+}
+foreach inst $new_insts {
+    if {[$inst getPlacementStatus] ne "PLACED"} {
+        error "holdoff_eco: [$inst getName] was not placed"
+    }
 }
 
 # New registers join the tree at their first places.
@@ -418,16 +325,13 @@ foreach entry $cone_registers {
 }
 
 proc legalize {} {
-    set locked {}
+    set locked [lock_start_cells]
+    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
     foreach inst [$::block getInsts] {
-        set name [$inst getName]
-        if {[dict exists $::before $name] && [lindex [dict get $::before $name] 0] eq [[$inst getMaster] getName]
-                && [$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
+        if {![dict exists $::before [$inst getName]]} {
+            dpl::set_padding_inst $inst $::env(HOLDOFF_PAD) $::env(HOLDOFF_PAD)
         }
     }
-    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
     detailed_placement
     foreach inst $locked {
         $inst setPlacementStatus PLACED

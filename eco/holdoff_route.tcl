@@ -32,25 +32,6 @@ while {[gets $listing name] >= 0} {
 }
 close $listing
 
-# GLOBAL ROUTE
-# The edit stage changed the netlist in a session of its own, so each net to route again is marked
-# for the incremental global route by taking one of its pins off and on again. The router keeps the
-# database's guides for every other net. A global route of every net instead counted the kept wires
-# on top of the flow's layer adjustments, overflowed by over 1,000 tracks, and left the detailed
-# router 27,000 violations (trial R30). No capacity on met1 to met3 over the macros changed nothing
-# in the incremental route (trial R30).
-proc mark_dirty {nets} {
-    foreach net $nets {
-        set iterms [$net getITerms]
-        if {[llength $iterms] == 0} {
-            continue
-        }
-        set iterm [lindex $iterms 0]
-        $iterm disconnect
-        $iterm connect $net
-    }
-}
-
 # The router can stop on a pin without an access point (DRT-1231) on a net that the patch did not
 # touch. A stage that stopped so is run again from the edited database with those pins' nets routed
 # again as well (eco/holdoff.mk), since a second route in the same session starts from the first
@@ -72,10 +53,36 @@ if {[file exists $::env(HOLDOFF_ACCESS_PINS)]} {
     close $listing
 }
 
+# GLOBAL ROUTE
+# A global route of every net routes the nets without wires alone, and counts the kept wires as
+# blockages (run record, R31 trial 9 and R32). The flow's layer adjustments stand for wires that do
+# not exist yet; here the kept wires are real, so met1 keeps 0.20 for its pins and rails and the
+# other layers their full capacity. In run R31 an incremental global route, with each net marked by
+# taking one of its pins off and on again, routed nothing, and the detailed router left the new nets
+# without wires.
 source $::env(PROJECT_DIR)/flow/global_route.tcl
-global_route -start_incremental
-mark_dirty [dict values $touched]
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_holdoff.rpt
+set_global_routing_layer_adjustment met1 0.20
+set_global_routing_layer_adjustment met2 0.00
+set_global_routing_layer_adjustment met3 0.00
+set_global_routing_layer_adjustment met4 0.00
+proc unwired_nets {} {
+    set found {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1
+                && [$net getWire] eq "NULL"} {
+            lappend found $net
+        }
+    }
+    return $found
+}
+set unwired [llength [unwired_nets]]
+puts "holdoff_route: $unwired nets without wires before the global route, [dict size $touched] to route again"
+# The overflow that is left lies beside the record table in segment_ctrl, where release 1.2's cells
+# fill 55% of the core, and the detailed router clears it (run R32, trial b: 278 tracks of
+# overflow, no violation after 16 passes). Freeing kept nets there until the global route had no
+# overflow cost 191 nets more and did not speed the detailed router (trial e).
+global_route -congestion_iterations 30 -allow_congestion -verbose \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_holdoff.rpt
 
 # DETAILED ROUTE
 # The core_clk trunk's guides are held to met3 and met4 before every detailed route, as in release
@@ -88,6 +95,15 @@ proc route_patch {} {
 }
 route_patch
 
+# A net with pins and no wires after the detailed route is an open that the router did not report
+# (run R31): the stage fails on it.
+set unwired [unwired_nets]
+if {[llength $unwired] > 0} {
+    foreach net [lrange $unwired 0 19] {
+        puts "holdoff_route: [$net getName] has no wires"
+    }
+    error "holdoff_route: [llength $unwired] nets without wires after the detailed route"
+}
 set listing [open $::env(HOLDOFF_ROUTED_NETS) w]
 dict for {name net} $touched {
     puts $listing $name
