@@ -115,10 +115,10 @@ $(HOLDOFF_DROUTED): $(HOLDOFF_EDITED) eco/holdoff_route.tcl eco/access_pins.txt
 	done; exit 1
 
 # Antennas, filler, the scan chain report and the figures. A stop on DRT-1231 is handled as in the
-# routing stage, with a list of its own that starts empty.
+# routing stage, with a list of its own.
 HOLDOFF_ANTENNA_ACCESS_PINS := $(HOLDOFF_REPORTS)/antenna_access_pins.txt
-$(HOLDOFF_ROUTED): $(HOLDOFF_DROUTED) eco/holdoff_antennas.tcl
-	rm -f $(HOLDOFF_ANTENNA_ACCESS_PINS)
+$(HOLDOFF_ROUTED): $(HOLDOFF_DROUTED) eco/holdoff_antennas.tcl eco/antenna_access_pins.txt
+	cp eco/antenna_access_pins.txt $(HOLDOFF_ANTENNA_ACCESS_PINS)
 	for attempt in 1 2 3; do \
 		HOLDOFF_DROUTE_OUT=$(HOLDOFF_DROUTED) HOLDOFF_OUT=$@ PROJECT_DIR=$(CURDIR) $(HOLDOFF_HANDOVER) \
 			HOLDOFF_ROUTED_NETS=$(HOLDOFF_ROUTED_NETS) HOLDOFF_ANTENNA_ACCESS_PINS=$(HOLDOFF_ANTENNA_ACCESS_PINS) \

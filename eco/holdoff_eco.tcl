@@ -290,8 +290,7 @@ proc lock_start_cells {} {
     set locked {}
     foreach inst [$::block getInsts] {
         set name [$inst getName]
-        if {[dict exists $::before $name] && [lindex [dict get $::before $name] 0] eq [[$inst getMaster] getName]
-                && [$inst getPlacementStatus] eq "PLACED"} {
+        if {[dict exists $::before $name] && [$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
         }
@@ -406,10 +405,15 @@ dict for {name count} $added_sinks {
 # REPAIR
 # The repair keeps to the patch: every net that the patch did not touch is dont_touch while it runs,
 # so only the patch's nets can be buffered, and no start endpoint is short of the margins below.
-# Start cells stay free to be sized, since a dont_touch load stops buffering on its net (RSZ-3006). The patch's nets carry no parasitics until they are routed,
-# which is pessimistic for hold and optimistic for setup, and the setup margin stands for that on
-# paths with 2 ns or more to spare (specification, trigger holdoff ECO). The new chain links are
-# shift paths, so hold is repaired once more with the scan case analysis lifted.
+# Start cells stay free to be sized, since a dont_touch load stops buffering on its net (RSZ-3006),
+# but a start cell whose new size is wider than its site takes its old size back below, since it
+# may not move. Every net is estimated from placement for the repair: release 1.2's extracted
+# parasitics do not reach the new pins, and until run R33 the patch's own nets had none, so the
+# repair fell back on wire load models (EST-0027), saw 8 slew violations and trial R32b reached
+# sign-off with 672 pins over slew at ss (worst 9.3 ns, an inv_1 driving 33 pins over 795 um) and
+# setup at -24.2 ns. On the same edited database the estimate showed 51 slew and 6 capacitance
+# violations, which 49 resized cells and 29 buffers mended (run record, R33). The new chain links
+# are shift paths, so hold is repaired once more with the scan case analysis lifted.
 proc patch_nets {} {
     set found [dict create]
     foreach inst [$::block getInsts] {
@@ -442,6 +446,7 @@ proc with_scan_free {args} {
     set_case_analysis 0 [get_ports scan_mode]
     set_case_analysis 0 [get_ports scan_en]
 }
+estimate_parasitics -placement
 with_scan_free repair_design -slew_margin 20 -cap_margin 20 -match_cell_footprint -verbose
 repair_timing -setup -setup_margin $::env(HOLDOFF_SETUP_MARGIN) -match_cell_footprint -verbose
 repair_timing -hold -hold_margin $::env(HOLDOFF_HOLD_MARGIN) -match_cell_footprint -verbose
@@ -449,6 +454,25 @@ with_scan_free repair_timing -hold -hold_margin $::env(HOLDOFF_HOLD_MARGIN) -mat
 foreach net $held_nets {
     $net setDoNotTouch 0
 }
+set restored 0
+set start_resized 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+        continue
+    }
+    set was [master [lindex [dict get $before $name] 0]]
+    if {$was eq [$inst getMaster]} {
+        continue
+    }
+    if {[[$inst getMaster] getWidth] > [$was getWidth]} {
+        $inst swapMaster $was
+        incr restored
+    } else {
+        incr start_resized
+    }
+}
+puts "holdoff_eco: $start_resized start cells resized in place, $restored wider ones given their old size back"
 legalize
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
