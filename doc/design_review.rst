@@ -377,8 +377,8 @@ fix or the reason for none, and the test or run that settles it.
        would end at removed pins, on sites that new cells then take.
      - high
      - Every net that loses a pin, and every old D net, is routed again.
-     - Open: in run R31 the nets were kept from the global route by another fault (the
-       incremental route marked none), and routing and LVS fail on 1,655 open nets
+     - R33: every net with pins has wires after the route (the stage checks it), and routing and
+       LVS pass
    * - H5
      - The trunk guides were not held before the detailed route, and nothing handled a stop on a
        pin without an access point (DRT-1231), which release 1.2's first ECO met.
@@ -395,8 +395,10 @@ fix or the reason for none, and the test or run that settles it.
        0.10 ns setup and 0.05 ns hold, on paths with 2 ns or more of setup to spare. The sign-off's
        timing on the extracted ECO database is the judge, and a miss there would get an ECO round
        of its own on the extracted parasitics.
-     - Open: run R31 misses setup by 0.776 ns at ss on ``reg_block``'s bus nets, whose routes
-       are among the faulty ones, and a repair on extracted parasitics is still to be added
+     - Open: until R33 the repair ran on wire load models (EST-0027); it now runs on placement
+       estimates, which still read the long nets far too light, and R33 misses setup by 10.845 ns
+       at ss and slew on 228 pins; a repair on the extracted parasitics after the route is still
+       to be added
    * - H7
      - The new chain links are shift paths, which the repair in function mode, with ``scan_en``
        held low, does not see.
@@ -407,16 +409,18 @@ fix or the reason for none, and the test or run that settles it.
      - The 32 new flops could pile onto one or two clock leaf nets.
      - medium
      - At most four new flops join a leaf net; the ECO log lists each leaf's new sink count.
-     - Open: run R31 misses the clock-pin slew at tt on 44 pins (196.4 ps), new flops among
-       them, on clock nets that the faulty route left unfinished
+     - Open: with every net routed, run R33 misses the clock-pin slew at tt on 103 pins (296.1
+       ps, worst on a new flop). The eight leaf nets that took four new sinks each carry 144 pins;
+       that the 103 are among them is likely but was not traced pin by pin. A clock buffer of the
+       new flops' own is the next step
    * - H9
      - The SRAM pin nets' dont_touch marks and the antenna diodes on rerouted nets.
      - medium
      - The marks are kept, since the database carries them and the repair only adds marks. Diodes
        stay on their nets, which are routed to them again, and the antenna repair adds any that the
        new routes need. In one round they cannot pile up as in release 1.2's repeated rounds.
-     - Open: run R31's antenna repair stopped on a segmentation fault, and nine nets break the
-       rule
+     - R33: the router's repair still stops on a segmentation fault, so the ECO puts in its own
+       diodes (66 in three rounds), and ``antenna`` passes
    * - H10
      - The sweep's test for registers also matched the delay cells ``dlygate4sd3_1`` and
        ``dlymetal6s2s_1``, which would stop the sweep behind a hold buffer.

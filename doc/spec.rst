@@ -763,7 +763,7 @@ Method
    target density is the flow's own, 0.50, and each new cell keeps one free site on either side in
    the placer and the legalizer: the global route then overflowed by 278 tracks beside the record
    table, where release 1.2's cells already fill 55% of the core, and the detailed router cleared
-   them in 16 passes, while at 0.60 with no free sites it still had 3,215 violations after six
+   them in 17 passes, while at 0.60 with no free sites it still had 3,215 violations after six
    (run R32, trials a and b). The new flops join the nearest core chain as one run, in order of distance, with that link's scan
    enable.
 #. Slew, capacitance, setup (0.10 ns margin) and hold (0.05 ns margin) are repaired, with every net
@@ -805,17 +805,26 @@ clock tree, with the removed cells, the new flops and any new clock cell named a
 Status
 ~~~~~~
 
-Release 1.3 is not made. Its closing attempt, run R31, passes equivalence against the patched
-netlist, the RTL check against the patched RTL, the frozen layout (892 cells removed, 1,655 added,
-none moved), the bench, coverage, mutants and gate-level simulation on the routed netlist, but not
-routing. The routing stage above does not work as written: taking a pin off and on again marks no
-net for the incremental global route, which therefore routed nothing, so the detailed router left
-the 1,655 new nets unrouted and routed the old ones along release 1.2's guides across the display
-banks. Slew, capacitance, setup (-0.776 ns at ss on ``reg_block``'s bus nets), clock-pin slew and
-antennas fail with it, and the antenna repair stopped on a segmentation fault. The conclusions of
-the trials on start points and on macro capacity were drawn from those routes and do not stand.
-The next attempt routes with a global route of every net, which routes only the nets without
-wires, and repairs on extracted parasitics after the route (run record, R30 and R31).
+Release 1.3 is not made. Run R31's incremental global route routed nothing. Run R33, with the
+method above, routes the patch with no violation, and passes routing, LVS, antennas, parasitics,
+the frozen layout (892 cells removed, 1,683 added, none moved or resized), equivalence with the
+patched netlist, the RTL check, power, IR drop, the bench and gate-level simulation. It fails on
+slew (228 pins at ss, worst 4.684 ns), capacitance (36 pins, worst ``reg_block/bus_address[0]``,
+466 fF), setup (-10.845 ns at ss on ``reg_block/bus_address[0]`` to ``bus_read_data[3]``),
+clock-pin slew (296.1 ps at tt on 103 pins, the new flops among them) and the goal on nets routed
+again (5,377 against 3,000); DRC passes. The size derived above holds for cells (1,683 added against the estimate's
+1,610 and a few tens), but not for nets: the detailed router reworked about as many kept nets
+beside the record table (2,747) as the ECO gave it to route (2,630), which the estimate of 2,400
+did not foresee.
+
+The repair before the route works on placement estimates, which read the copied multiplexer's
+long nets and the bus nets that gained loads far lighter than the extracted routes. The next
+attempt repairs slew, capacitance and setup on the extracted parasitics after the route (review
+row H6), with the new buffers routed as a second round; gives the 32 new flops a clock buffer of
+their own cloned from a leaf buffer, in place of four new sinks on each of eight leaf nets, which
+likely carry the pins over the clock slew limit (review row H8); and routes the patch with the kept nets held as they are, so that the router cannot rework
+them (``signoff help closing``, ECOs), or cuts the copied cones where they meet unchanged logic
+(review row H12), which would shrink the patch to about 100 gates.
 
 Verification
 ------------

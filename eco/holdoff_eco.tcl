@@ -283,7 +283,7 @@ puts "holdoff_eco: [llength $removed] cells of the old cones removed"
 # overflow to 391,230 um with 399 (run record, R32). The placer counts the locked cells and the
 # macros in its density, so no new cell starts on a macro. A target density of 0.50 (the flow's
 # own) and one free site beside each new cell, in the placer and the legalizer, left the global
-# route 278 tracks of overflow, which the detailed router cleared in 16 passes; at 0.60 without
+# route 278 tracks of overflow, which the detailed router cleared in 17 passes; at 0.60 without
 # the free sites (428 tracks) it still had 3,215 violations after six passes (run R32, trials a
 # and b).
 proc lock_start_cells {} {

@@ -79,7 +79,7 @@ set unwired [llength [unwired_nets]]
 puts "holdoff_route: $unwired nets without wires before the global route, [dict size $touched] to route again"
 # The overflow that is left lies beside the record table in segment_ctrl, where release 1.2's cells
 # fill 55% of the core, and the detailed router clears it (run R32, trial b: 278 tracks of
-# overflow, no violation after 16 passes). Freeing kept nets there until the global route had no
+# overflow, no violation after 17 passes). Freeing kept nets there until the global route had no
 # overflow cost 191 nets more and did not speed the detailed router (trial e).
 global_route -congestion_iterations 30 -allow_congestion -verbose \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_holdoff.rpt

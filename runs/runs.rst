@@ -82,5 +82,12 @@ R20  closing run, release      +0.225    0       +0.066     0         0     734,
   pass, but the incremental global route marked no net, so 1,655 new nets were left unrouted and
   the old ones were routed along stale guides across the display banks. Release 1.3 is not made.
   R30 and R31 share ``r30_r31.rst``.
+* R32: trials of the holdoff ECO's placement and route on R31's build folder: the new cells placed
+  by the global placer, a global route of every net, free sites beside the new cells, and kept nets
+  freed at the overflow (dropped). Trial b routes with no violation after 17 passes; its partial
+  sign-off showed the repair's missing parasitics.
+* R33: the trigger holdoff ECO and its sign-off from a clean checkout at ``ac1c431`` over R31's
+  build folder (a first attempt at ``ec50976`` was stopped in its antenna stage). R32 and R33 share
+  ``r32_r33.rst``.
 
 The RTL freeze is recorded in ``rtl_freeze.rst``.

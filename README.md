@@ -20,30 +20,43 @@ east pins.
 **The design is not signed off against all of its targets, in release 1.2 or in release 1.3.** By
 the project's own rule a release is signed off only when `signoff run` ends in SIGNOFF PASS and every
 own check passes. The own clock-tree check fails on one figure in both releases: the `core_clk`
-insertion is 3.976 ns at ss against the specification's 3.5 ns (release 1.2, run R28).
-Release 1.3 has not been made at all, since its ECO does not yet route.
+insertion is 3.976 ns at ss against the specification's 3.5 ns (release 1.2, run R28; the same in
+run R33). Release 1.3 has not been made at all: its ECO now routes, but its sign-off fails.
 
 **Release 1.3** (the trigger holdoff, `ACQ_HOLDOFF`, made as a functional ECO on release 1.2's
 routed database; interface notes and the specification's trigger holdoff ECO section) is not
-made, and no tag is set. Its closing attempt, run R31 (`make holdoff-signoff` from a clean checkout
-of `db6fb1e` over run R28's build folder, record *R30 and R31* in `runs/`), ends in **SIGNOFF
-FAIL**. The patch itself is in place and checked: the routed netlist equals the patched netlist
-register for register (`equiv`) and the patched RTL (`rtl`), the layout keeps release 1.2's ports,
-pins, outline, placement and clock tree but for the 892 removed and 1,655 added cells (`frozen`),
-and the patched bench passes on the RTL and on the routed netlist (12 runs, coverage 100%, mutants
-27 of 30). The ECO's routing stage does not work as written: its incremental global route marked no
-net, so 1,655 new nets are unrouted and the old ones that lost their wires were routed across the
-display banks. Routing, LVS, DRC, parasitics, antennas (the repair stopped on a segmentation
-fault), slew and capacitance, setup (-0.776 ns at ss), the clock-pin slew (196.4 ps at tt) and the
-goal on nets routed again (3,016 against 3,000) fail with it,
-and power and IR drop did not run (the patched bench was missing when they started). The sign-off
-rows are listed in `signoff/pending`.
+made, and no tag is set. Its latest closing attempt, run R33 (`make holdoff-signoff
+SIGNOFF_FLAGS=--record NUM_CORES=12` from a clean checkout of `ac1c431` over run R31's build
+folder, record *R32 and R33* in `runs/`), ends in **SIGNOFF FAIL** (26 checks passed; slack,
+clocks, electrical and goals failed). Its figures were not committed to `runs/signoff.csv`, since
+they are no release's. The ECO now places the new
+cells with the global placer, routes them with a global route of every net and the detailed router
+(no violation left after 33 passes), and puts in its own antenna diodes (66). On that database
+routing, LVS, antennas, parasitics, the frozen layout (892 cells removed, 1,683 added, none moved or
+resized), equivalence with the patched netlist, the RTL check, power, IR drop, the bench, coverage,
+mutants and gate-level simulation pass. It fails on:
+
+* slew and capacitance: 228 pins over slew at ss (worst 4.684 ns on the copied read multiplexer's
+  gates) and 36 over capacitance (worst `reg_block/bus_address[0]`, 466 fF against 163), both
+  modes;
+* setup: -10.845 ns at ss in function mode, `reg_block/bus_address[0]` to
+  `segment_ctrl/bus_read_data[3]` (902 endpoints); hold passes;
+* clock-pin slew: 296.1 ps at tt against 150 ps on 103 pins, the new flops among them;
+* the goal on nets routed again: 5,377 nets changed their wires against the specification's 3,000.
+  The ECO gave the router 2,630 nets; it reworked about as many kept nets beside the record table.
+
+DRC passes too.
+
+The repair of the edit stage works on placement estimates, which read these nets far lighter than
+the extracted routes; a repair on the extracted parasitics after the route, a clock buffer of
+their own for the new flops, and a route that holds the kept nets are the next steps. Each
+failure is a `shelf_acq-holdoff:` row in `signoff/pending` with its figure and cause.
 
 ![Trigger holdoff patch](doc/images/holdoff_patch.png)
 
-The picture (`make holdoff-picture`, run R31) shows the patch on the die: its 1,655 new cells in
-red, the 892 removed cells and 61 antenna diodes in blue, by `segment_ctrl` between the bank block
-and display banks 0 and 1, with the macros' outlines.
+The picture (`make holdoff-picture`, run R33) shows the patch on the die: its 1,749 new cells (1,683
+and 66 antenna diodes) in red, the 892 removed cells and 61 antenna diodes in blue, by
+`segment_ctrl` between the bank block and display banks 0 and 1, with the macros' outlines.
 
 **Release 1.2 is commit `8d57e6e`** (tag `v1.2`). Its closing run R28, one
 `make signoff SIGNOFF_FLAGS=--record NUM_CORES=12` from a clean checkout of that commit with an
@@ -154,7 +167,12 @@ are:
 | release | from a clean checkout of | command |
 |---|---|---|
 | 1.2 | `v1.2` (`8d57e6e`), empty build folder | `make signoff SIGNOFF_FLAGS=--record NUM_CORES=12` |
-| 1.3 | this branch, over release 1.2's build folder | `make holdoff-signoff SIGNOFF_FLAGS=--record NUM_CORES=12` |
+| 1.3 (not made; attempt R33) | `ac1c431`, over release 1.2's build folder | `make holdoff-signoff SIGNOFF_FLAGS=--record NUM_CORES=12` |
+
+The holdoff ECO's detailed route gave the same violation counts pass for pass at 6 threads (trial
+R32b) and at 12 (the first attempt of R33, at `ec50976`, with the same edit stage): all 17 passes
+to none, and the first six passes of the antenna stage's route, where that attempt was stopped.
+Whether the databases are identical was not compared.
 
 The full flow, the ECO, the whole sign-off run, the views and the own checks are run with `make signoff`, which took
 2 h 41 min on 12 threads in run R28 from an empty build folder (detailed routing 44 minutes, the ECO
