@@ -818,7 +818,9 @@ beside the record table (2,747) as the ECO gave it to route (2,630), which the e
 did not foresee.
 
 The repair before the route works on placement estimates, which read the copied multiplexer's
-long nets and the bus nets that gained loads far lighter than the extracted routes. The next
+long nets and the bus nets that gained loads far lighter than the extracted routes. A probe of the
+same repair on R33's extraction (run record, trial R34; no route) resized 67 cells and inserted 6
+buffers, after which setup read +0.115 ns, with 37 pins still over slew. The next
 attempt repairs slew, capacitance and setup on the extracted parasitics after the route (review
 row H6), with the new buffers routed as a second round; gives the 32 new flops a clock buffer of
 their own cloned from a leaf buffer, in place of four new sinks on each of eight leaf nets, which

@@ -154,6 +154,14 @@ Next
   extract the routed database, repair with every untouched net held, legalize the new buffers,
   and route their nets as one more round. The placement estimate before the route read setup at
   +0.673 ns where sign-off reads -10.845 ns.
+  A probe after R33 (trial R34, ``runs/trials/r34_repair_probe.tcl``, no route) read R33's routed
+  database with the sign-off's extracted parasitics (setup -10.845 ns at ss, as sign-off) and ran
+  ``repair_design`` and ``repair_timing`` with every untouched net held: 73 slew and 10 capacitance
+  violations, 67 cells resized and 6 buffers inserted, after which setup read +0.115 ns and hold
+  +0.073 ns on the extraction with the changed nets estimated. 37 pins stayed over slew and 6 over
+  capacitance in function mode (264 pins over either before), worst ``reg_block/bus_address[0]`` at
+  4.07 ns, whose buffering failed (RSZ-0075; the cause was not traced). Whether the resized cells
+  keep their sites was not checked.
 * Give the 32 new flops a clock buffer of their own, cloned from a leaf buffer and placed among
   them (review row H8), and list it under the frozen table's exceptions.
 * Hold the kept nets in the detailed route (``signoff help closing``, ECOs: special nets in a
