@@ -805,28 +805,28 @@ clock tree, with the removed cells, the new flops and any new clock cell named a
 Status
 ~~~~~~
 
-Release 1.3 is not made. Run R31's incremental global route routed nothing. Run R33, with the
-method above, routes the patch with no violation, and passes routing, LVS, antennas, parasitics,
-the frozen layout (892 cells removed, 1,683 added, none moved or resized), equivalence with the
-patched netlist, the RTL check, power, IR drop, the bench and gate-level simulation. It fails on
-slew (228 pins at ss, worst 4.684 ns), capacitance (36 pins, worst ``reg_block/bus_address[0]``,
-466 fF), setup (-10.845 ns at ss on ``reg_block/bus_address[0]`` to ``bus_read_data[3]``),
-clock-pin slew (296.1 ps at tt on 103 pins, the new flops among them) and the goal on nets routed
-again (5,377 against 3,000); DRC passes. The size derived above holds for cells (1,683 added against the estimate's
-1,610 and a few tens), but not for nets: the detailed router reworked about as many kept nets
-beside the record table (2,747) as the ECO gave it to route (2,630), which the estimate of 2,400
-did not foresee.
+Release 1.3 is not made. Run R31's incremental global route routed nothing. Run R33, with the method
+above, routes the patch with no violation, and passes routing, LVS, antennas, parasitics, the frozen
+layout (892 cells removed, 1,683 added, none moved or resized), equivalence with the patched
+netlist, the RTL check, power, IR drop, the bench and gate-level simulation. It fails on slew (228
+pins at ss, worst 4.684 ns), capacitance (36 pins, worst ``reg_block/bus_address[0]``, 466 fF),
+setup (-10.845 ns at ss on ``reg_block/bus_address[0]`` to ``bus_read_data[3]``), clock-pin slew
+(296.1 ps at tt on 103 pins, the new flops among them) and the goal on nets routed again (5,377
+against 3,000); DRC passes. The size derived above holds for cells (1,683 added against the
+estimate's 1,610 and a few tens), but not for nets: about as many kept nets changed their wires
+(2,747) as the ECO gave the router to route (2,630), which the estimate of 2,400 did not foresee;
+where they lie was not mapped.
 
-The repair before the route works on placement estimates, which read the copied multiplexer's
-long nets and the bus nets that gained loads far lighter than the extracted routes. A probe of the
-same repair on R33's extraction (run record, trial R34; no route) resized 67 cells and inserted 6
-buffers, after which setup read +0.115 ns, with 37 pins still over slew. The next
-attempt repairs slew, capacitance and setup on the extracted parasitics after the route (review
-row H6), with the new buffers routed as a second round; gives the 32 new flops a clock buffer of
-their own cloned from a leaf buffer, in place of four new sinks on each of eight leaf nets, which
-likely carry the pins over the clock slew limit (review row H8); and routes the patch with the kept nets held as they are, so that the router cannot rework
-them (``signoff help closing``, ECOs), or cuts the copied cones where they meet unchanged logic
-(review row H12), which would shrink the patch to about 100 gates.
+The repair before the route works on placement estimates, which read the copied multiplexer's long
+nets and the bus nets that gained loads far lighter than the extracted routes. A probe of the same
+repair on R33's extraction (run record, trial R34; no route) resized 67 cells and inserted 6
+buffers, after which setup read +0.115 ns, with 37 pins still over slew. The next attempt repairs
+slew, capacitance and setup on the extracted parasitics after the route (review row H6), with the
+new buffers routed as a second round; gives the 32 new flops a clock buffer of their own cloned from
+a leaf buffer, in place of four new sinks on each of eight leaf nets, which likely carry the pins
+over the clock slew limit (review row H8); and routes the patch with the kept nets held as they are,
+so that the router cannot rework them (``signoff help closing``, ECOs), or cuts the copied cones
+where they meet unchanged logic (review row H12), which would shrink the patch to about 100 gates.
 
 Verification
 ------------

@@ -166,4 +166,4 @@ Next
   them (review row H8), and list it under the frozen table's exceptions.
 * Hold the kept nets in the detailed route (``signoff help closing``, ECOs: special nets in a
   scratch session from the DEF), or cut the copied cones where they meet unchanged logic (review
-  row H12), so that the router does not rework the nets beside the record table.
+  row H12), so that the router does not change the kept nets' wires.

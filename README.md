@@ -36,14 +36,15 @@ routing, LVS, antennas, parasitics, the frozen layout (892 cells removed, 1,683 
 resized), equivalence with the patched netlist, the RTL check, power, IR drop, the bench, coverage,
 mutants and gate-level simulation pass. It fails on:
 
-* slew and capacitance: 228 pins over slew at ss (worst 4.684 ns on the copied read multiplexer's
-  gates) and 36 over capacitance (worst `reg_block/bus_address[0]`, 466 fF against 163), both
+* slew and capacitance: 228 pins over slew at ss (worst 4.684 ns, at an input of the copied gate
+  `holdoff_gate641`) and 36 over capacitance (worst `reg_block/bus_address[0]`, 466 fF against 163), both
   modes;
 * setup: -10.845 ns at ss in function mode, `reg_block/bus_address[0]` to
   `segment_ctrl/bus_read_data[3]` (902 endpoints); hold passes;
 * clock-pin slew: 296.1 ps at tt against 150 ps on 103 pins, the new flops among them;
 * the goal on nets routed again: 5,377 nets changed their wires against the specification's 3,000.
-  The ECO gave the router 2,630 nets; it reworked about as many kept nets beside the record table.
+  The ECO gave the router 2,630 nets, and about as many kept nets changed their wires as well;
+  where they lie was not mapped (the global route's overflow lay beside the record table).
 
 DRC passes too.
 
