@@ -10,6 +10,8 @@ HOLDOFF_RESULTS := $(WORK)/results/sky130hd/shelf_acq/holdoff
 HOLDOFF_LOGS := $(WORK)/logs/sky130hd/shelf_acq/holdoff
 HOLDOFF_SYNTH := $(HOLDOFF_RESULTS)/1_2_yosys.v
 HOLDOFF_SIGNOFF := signoff/shelf_acq_holdoff.toml
+# Release 1.2's routed database, before its metal fill, is the ECO's start.
+RELEASE_1_2 := $(WORK)/results/sky130hd/shelf_acq/eco
 
 .PHONY: holdoff-src holdoff-synth holdoff-bench holdoff-bench-ci
 
@@ -54,29 +56,51 @@ holdoff-bench-ci: holdoff-src $(SRAM_VIEWS)
 HOLDOFF_REGISTERS := segment_ctrl/cfg_holdoff* segment_ctrl/holdoff_left* segment_ctrl/trig_armed$$* \
 	$(foreach bit,0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15,segment_ctrl/bus_read_data??$(bit)??$$*)
 HOLDOFF_CONES := $(HOLDOFF_RESULTS)/cones.tcl
+HOLDOFF_CUTS := $(HOLDOFF_RESULTS)/cuts.txt
+# The changed registers in the database, near which the matcher prefers its nets.
+HOLDOFF_MATCH_NEAR := segment_ctrl/(trig_armed|bus_read_data\\\[([0-9]|1[0-5])\\\])
+HOLDOFF_LIBERTY := $(FLOW_HOME)/platforms/sky130hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 
-.PHONY: holdoff-cones
+.PHONY: holdoff-cones holdoff-match-bad
 holdoff-cones: $(HOLDOFF_CONES)
 
-$(HOLDOFF_CONES): $(HOLDOFF_SYNTH) eco/holdoff_cones.tcl
-	CONES_NETLIST=$(HOLDOFF_SYNTH) CONES_OUT=$@ CONES_REGISTERS='$(HOLDOFF_REGISTERS)' \
+# The nets of the patched netlist that release 1.2's database already carries (eco/holdoff_match.py),
+# from both netlists written as text by eco/holdoff_dump.tcl.
+$(HOLDOFF_RESULTS)/patched.dump: $(HOLDOFF_SYNTH) eco/holdoff_dump.tcl
+	DUMP_NETLIST=$(HOLDOFF_SYNTH) DUMP_OUT=$@ $(call CHECK,eco/holdoff_dump.tcl,holdoff_dump_patched)
+
+$(HOLDOFF_RESULTS)/base.dump: $(RELEASE_1_2)/5_route.odb eco/holdoff_dump.tcl
+	mkdir -p $(HOLDOFF_RESULTS)
+	DUMP_DB=$(RELEASE_1_2)/5_route.odb DUMP_OUT=$@ $(call CHECK,eco/holdoff_dump.tcl,holdoff_dump_base)
+
+$(HOLDOFF_CUTS): $(HOLDOFF_RESULTS)/base.dump $(HOLDOFF_RESULTS)/patched.dump eco/holdoff_match.py
+	python3 eco/holdoff_match.py $(HOLDOFF_LIBERTY) $(HOLDOFF_RESULTS)/base.dump $(HOLDOFF_RESULTS)/patched.dump \
+		'$(HOLDOFF_MATCH_NEAR)' $@
+
+# The matcher's own check, that every cut joins nets of one signature, is seen to fail on a cut
+# pointed at another net.
+holdoff-match-bad: $(HOLDOFF_RESULTS)/base.dump $(HOLDOFF_RESULTS)/patched.dump
+	! python3 eco/holdoff_match.py $(HOLDOFF_LIBERTY) $(HOLDOFF_RESULTS)/base.dump $(HOLDOFF_RESULTS)/patched.dump \
+		'$(HOLDOFF_MATCH_NEAR)' $(HOLDOFF_RESULTS)/cuts_bad.txt bad
+
+$(HOLDOFF_CONES): $(HOLDOFF_SYNTH) $(HOLDOFF_CUTS) eco/holdoff_cones.tcl
+	CONES_NETLIST=$(HOLDOFF_SYNTH) CONES_OUT=$@ CONES_REGISTERS='$(HOLDOFF_REGISTERS)' CONES_CUTS=$(HOLDOFF_CUTS) \
 		$(call CHECK,eco/holdoff_cones.tcl,holdoff_cones)
 
 # The ECO starts from release 1.2's routed database, before its metal fill, and reads the
 # parasitics that release 1.2's views extracted from it. Its logs and reports go to the holdoff
 # variant.
-RELEASE_1_2 := $(WORK)/results/sky130hd/shelf_acq/eco
 HOLDOFF_REPORTS := $(WORK)/reports/sky130hd/shelf_acq/holdoff
 HOLDOFF_ROUTED := $(HOLDOFF_RESULTS)/5_route.odb
 HOLDOFF_GDS := $(HOLDOFF_RESULTS)/6_final.gds
 HOLDOFF_SETUP_MARGIN ?= 0.10
 HOLDOFF_HOLD_MARGIN ?= 0.05
-# Target density of the global placer for the new cells (eco/holdoff_eco.tcl).
-HOLDOFF_DENSITY ?= 0.50
-# Sites kept free beside each new cell, by the global placer and the legalizer.
+# Sites kept free beside each new cell by the legalizer.
 HOLDOFF_PAD ?= 1
-# New flops join a clock leaf net at most this many to a leaf (release 1.2's leaves carry up to 25).
-HOLDOFF_LEAF_SINKS ?= 4
+# The new flops' own clock buffers, copies of the nearest leaf buffer, one for each group of at most
+# HOLDOFF_CLOCK_GROUP flops (review row H8); their names are the prefix and a number.
+HOLDOFF_CLOCK_BUFFER := segment_ctrl/holdoff_clkbuf
+HOLDOFF_CLOCK_GROUP := 8
 HOLDOFF_RUN = $(ORFS) FLOW_VARIANT=holdoff run RUN_SCRIPT=$(CURDIR)/$(1) RUN_LOG_NAME_STEM=$(2)
 
 .PHONY: holdoff-eco
@@ -94,7 +118,7 @@ $(HOLDOFF_EDITED): $(HOLDOFF_CONES) eco/holdoff_eco.tcl $(RELEASE_1_2)/5_route.o
 		HOLDOFF_SPEF_SLOW=$(RELEASE_1_2_VIEWS)/shelf_acq_ss_100C_1v60.spef HOLDOFF_SPEF_TYP=$(RELEASE_1_2_VIEWS)/shelf_acq_tt_025C_1v80.spef \
 		HOLDOFF_SPEF_FAST=$(RELEASE_1_2_VIEWS)/shelf_acq_ff_n40C_1v95.spef \
 		HOLDOFF_SETUP_MARGIN=$(HOLDOFF_SETUP_MARGIN) HOLDOFF_HOLD_MARGIN=$(HOLDOFF_HOLD_MARGIN) \
-		HOLDOFF_LEAF_SINKS=$(HOLDOFF_LEAF_SINKS) HOLDOFF_DENSITY=$(HOLDOFF_DENSITY) HOLDOFF_PAD=$(HOLDOFF_PAD) HOLDOFF_NEW='segment_ctrl/*holdoff*' HOLDOFF_NEW_COUNT=32 HOLDOFF_CHANGED_COUNT=17 \
+		HOLDOFF_CLOCK_BUFFER=$(HOLDOFF_CLOCK_BUFFER) HOLDOFF_CLOCK_GROUP=$(HOLDOFF_CLOCK_GROUP) HOLDOFF_PAD=$(HOLDOFF_PAD) HOLDOFF_NEW='segment_ctrl/*holdoff*' HOLDOFF_NEW_COUNT=32 HOLDOFF_CHANGED_COUNT=17 \
 		$(call HOLDOFF_RUN,eco/holdoff_eco.tcl,holdoff_eco)
 
 # The routing stage. A route that stops on pins without an access point (DRT-1231) is run again,
@@ -150,6 +174,7 @@ holdoff-signoff:
 	signoff run $(HOLDOFF_SIGNOFF) -j $(NUM_CORES) --out $(HOLDOFF_SIGNOFF_OUT) $(SIGNOFF_FLAGS) > $(HOLDOFF_SIGNOFF_LOG) 2>&1 & run=$$!; \
 	$(MAKE) --no-print-directory VARIANT=holdoff -j3 views || status=1; \
 	$(MAKE) --no-print-directory VARIANT=holdoff own-checks || status=1; \
+	$(MAKE) --no-print-directory VARIANT=holdoff holdoff-match-bad || status=1; \
 	wait $$run || status=1; \
 	cat $(HOLDOFF_SIGNOFF_LOG); \
 	exit $$status

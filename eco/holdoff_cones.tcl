@@ -1,5 +1,6 @@
 # Fan-in cones of the registers that the holdoff adds or changes, read from the patched netlist and
-# written as a Tcl file for eco/holdoff_eco.tcl. Registers, macros and ports bound each cone.
+# written as a Tcl file for eco/holdoff_eco.tcl. Registers, macros, ports and the nets that the
+# database already carries (CONES_CUTS) bound each cone.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_lef $::env(TECH_LEF)
@@ -46,6 +47,21 @@ foreach inst [$block getInsts] {
     }
 }
 
+# CUTS
+# Nets of the patched netlist that the database already carries, with the database's name
+# (eco/holdoff_match.py). A cone ends at such a net, so that only the logic that the change needs is
+# copied; the rest of the patched netlist's cone is the database's own logic.
+set cuts [dict create]
+set listing [open $::env(CONES_CUTS)]
+while {[gets $listing line] >= 0} {
+    if {[string match #* $line]} {
+        continue
+    }
+    lassign [split $line "\t"] patched_net database_net
+    dict set cuts $patched_net $database_net
+}
+close $listing
+
 # CONES
 set cells [dict create]
 set sources [dict create]
@@ -62,6 +78,10 @@ while {[llength $stack] > 0} {
         continue
     }
     dict set visited $name 1
+    if {[dict exists $cuts $name]} {
+        dict set sources $name [list dbnet [dict get $cuts $name] ""]
+        continue
+    }
     set driver ""
     foreach bterm [$net getBTerms] {
         if {[$bterm getIoType] eq "INPUT"} {
@@ -144,7 +164,13 @@ set masters [dict create]
 dict for {name cell} $cells {
     dict incr masters [lindex $cell 0]
 }
-puts "holdoff_cones: [llength $registers] registers, [dict size $cells] gates, [dict size $sources] sources, [dict size $anchors] clock and reset nets"
+set cut_sources 0
+dict for {name source} $sources {
+    if {[lindex $source 0] eq "dbnet"} {
+        incr cut_sources
+    }
+}
+puts "holdoff_cones: [llength $registers] registers, [dict size $cells] gates, [dict size $sources] sources ($cut_sources of them the database's nets), [dict size $anchors] clock and reset nets"
 foreach master [lsort [dict keys $masters]] {
     puts [format "  %-32s %4d" $master [dict get $masters $master]]
 }

@@ -111,6 +111,15 @@ proc patch_net {name} {
     }
     if {[dict exists $::cone_sources $name]} {
         lassign [dict get $::cone_sources $name] kind source pin
+        if {$kind eq "dbnet"} {
+            # A net that the database already carries (eco/holdoff_match.py): the cone ends on it.
+            set net [$::block findNet $source]
+            if {$net eq "NULL"} {
+                error "holdoff_eco: database net $source, the cut of $name, is not in the database"
+            }
+            dict set ::eco_net $name $net
+            return $net
+        }
         if {$kind ne "register"} {
             error "holdoff_eco: source $name is a $kind, which the patch does not connect"
         }
@@ -158,9 +167,8 @@ dict for {name cell} $cone_cells {
 }
 
 # REGISTER INPUTS
-# A changed register takes its new D alone. A new register's clock and reset are the tree's nets
-# at the nearest database register that the same net reaches in the patched netlist.
-set added_sinks [dict create]
+# A changed register takes its new D alone. A new register's reset is the tree's net at the nearest
+# database register that the same net reaches in the patched netlist; its clock is below.
 proc anchor_net {net_name location} {
     lassign $location x y
     set best ""
@@ -169,11 +177,6 @@ proc anchor_net {net_name location} {
         lassign $sink name pin
         set inst [$::block findInst $name]
         if {$inst eq "NULL" || [$inst findITerm $pin] eq "NULL" || [[$inst findITerm $pin] getNet] eq "NULL"} {
-            continue
-        }
-        set net [[$inst findITerm $pin] getNet]
-        if {$pin eq "CLK" && [dict exists $::added_sinks [$net getName]]
-                && [dict get $::added_sinks [$net getName]] >= $::env(HOLDOFF_LEAF_SINKS)} {
             continue
         }
         lassign [center $inst] sx sy
@@ -186,7 +189,6 @@ proc anchor_net {net_name location} {
     if {$best eq ""} {
         error "holdoff_eco: no database register carries $net_name"
     }
-    dict incr ::added_sinks [$best getName]
     return $best
 }
 
@@ -274,18 +276,18 @@ foreach name $removed {
 puts "holdoff_eco: [llength $removed] cells of the old cones removed"
 
 # PLACEMENT
-# The new cells are placed by the global placer with every start cell locked, so that only they
-# move, and are then legalized. Before run R32 each new cell started at the mean of the cells that
-# it connects, iterated 30 times, and was legalized from there: the cones' gates piled up on a few
-# points, the legalizer spread them far, and the touched nets came to 222,614 um of half-perimeter
-# wire, with two-pin nets of up to 930 um. On the same edited database the global placer took that
-# to 171,864 um, and a global route of the touched nets from 584,043 um with 1,220 tracks of
-# overflow to 391,230 um with 399 (run record, R32). The placer counts the locked cells and the
-# macros in its density, so no new cell starts on a macro. A target density of 0.50 (the flow's
-# own) and one free site beside each new cell, in the placer and the legalizer, left the global
-# route 278 tracks of overflow, which the detailed router cleared in 17 passes; at 0.60 without
-# the free sites (428 tracks) it still had 3,215 violations after six passes (run R32, trials a
-# and b).
+# Each new cell starts at the mean of the cells that it connects, the start cells at their places,
+# solved by repeated averaging (50 rounds), with clock nets and nets of more than 40 pins left out,
+# so that a decode shared by many gates does not pull them all to one point; the legalizer then
+# puts each cell on the nearest free sites, one free site kept on either side. With the cones cut
+# where they meet the database's logic (eco/holdoff_match.py) the patch is about 400 cells, most of
+# them the holdoff's own counter and register logic, which connects mostly to itself. On trial
+# R35's edited database the global placer (density 0.50 or 0.90) spread that logic over some 300 um
+# square, and setup at ss read -26.7 and -14.4 ns before repair, with chained gates up to 380 um
+# apart; the averaging and the legalizer took the patch's own nets from 58,241 to 33,772 um of
+# half-perimeter wire and all its nets of under 40 pins from 94,838 to 83,236 um (run record, R35).
+# In runs R30 and R31 the same averaging piled 1,574 uncut gates on a few points, which the
+# legalizer spread far, and the global placer did better there (run R32).
 proc lock_start_cells {} {
     set locked {}
     foreach inst [$::block getInsts] {
@@ -297,9 +299,73 @@ proc lock_start_cells {} {
     }
     return $locked
 }
-set locked [lock_start_cells]
-global_placement -skip_io -density $::env(HOLDOFF_DENSITY) -pad_left $::env(HOLDOFF_PAD) -pad_right $::env(HOLDOFF_PAD)
-foreach inst $locked {
+proc mean_places {new_insts rounds} {
+    set location [dict create]
+    set others [dict create]
+    foreach inst $new_insts {
+        dict set location [$inst getName] ""
+    }
+    foreach inst $new_insts {
+        set list {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {CLOCK POWER GROUND}
+                    || [llength [$net getITerms]] > 40} {
+                continue
+            }
+            foreach other [$net getITerms] {
+                set other_inst [$other getInst]
+                if {$other_inst eq $inst} {
+                    continue
+                }
+                if {[dict exists $location [$other_inst getName]]} {
+                    lappend list [list new [$other_inst getName]]
+                } else {
+                    lappend list [list fixed {*}[center $other_inst]]
+                }
+            }
+        }
+        dict set others [$inst getName] $list
+    }
+    for {set round 0} {$round < $rounds} {incr round} {
+        set next [dict create]
+        dict for {name list} $others {
+            set xs 0.0
+            set ys 0.0
+            set count 0
+            foreach entry $list {
+                if {[lindex $entry 0] eq "new"} {
+                    set place [dict get $location [lindex $entry 1]]
+                    if {$place eq ""} {
+                        continue
+                    }
+                    lassign $place x y
+                } else {
+                    lassign $entry kind x y
+                }
+                set xs [expr {$xs + $x}]
+                set ys [expr {$ys + $y}]
+                incr count
+            }
+            if {$count > 0} {
+                dict set next $name [list [expr {$xs / $count}] [expr {$ys / $count}]]
+            } else {
+                dict set next $name [dict get $location $name]
+            }
+        }
+        set location $next
+    }
+    return $location
+}
+set location [mean_places $new_insts 50]
+foreach inst $new_insts {
+    set place [dict get $location [$inst getName]]
+    if {$place eq ""} {
+        error "holdoff_eco: [$inst getName] connects to no placed cell"
+    }
+    lassign $place x y
+    set master [$inst getMaster]
+    $inst setLocation [expr {int($x) - [$master getWidth] / 2}] [expr {int($y) - [$master getHeight] / 2}]
     $inst setPlacementStatus PLACED
 }
 foreach inst $new_insts {
@@ -308,7 +374,21 @@ foreach inst $new_insts {
     }
 }
 
-# New registers join the tree at their first places.
+# New registers take their reset from the tree's net at the nearest database register, at their
+# first places. Their clock comes from clock buffers of their own (review row H8): copies of the
+# leaf buffer that drives the database register nearest to the new flops' centre, on that buffer's
+# input net, one for each group of new flops and placed at the group's centre. In run R33 the new
+# flops joined eight leaf nets, four to a leaf, and 103 clock pins missed the clock slew limit at tt.
+set clock_nets [dict create]
+set sum_x 0.0
+set sum_y 0.0
+foreach inst $new_registers {
+    lassign [center $inst] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+}
+set new_x [expr {$sum_x / [llength $new_registers]}]
+set new_y [expr {$sum_y / [llength $new_registers]}]
 foreach entry $cone_registers {
     lassign $entry name cell pins
     set inst [$block findInst $name]
@@ -319,7 +399,108 @@ foreach entry $cone_registers {
         if {$pin in {D Q Q_N}} {
             continue
         }
+        if {$pin eq "CLK"} {
+            dict lappend clock_nets $net [$inst findITerm CLK]
+            continue
+        }
         [$inst findITerm $pin] connect [anchor_net $net [center $inst]]
+    }
+}
+if {[dict size $clock_nets] != 1} {
+    error "holdoff_eco: the new flops have [dict size $clock_nets] clock nets, where the clock buffer serves one"
+}
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+# The leaf buffer copied is the nearest one that hangs on the tree's branch itself: a leaf behind a
+# useful-skew buffer of release 1.2 (named *_skew*) would give the new flops that leaf's extra delay.
+# The new flops are split into groups of at most HOLDOFF_CLOCK_GROUP by halving the set at its median
+# along its longer side, and each group gets its own copy at its centre, so that each clock net stays
+# as short as release 1.2's leaves. One copy for all 32 flops read 0.27 ns of clock slew at ss on
+# placement estimates in trial R35, where the clock pins' limit is 150 ps at tt.
+proc split_groups {pins size} {
+    if {[llength $pins] <= $size} {
+        return [list $pins]
+    }
+    set xs {}
+    set ys {}
+    foreach iterm $pins {
+        lassign [center [$iterm getInst]] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set axis [expr {$span_x >= $span_y ? 0 : 1}]
+    set keyed {}
+    foreach iterm $pins {
+        lappend keyed [list [lindex [center [$iterm getInst]] $axis] [[$iterm getInst] getName] $iterm]
+    }
+    set sorted {}
+    foreach entry [lsort -real -index 0 [lsort -index 1 $keyed]] {
+        lappend sorted [lindex $entry 2]
+    }
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $size] \
+        [split_groups [lrange $sorted $half end] $size]]
+}
+dict for {net_name clock_pins} $clock_nets {
+    set leaf_driver ""
+    set distance 0
+    foreach sink [dict get $cone_anchors $net_name] {
+        lassign $sink name pin
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || [$inst findITerm $pin] eq "NULL" || [[$inst findITerm $pin] getNet] eq "NULL"} {
+            continue
+        }
+        set driver [net_driver [[$inst findITerm $pin] getNet]]
+        if {$driver eq "" || ![regexp {^sky130_fd_sc_hd__clkbuf_[0-9]+$} [[$driver getMaster] getName]]} {
+            continue
+        }
+        set parent [net_driver [[$driver findITerm A] getNet]]
+        if {$parent eq "" || [string match *_skew* [$parent getName]] || [string match *_skew* [$driver getName]]} {
+            continue
+        }
+        lassign [center $inst] sx sy
+        set here [expr {abs($sx - $new_x) + abs($sy - $new_y)}]
+        if {$leaf_driver eq "" || $here < $distance} {
+            set leaf_driver $driver
+            set distance $here
+        }
+    }
+    if {$leaf_driver eq ""} {
+        error "holdoff_eco: no leaf clock buffer on the tree's branch serves $net_name"
+    }
+    set group_index 0
+    foreach group [split_groups $clock_pins $::env(HOLDOFF_CLOCK_GROUP)] {
+        set clock_buffer_name $::env(HOLDOFF_CLOCK_BUFFER)_$group_index
+        set clock_buffer [odb::dbInst_create $block [$leaf_driver getMaster] $clock_buffer_name]
+        lappend new_insts $clock_buffer
+        [$clock_buffer findITerm A] connect [[$leaf_driver findITerm A] getNet]
+        set clock_net [odb::dbNet_create $block ${clock_buffer_name}_net]
+        $clock_net setSigType CLOCK
+        lappend created_nets $clock_net
+        [$clock_buffer findITerm X] connect $clock_net
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach iterm $group {
+            $iterm connect $clock_net
+            lassign [center [$iterm getInst]] x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+        set master [$leaf_driver getMaster]
+        $clock_buffer setLocation [expr {int($sum_x / [llength $group]) - [$master getWidth] / 2}] \
+            [expr {int($sum_y / [llength $group]) - [$master getHeight] / 2}]
+        $clock_buffer setPlacementStatus PLACED
+        puts "holdoff_eco: clock buffer $clock_buffer_name, a [$master getName] copied from\
+            [$leaf_driver getName] on [[[$leaf_driver findITerm A] getNet] getName], drives [llength $group] new flops"
+        incr group_index
     }
 }
 
@@ -397,10 +578,6 @@ foreach inst $order {
 [$anchor findITerm SCD] disconnect
 [$anchor findITerm SCD] connect $previous
 puts "holdoff_eco: [llength $order] new flops stitched ahead of [$anchor getName]"
-dict for {name count} $added_sinks {
-    set net [$block findNet $name]
-    puts "holdoff_eco: $count new sinks on $name, now [llength [$net getITerms]] pins"
-}
 
 # REPAIR
 # The repair keeps to the patch: every net that the patch did not touch is dont_touch while it runs,
@@ -448,14 +625,91 @@ proc with_scan_free {args} {
 }
 estimate_parasitics -placement
 with_scan_free repair_design -slew_margin 20 -cap_margin 20 -match_cell_footprint -verbose
-repair_timing -setup -setup_margin $::env(HOLDOFF_SETUP_MARGIN) -match_cell_footprint -verbose
+# Pin swaps and gate clones are left out: a swap on a start cell disconnects a held net, which
+# stopped trial R35's first edit with ODB-0372.
+repair_timing -setup -setup_margin $::env(HOLDOFF_SETUP_MARGIN) -match_cell_footprint -skip_pin_swap -skip_gate_cloning -verbose
+# A start cell may not move, so one that the repair widened keeps its new size only where the wider
+# cell fits on its free sites beside it; the others take their old size back and are held at it
+# (dont_touch), and slew, capacitance and setup are repaired again, setup by buffering and load
+# splitting alone, so that the new loads are buffered instead.
+# In trial R35 the repair widened 36 start cells, mostly drivers of the database's nets on which the
+# copied logic now ends, and restoring 34 of them without a second repair left setup at -0.849 ns.
+set core [$block getCoreArea]
+proc start_rows {} {
+    set rows [dict create]
+    set ::macro_boxes {}
+    foreach inst [$::block getInsts] {
+        if {![dict exists $::before [$inst getName]]} {
+            continue
+        }
+        set box [$inst getBBox]
+        if {[[$inst getMaster] getType] eq "BLOCK"} {
+            lappend ::macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            continue
+        }
+        dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$inst getName]]
+    }
+    return $rows
+}
+proc fits_in_place {inst rows} {
+    set box [$inst getBBox]
+    if {[$box xMin] < [$::core xMin] || [$box xMax] > [$::core xMax]} {
+        return 0
+    }
+    foreach entry [dict get $rows [$box yMin]] {
+        lassign $entry x0 x1 name
+        if {$name ne [$inst getName] && $x0 < [$box xMax] && $x1 > [$box xMin]} {
+            return 0
+        }
+    }
+    foreach macro $::macro_boxes {
+        lassign $macro x0 y0 x1 y1
+        if {$x0 < [$box xMax] && $x1 > [$box xMin] && $y0 < [$box yMax] && $y1 > [$box yMin]} {
+            return 0
+        }
+    }
+    return 1
+}
+set restored 0
+set held_cells {}
+for {set round 1} {1} {incr round} {
+    set rows [start_rows]
+    set wider {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name]} {
+            continue
+        }
+        set was [master [lindex [dict get $before $name] 0]]
+        if {$was ne [$inst getMaster] && [[$inst getMaster] getWidth] > [$was getWidth]
+                && ![fits_in_place $inst $rows]} {
+            lappend wider [list $inst $was]
+        }
+    }
+    foreach entry $wider {
+        lassign $entry inst was
+        $inst swapMaster $was
+        $inst setDoNotTouch 1
+        lappend held_cells $inst
+        incr restored
+    }
+    puts "holdoff_eco: repair round $round, [llength $wider] widened start cells that do not fit in place given their old size back"
+    if {[llength $wider] == 0 || $round == 3} {
+        break
+    }
+    with_scan_free repair_design -slew_margin 20 -cap_margin 20 -match_cell_footprint -verbose
+    repair_timing -setup -setup_margin $::env(HOLDOFF_SETUP_MARGIN) -match_cell_footprint -sequence "buffer,split" -verbose
+}
 repair_timing -hold -hold_margin $::env(HOLDOFF_HOLD_MARGIN) -match_cell_footprint -verbose
 with_scan_free repair_timing -hold -hold_margin $::env(HOLDOFF_HOLD_MARGIN) -match_cell_footprint -verbose
 foreach net $held_nets {
     $net setDoNotTouch 0
 }
-set restored 0
+foreach inst $held_cells {
+    $inst setDoNotTouch 0
+}
 set start_resized 0
+set start_widened 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $before $name]} {
@@ -466,16 +720,19 @@ foreach inst [$block getInsts] {
         continue
     }
     if {[[$inst getMaster] getWidth] > [$was getWidth]} {
-        $inst swapMaster $was
-        incr restored
-    } else {
-        incr start_resized
+        if {![fits_in_place $inst [start_rows]]} {
+            error "holdoff_eco: [$inst getName] was widened by the hold repair and does not fit in place"
+        }
+        incr start_widened
     }
+    incr start_resized
 }
-puts "holdoff_eco: $start_resized start cells resized in place, $restored wider ones given their old size back"
+puts "holdoff_eco: $start_resized start cells resized in place ($start_widened of them wider, on free sites), $restored widened ones given their old size back"
 legalize
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
+report_checks -path_delay max -fields {slew cap fanout} -digits 3
+report_check_types -max_slew -max_capacitance -violators -digits 3
 
 # ROUTING
 # Only nets whose pins were added, removed or moved lose their wires.
