@@ -439,11 +439,16 @@ fix or the reason for none, and the test or run that settles it.
        net (``D_old | (read at 0x29 & cfg_holdoff)`` and ``D_old & (arm | !holdoff_hold)``) would
        add about 100 gates.
      - medium
-     - Not taken. The ECO copies what synthesis of the patched RTL gives, so no logic is derived by
-       hand, and the equivalence check compares against that netlist gate for gate. The size is
-       estimated and held by goals, and the copied cone's timing is judged on the extracted
-       database.
-     - ECO figures against the goals, sign-off ``equiv`` and ``slack``
+     - Not taken until run R33, since no logic was to be derived by hand. From trial R35 on, each
+       copied cone ends where the patched netlist's net has a twin in the database of the same
+       simulated signature (``eco/holdoff_match.py``: both netlists on 4,608 random patterns,
+       registers, macros and ports matched by name), and the new gates read that net. The logic
+       is still the patched netlist's, gate for gate up to the cut; ``equiv`` compares the result
+       register by register with that netlist, so a wrong cut fails sign-off. The cut cones keep 384
+       gates, not the 100 derived by hand, since synthesis restructured the multiplexer's root
+       and the holdoff's own counter and register are new.
+     - R35: 364 gates copied, 233 cells removed (R33: 1,574 and 953); sign-off ``equiv`` on the
+       closing run
    * - H13
      - The ``[frozen]`` table and the goals were not yet written.
      - medium

@@ -711,6 +711,40 @@ The ECO's goals are 1,800 cells added and 3,000 nets routed again. Run R31 added
 the old cones' gates also serve registers that keep their function (61 antenna diodes on dead
 nets went with them), and 2,590 nets lost their wires.
 
+Cut cones
+^^^^^^^^^
+
+From trial R35 on, each copied cone ends where it meets logic that the database already has
+(``eco/holdoff_match.py``, review row H12). Both netlists are simulated in function mode on 4,608
+random patterns, every register, macro output and input port taking the same word in both by name,
+and a net of the patched netlist whose signature equals one of the database's is not copied: the
+new gates read the database's net instead, the one nearest the changed registers. Of the patched
+netlist's 36,688 gate nets, 30,054 have such a twin. A signature is evidence, not proof: sign-off's
+``equiv`` proves the result register by register against the patched netlist, and a net whose
+signature has fewer than eight ones or zeros is never matched, so that a rare or constant function
+is copied rather than guessed.
+
+==============================================  ==========  ==============================================
+part                                            cells       from
+==============================================  ==========  ==============================================
+cut cones, patched netlist                      384         49 registers; they end on 200 of the
+                                                            database's nets and 91 register outputs
+synthesis buffers in them, not copied           20
+gates copied                                    364
+new scan flops                                  32
+clock buffers of the new flops                  4           one for each group of eight (review row H8)
+old cones' cells that drive nothing any more    233         172 gates and 61 antenna diodes
+==============================================  ==========  ==============================================
+
+We therefore expect about 400 cells added, with some tens of repair buffers on top, 233 removed,
+and about 900 nets routed again: the new cells' own nets, the 200 database nets and 91 register
+outputs that gain loads, the clock, reset and scan nets of the new flops, and the nets that lose
+loads. The goals stay those of the first estimate (1,800 cells added, 1,400 removed, 3,000 nets
+routed again), which this estimate lies well inside.
+
+Placement
+^^^^^^^^^
+
 The old cones lie in ``segment_ctrl`` between x = 1,796 and 2,183 um and y = 1,365 and 1,801 um
 (10th to 90th percentile, 6,784 um2 of cells in release 1.2's database), beside the record table
 whose outputs they read. The new cones connect to the same registers, so they are placed there
@@ -741,17 +775,30 @@ Method
 ``make holdoff-eco`` runs the ECO as a stage of its own, into the flow variant ``holdoff``:
 
 #. The patched RTL is synthesized with release 1.2's flow settings (``make holdoff-synth``).
-#. ``eco/holdoff_cones.tcl`` reads that netlist and writes the cones of the 49 registers. A cone ends
-   at registers, and its source nets are named by register and pin, since register names match
-   between the two netlists while gate and net names do not. The clock and reset of a new flop are
-   named by the registers that they reach.
+#. ``eco/holdoff_dump.tcl`` writes release 1.2's routed database and the patched netlist as text,
+   and ``eco/holdoff_match.py`` simulates both on the same 4,608 random patterns (cut cones, above)
+   and lists each net of the patched netlist that has a twin of the same signature in the
+   database, with the twin's name; the list's own check, that every pair has one signature, is
+   seen to fail on a pair pointed at another net (``make holdoff-match-bad``).
+#. ``eco/holdoff_cones.tcl`` reads the patched netlist and writes the cones of the 49 registers. A
+   cone ends at registers and at the listed nets; a register source is named by register and pin,
+   since register names match between the two netlists while gate and net names do not, and a
+   listed net by the database's name. The clock and reset of a new flop are named by the
+   registers that they reach.
 #. ``eco/holdoff_eco.tcl`` reads release 1.2's routed database (before its metal fill) with the
    parasitics extracted for its views, creates the new flops as the scan twins that the flow chose
    for such flops (``sdfrbp_1``) and the gates as they are, and connects them. A source net is the
-   database's net on the same register pin. A new flop takes its clock from the leaf net of the
-   nearest release 1.2 flop that the same clock reaches ungated in the patched netlist, at most four
-   new flops to a leaf, and its reset from the nearest such flop's reset net. The changed registers
-   get their new D, and the gates of the old cones that drive nothing any more are removed.
+   database's net on the same register pin, or the listed net. A new flop takes its reset from the
+   nearest release 1.2 flop's reset net that the same reset reaches in the patched netlist. The
+   changed registers get their new D, and the gates of the old cones that drive nothing any more
+   are removed.
+#. The new flops get clock buffers of their own (review row H8): they are split into four groups of
+   eight by halving the set at its median along its longer side, and each group gets a copy of
+   the leaf buffer (``clkbuf_16``) of the release 1.2 flop nearest to the new flops that hangs on a
+   branch of the tree itself (not behind one of release 1.2's useful-skew buffers), on that
+   buffer's input net, placed at the group's centre. Until run R33 the new flops joined eight leaf
+   nets, four to a leaf, and 103 clock pins missed the clock slew limit at tt; one copy for all 32
+   read 0.27 ns of slew at ss on placement estimates (trial R35).
 #. The new cells are placed by the global placer with every start cell locked, so that only they
    move, and are then legalized with the start cells locked again. Until run R31 each new cell
    started at the mean of the cells that it connects and was legalized from there: the cones'

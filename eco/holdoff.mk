@@ -96,7 +96,7 @@ HOLDOFF_GDS := $(HOLDOFF_RESULTS)/6_final.gds
 HOLDOFF_SETUP_MARGIN ?= 0.10
 HOLDOFF_HOLD_MARGIN ?= 0.05
 # Sites kept free beside each new cell by the legalizer.
-HOLDOFF_PAD ?= 1
+HOLDOFF_PAD ?= 2
 # The new flops' own clock buffers, copies of the nearest leaf buffer, one for each group of at most
 # HOLDOFF_CLOCK_GROUP flops (review row H8); their names are the prefix and a number.
 HOLDOFF_CLOCK_BUFFER := segment_ctrl/holdoff_clkbuf

@@ -279,7 +279,10 @@ puts "holdoff_eco: [llength $removed] cells of the old cones removed"
 # Each new cell starts at the mean of the cells that it connects, the start cells at their places,
 # solved by repeated averaging (50 rounds), with clock nets and nets of more than 40 pins left out,
 # so that a decode shared by many gates does not pull them all to one point; the legalizer then
-# puts each cell on the nearest free sites, one free site kept on either side. With the cones cut
+# puts each cell on the nearest free sites, HOLDOFF_PAD free sites kept on either side. With one
+# free site the patch sat in some 60 um square beside the record table, where the kept wires leave
+# the global route no spare tracks, and the detailed router still had 889 violations (met1 and met2
+# shorts) after nine passes (trial R35); two free sites spread it further. With the cones cut
 # where they meet the database's logic (eco/holdoff_match.py) the patch is about 400 cells, most of
 # them the holdoff's own counter and register logic, which connects mostly to itself. On trial
 # R35's edited database the global placer (density 0.50 or 0.90) spread that logic over some 300 um
