@@ -91,41 +91,6 @@ if {[file exists $::env(HOLDOFF_ANTENNA_ACCESS_PINS)]} {
     close $listing
 }
 
-# Violations that the routing stage left (its report, holdoff_route_drc.rpt) are routed again here:
-# every signal net that the report names loses its wires and is routed from the start in the first
-# round, beside the antenna repair. In trial R35b the detailed router stayed at 16 to 18 met1
-# violations from its 22nd pass on, where its own rip-up reaches only their neighbourhood.
-set route_report $::env(REPORTS_DIR)/holdoff_route_drc.rpt
-if {![file exists $route_report]} {
-    error "holdoff_antennas: the routing stage's report $route_report is missing"
-}
-set listing [open $route_report]
-set violations 0
-while {[gets $listing line] >= 0} {
-    if {[string match "violation type:*" $line]} {
-        incr violations
-    }
-    foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
-        set net [$block findNet $name]
-        if {$net eq "NULL"} {
-            set net [$block findNet [string map {\\ {}} $name]]
-        }
-        if {$net eq "NULL"} {
-            error "holdoff_antennas: no net $name, named in $route_report"
-        }
-        if {[$net isSpecial]} {
-            continue
-        }
-        if {![dict exists $access_nets $name]} {
-            puts "holdoff_antennas: [$net getName], named by a routing violation, routed again"
-        }
-        dict set access_nets [$net getName] $net
-        dict set touched [$net getName] $net
-    }
-}
-close $listing
-puts "holdoff_antennas: the routing stage left $violations violations"
-
 set diodes 0
 for {set round 1} {$round <= 3} {incr round} {
     set report $::env(REPORTS_DIR)/holdoff_antennas_round$round.log
