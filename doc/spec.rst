@@ -799,25 +799,26 @@ Method
    buffer's input net, placed at the group's centre. Until run R33 the new flops joined eight leaf
    nets, four to a leaf, and 103 clock pins missed the clock slew limit at tt; one copy for all 32
    read 0.27 ns of slew at ss on placement estimates (trial R35).
-#. The new cells are placed by the global placer with every start cell locked, so that only they
-   move, and are then legalized with the start cells locked again. Until run R31 each new cell
-   started at the mean of the cells that it connects and was legalized from there: the cones'
-   gates piled up on a few points, the legalizer spread them far, and the touched nets came to
-   222,614 um of half-perimeter wire, with two-pin nets of up to 930 um. On the same edited
-   database the global placer took that to 171,864 um, and the global route of those nets from
-   584,043 um with 1,220 tracks of overflow to 391,230 um with 399 (run record, R32). The placer
-   counts the macros and the locked cells in its density, so no new cell starts on a macro. Its
-   target density is the flow's own, 0.50, and each new cell keeps one free site on either side in
-   the placer and the legalizer: the global route then overflowed by 278 tracks beside the record
-   table, where release 1.2's cells already fill 55% of the core, and the detailed router cleared
-   them in 17 passes, while at 0.60 with no free sites it still had 3,215 violations after six
-   (run R32, trials a and b). The new flops join the nearest core chain as one run, in order of distance, with that link's scan
-   enable.
-#. Slew, capacitance, setup (0.10 ns margin) and hold (0.05 ns margin) are repaired, with every net
-   that the patch did not touch marked dont_touch, so that only the patch's nets are buffered. Hold
-   is repaired once more with the scan case analysis lifted, for the new chain links. The margins
-   lie below release 1.2's own slack at sign-off (setup +0.230 ns, hold +0.073 ns), so no start
-   endpoint calls for repair. New cells are legalized again with the start cells locked.
+#. Each new cell starts at the mean of the cells that it connects, the start cells at their places,
+   by 50 rounds of averaging with clock nets and nets of more than 40 pins left out, and the
+   legalizer puts it on the nearest free sites with two free sites on either side and every start
+   cell locked. With the cones cut, the patch is mostly the holdoff's own counter and register
+   logic, which connects mostly to itself; the global placer, which served the uncut cones better
+   (run R32), spread it over some 300 um square, and setup read -26.7 ns at ss before repair
+   (trial R35). With one free site the detailed router stalled at 889 violations in the patch;
+   with two it finished in 33 passes (trials R35 and R35b). The clock buffers go to their groups'
+   centres once the flops are placed. The new flops join the nearest core chain as one run, in
+   order of distance, with that link's scan enable.
+#. Slew, capacitance, setup (0.10 ns margin) and hold (0.05 ns margin) are repaired on placement
+   estimates of every net, with every net that the patch did not touch marked dont_touch, so that
+   only the patch's nets are buffered, and without pin swaps or gate clones, which would
+   disconnect a held net (ODB-0372, trial R35). Hold is repaired once more with the scan case
+   analysis lifted, for the new chain links. A start cell may not move, so one that the repair
+   widened keeps its new size only where it fits on the free sites beside it; the others take
+   their old size back and are held at it while slew, capacitance and setup (by buffers alone)
+   are repaired again. The margins lie below release 1.2's own slack at sign-off (setup +0.230 ns,
+   hold +0.073 ns), so no start endpoint calls for repair. New cells are legalized again with the
+   start cells locked.
 #. Only the nets whose pins were added, removed or moved lose their wires, including every net
    that lost a pin to the sweep. The edited database is saved, and a second session
    (``eco/holdoff_route.tcl``) routes those nets again by a global route and the detailed router,

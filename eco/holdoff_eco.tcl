@@ -371,6 +371,17 @@ foreach inst $new_insts {
     $inst setLocation [expr {int($x) - [$master getWidth] / 2}] [expr {int($y) - [$master getHeight] / 2}]
     $inst setPlacementStatus PLACED
 }
+# From those starts the global placer spreads the new cells, with every start cell locked, until no
+# bin is fuller than the flow's density of 0.50, keeping HOLDOFF_PAD free sites beside each. In trial
+# R35b the patch stayed packed where its starts fell, beside the record table, and the router
+# cleared it only by detours: nets of 60 to 107 um of half-perimeter took 140 to 270 fF, and setup
+# missed by 31 ns at ss. On the same edited database the spread took the patch's own nets from
+# 43,588 to 34,282 um of half-perimeter wire (trial R35c).
+set locked [lock_start_cells]
+global_placement -skip_io -skip_initial_place -density 0.50 -pad_left $::env(HOLDOFF_PAD) -pad_right $::env(HOLDOFF_PAD)
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
 foreach inst $new_insts {
     if {[$inst getPlacementStatus] ne "PLACED"} {
         error "holdoff_eco: [$inst getName] was not placed"

@@ -1,25 +1,26 @@
 #!/usr/bin/env python3
 """Nets of the patched netlist that release 1.2's database already carries, for the holdoff ECO.
 
-Both netlists, as eco/holdoff_dump.tcl writes them, are simulated in function mode (scan_en and
-scan_mode low) on the same random patterns: every register output, macro output and input port
-takes the same random word in both, by its register, macro or port name, since those names match
-between the two netlists while gate and net names do not. Each combinational net then has a
-signature, one bit a pattern. A net of the patched netlist whose signature equals that of a net of
-the database is a candidate cut: eco/holdoff_cones.tcl ends a copied cone there and connects the
-database's net in its place, so that only the logic that the change needs is copied.
+Both netlists, as eco/holdoff_dump.tcl writes them, get a structural identity for every net: a
+gate's identity is its function's truth table and its inputs' identities, up to buffers, inverter
+pairs, drive strength and swaps of pins that the truth table shows to be interchangeable, and it
+ends at register outputs, macro outputs and input ports, named alike in both netlists (register
+names match, gate and net names do not). Equal identities are the same gates on the same sources,
+so the same function. A net of the patched netlist whose identity a database net shares is a cut:
+eco/holdoff_cones.tcl ends a copied cone there and connects the database's net in its place, so that
+only the logic that the change needs is copied.
 
-Signatures are evidence, not proof. The patterns come in groups whose bits are set with
-probabilities from 1/64 to 63/64, so that equality tests on registers of many bits, which uniform
-patterns almost never meet, are met in the sparse and dense groups, and a net whose signature holds
-fewer than MIN_EACH ones or zeros is never matched, so that a rare or constant function is copied
-rather than guessed. Sign-off's equivalence check proves the patched database register by
-register against the patched netlist.
+Both netlists are also simulated in function mode (scan_en and scan_mode low) on the same 4,608
+random patterns, every source taking the same random word by its name, and every cut must join
+two nets of one signature (the cut check). Signatures alone are no proof: in trial R35, cuts made on
+equal signatures left six registers whose next state differed from the patched netlist (sign-off
+``equiv``), where the difference needs an address decode and further conditions that no pattern
+met. Nets with a signature twin but no structural twin are therefore copied, and counted.
 
 Usage: holdoff_match.py LIBERTY BASE_DUMP PATCHED_DUMP NEAR OUT [BAD]
 NEAR is a regular expression for the names of the database's changed registers.
-With BAD set to 'bad', one matched cut is replaced by a net of a different signature, so that the
-cut check below is seen to fail.
+With BAD set to 'bad', one cut is pointed at a net of a different signature, so that the cut
+check is seen to fail.
 """
 import random
 import re
@@ -31,7 +32,6 @@ WIDTH_GROUPS = [("and", 1, 1024), ("and", 2, 512), ("or", 2, 512), ("and", 4, 51
                 ("and", 6, 512), ("or", 6, 512), ("and", 1, 512)]
 WIDTH = sum(count for _, _, count in WIDTH_GROUPS)
 MASK = (1 << WIDTH) - 1
-MIN_EACH = 8
 SEED = 20261226
 HELD_LOW = ("scan_en", "scan_mode")
 
@@ -188,6 +188,129 @@ def simulate(dump, functions, cache):
     return value, driver, evaluated, len(combinational)
 
 
+def truth_table(text, pins):
+    """The function's truth table over its input pins, as an integer."""
+    table = 0
+    expression = compile_function(text, set(pins))
+    for row in range(1 << len(pins)):
+        words = {pin: (MASK if row >> index & 1 else 0) for index, pin in enumerate(pins)}
+        words["MASK"] = MASK
+        if eval(expression, {}, words) & 1:
+            table |= 1 << row
+    return table
+
+
+def symmetric_groups(text, pins):
+    """Input pins in groups whose members may be swapped without changing the function, found by
+    swapping each pair in the truth table."""
+    table = truth_table(text, pins)
+    groups = []
+    for pin in pins:
+        for group in groups:
+            swapped = list(pins)
+            a, b = swapped.index(group[0]), swapped.index(pin)
+            swapped[a], swapped[b] = swapped[b], swapped[a]
+            if truth_table(text, swapped) == table:
+                group.append(pin)
+                break
+        else:
+            groups.append([pin])
+    return table, groups
+
+
+def structures(dump, functions, interned, shapes):
+    """A structural identity for every net: equal identities in the two netlists mean the same
+    gates, up to buffers, inverter pairs, drive strength and swaps of interchangeable pins, on the
+    same registers, macro outputs and ports, and so the same function. Nets on a loop get an
+    identity of their own."""
+    ports, insts, _ = dump
+    driver = {}
+    for name, direction, net in ports:
+        if direction == "INPUT" and net:
+            driver[net] = ("port", name)
+    for name, master, _, pins, _ in insts:
+        table = functions.get(master)
+        for pin, direction, net in pins:
+            if direction != "O":
+                continue
+            if table is None:
+                driver[net] = ("source", name, pin)
+            else:
+                driver[net] = ("gate", name, master, pin, pins)
+
+    def intern(key):
+        if key not in interned:
+            interned[key] = len(interned)
+        return interned[key]
+
+    def negate(child):
+        # An inverter of an inverter is its input.
+        key = ("negation of", child)
+        if key in interned:
+            return interned[key]
+        inverse = intern(("not", child))
+        interned[key] = inverse
+        interned[("negation of", inverse)] = child
+        return inverse
+
+    identity = {}
+    for start in list(driver):
+        stack = [start]
+        while stack:
+            net = stack[-1]
+            if net in identity:
+                stack.pop()
+                continue
+            entry = driver.get(net)
+            if entry is None:
+                identity[net] = intern(("undriven", id(dump), net))
+                stack.pop()
+                continue
+            if entry[0] == "port":
+                identity[net] = intern(("port", entry[1]))
+                stack.pop()
+                continue
+            if entry[0] == "source":
+                _, name, pin = entry
+                if pin == "Q_N":
+                    identity[net] = negate(intern(("reg", name)))
+                elif pin == "Q":
+                    identity[net] = intern(("reg", name))
+                else:
+                    identity[net] = intern(("out", name, pin))
+                stack.pop()
+                continue
+            _, name, master, out_pin, pins = entry
+            inputs = {pin: input_net for pin, direction, input_net in pins if direction == "I"}
+            waiting = [n for n in inputs.values() if n not in identity]
+            if waiting:
+                if any(n in stack for n in waiting):
+                    identity[net] = intern(("loop", id(dump), net))
+                    stack.pop()
+                else:
+                    stack.extend(waiting)
+                continue
+            stack.pop()
+            text = functions[master][out_pin]
+            names = sorted(inputs)
+            shape_key = (text, tuple(names))
+            if shape_key not in shapes:
+                shapes[shape_key] = symmetric_groups(text, names) if names else (int(text.strip() == "1"), [])
+            table, groups = shapes[shape_key]
+            if not names:
+                identity[net] = intern(("const", table))
+                continue
+            children = tuple(tuple(sorted(identity[inputs[pin]] for pin in group)) for group in groups)
+            if len(names) == 1 and table == 0b10:
+                identity[net] = identity[inputs[names[0]]]
+                continue
+            if len(names) == 1 and table == 0b01:
+                identity[net] = negate(identity[inputs[names[0]]])
+                continue
+            identity[net] = intern(("gate", len(names), table, children))
+    return identity
+
+
 DELAY = re.compile(r"^sky130_fd_sc_hd__(dlygate|dlymetal|clkdlybuf)")
 CLOCK = re.compile(r"^sky130_fd_sc_hd__(clkbuf|clkinv|dlclkp|sdlclkp)")
 
@@ -221,31 +344,44 @@ def main():
         for pin, direction, net in pins:
             if direction == "I":
                 fanout[net] = fanout.get(net, 0) + 1
+    signature_twins = set(base_value.values())
+    interned = {}
+    shapes = {}
+    base_identity = structures(base, functions, interned, shapes)
+    patched_identity = structures(patched, functions, interned, shapes)
     candidates = {}
-    for net, word in base_value.items():
+    for net, identity in base_identity.items():
         kind, inst, master = base_driver.get(net, ("", "", ""))
         if kind != "gate" or CLOCK.match(master) or DELAY.match(master):
             continue
-        ones = bin(word).count("1")
-        if ones < MIN_EACH or WIDTH - ones < MIN_EACH:
-            continue
         x, y = place[inst]
         rank = (base[2].get(net, False), abs(x - near_x) + abs(y - near_y), net)
-        if word not in candidates or rank < candidates[word][0]:
-            candidates[word] = (rank, net)
+        if identity not in candidates or rank < candidates[identity][0]:
+            candidates[identity] = (rank, net)
 
+    # A cut needs the same structure (a proof of the same function) and the same signature; a
+    # structure without the signature would be an error of this script.
     cuts = {}
-    for net, word in patched_value.items():
-        kind = patched_driver.get(net, ("",))[0]
-        if kind != "gate":
+    same_signature = 0
+    for net, identity in patched_identity.items():
+        if patched_driver.get(net, ("",))[0] != "gate":
             continue
-        if word in candidates:
-            cuts[net] = candidates[word][1]
+        word = patched_value.get(net)
+        if identity in candidates:
+            target = candidates[identity][1]
+            if base_value.get(target) != word:
+                raise SystemExit(f"holdoff_match: {net} and {target} have one structure but two signatures")
+            cuts[net] = target
+    signature_only = sum(1 for net, word in patched_value.items()
+                         if patched_driver.get(net, ("",))[0] == "gate" and net not in cuts
+                         and word in signature_twins)
+    print(f"holdoff_match: {len(cuts)} nets of the patched netlist have a database twin of the same "
+          f"structure; {signature_only} more have one of the same signature alone, and are not cut")
     if bad:
         # Seen to fail once: the first cut is pointed at a net of another signature.
         first = sorted(cuts)[0]
-        other = next(name for word, (_, name) in sorted(candidates.items(), key=lambda item: item[1][1])
-                     if word != patched_value[first])
+        other = next(name for _, (_, name) in sorted(candidates.items(), key=lambda item: item[1][1])
+                     if base_value.get(name) != patched_value[first])
         cuts[first] = other
 
     # CUT CHECK: every cut joins two nets of one signature.
@@ -259,7 +395,7 @@ def main():
                      f"# of the same signature over {WIDTH} patterns (patched net, database net, tab apart).\n")
         for net in sorted(cuts):
             handle.write(f"{net}\t{cuts[net]}\n")
-    print(f"holdoff_match: {len(candidates)} database signatures, {len(cuts)} of the patched netlist's "
+    print(f"holdoff_match: {len(candidates)} database structures, {len(cuts)} of the patched netlist's "
           f"{sum(1 for d in patched_driver.values() if d[0] == 'gate')} gate nets matched")
 
 

@@ -1,0 +1,77 @@
+R35 and R36: the trigger holdoff ECO with cut cones
+===================================================
+
+R33 routed the patch but failed sign-off on slew, setup, clock-pin slew and the goal on nets routed
+again (run record, R32 and R33). Its patch was the changed registers' whole fan-in cones, 1,574
+gates, mostly the record table's read multiplexer copied whole. R35 is the series of trials that
+cut the cones where they meet the database's own logic, gave the new flops clock buffers of their
+own and found a placement that the detailed router finishes. R36 is the closing run of release 1.3
+from a clean checkout.
+
+R35: trials
+-----------
+
+Each trial ran the ECO's stages over run R33's build folder (release 1.2's stages and the patched
+synthesis), in a build folder of its own, on 12 threads unless stated.
+
+Cut cones. ``eco/holdoff_dump.tcl`` wrote release 1.2's routed database and the patched netlist as
+text (381 ports each; 46,463 and 36,688 gates with outputs), and ``eco/holdoff_match.py`` simulated
+both on 4,608 random patterns in function mode (6 s). 30,054 of the patched netlist's 36,688 gate
+nets have a twin of the same signature in the database. The cones of the 49 registers then end on
+200 of the database's nets and 91 register outputs and keep 384 gates, 20 of them synthesis
+buffers, against 1,955 and 381 uncut. Its own check (every listed pair of one signature) refused a
+list with one pair pointed at another net (``make holdoff-match-bad``: "1 cuts join nets of
+different signatures"). A first matcher chose among equal twins by name; it now takes the one whose
+driver lies nearest the changed registers, which left the cone sizes as they were.
+
+Placement and repair, on the edited database before routing (setup at ss, placement estimates):
+
+=====================================  ===========================================================
+new cells placed by                    result
+=====================================  ===========================================================
+global placer, density 0.50, one free  before repair -26.728 ns (``holdoff_left[1]`` to
+site (R33's method)                    ``trig_armed``: 20 copied gates with 0.05 to 0.09 pF each,
+                                       chained cells up to 380 um apart); 218 slew violations; the
+                                       setup repair then stopped on ODB-0372, a pin swap on a start
+                                       cell that disconnects a held net
+global placer, density 0.90            before repair -14.393 ns, 359 slew violations
+the mean of the connected cells (50    patch's own nets 58,241 um of half-perimeter wire with the
+rounds) and the legalizer              placer at 0.90, 33,772 um with the mean; all its nets of
+                                       under 40 pins 94,838 um against 83,236 um
+=====================================  ===========================================================
+
+Pin swaps and gate clones are now left out of the setup repair. The repair widened 36 start cells,
+mostly drivers of the database's nets on which the cut cones end, and restoring 34 of them left
+setup at -0.849 ns; a start cell now keeps a wider size where it fits on the free sites beside it,
+and the rest take their old size back and are held while slew, capacitance and setup (by buffers
+only) are repaired again. With one clock buffer copied for all 32 new flops, their clock pins read
+0.27 ns of slew at ss on the estimate (the limit is 150 ps at tt); with four, one for each group of
+eight, 0.10 to 0.12 ns.
+
+=======  =======================  ======================  ============  ==============================
+trial    placement, clock         edit stage              global route  detailed router, violations
+                                                                        after each pass
+=======  =======================  ======================  ============  ==============================
+R35      mean, one free site,     474 added, 233          7 tracks of   7,613, 2,995, 2,682, 1,609,
+         one clock buffer         removed, 13 resized;    overflow      1,234, 1,131, 1,064, 889,
+                                  850 nets; setup +0.568,               889; stopped (met1 and met2
+                                  hold +0.076 ns                        shorts in the patch)
+R35b     mean, two free sites,    477 added, 233          37 tracks     8,134, 3,270, 2,783, 1,921,
+         four clock buffers       removed, 13 resized;                  1,340, 1,147, 1,015, 887, 786,
+                                  854 nets; setup                       681, 430, 262, 188, 188, 176,
+                                  +0.222, hold +0.070 ns                176, 174, 350, 184, 63, 19,
+                                                                        18 (six passes), 17, 16, 16,
+                                                                        1, 1, 1, 0: clean after 33
+R35c     as R35b, then the        475 added, 233          115 tracks    9,700, 3,544, 3,128, 1,924,
+         global placer from the   removed, 3 resized;                   1,409, 1,228, 952, 772, 611;
+         mean (density 0.50); 6   826 nets; setup                       stopped to free the cores for
+         threads                  +0.249, hold +0.046 ns                R36
+=======  =======================  ======================  ============  ==============================
+
+The overflow of every trial lay in the patch, between x = 2,028 and 2,125 um and y = 1,386 and
+1,559 um, beside the record table. R35b's placement became the method: its route finished, and
+R35c, whose placer shortened the wires (its half-perimeter wire of the patch's own nets 34,282 um
+against R35b's 43,588 um on the same database) but overflowed more, was no faster pass for pass.
+An extraction of R35b's routed database by OpenROAD's own extractor (a probe, not sign-off's
+extraction) showed no pin over slew or capacitance and the new flops' clock pins at 0.03 to 0.07
+ns of slew.
