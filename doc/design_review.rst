@@ -397,8 +397,9 @@ fix or the reason for none, and the test or run that settles it.
        of its own on the extracted parasitics.
      - Open: until R33 the repair ran on wire load models (EST-0027); it now runs on placement
        estimates, which still read the long nets far too light, and R33 misses setup by 10.845 ns
-       at ss and slew on 228 pins; a repair on the extracted parasitics after the route is still
-       to be added
+       at ss and slew on 228 pins. In trial R35b the estimate read +0.222 ns and sign-off -31.06
+       ns, on nets that the router detoured (row H18). A repair on the extracted parasitics after
+       the route is still to be added
    * - H7
      - The new chain links are shift paths, which the repair in function mode, with ``scan_en``
        held low, does not see.
@@ -409,10 +410,10 @@ fix or the reason for none, and the test or run that settles it.
      - The 32 new flops could pile onto one or two clock leaf nets.
      - medium
      - At most four new flops join a leaf net; the ECO log lists each leaf's new sink count.
-     - Open: with every net routed, run R33 misses the clock-pin slew at tt on 103 pins (296.1
-       ps, worst on a new flop). The eight leaf nets that took four new sinks each carry 144 pins;
-       that the 103 are among them is likely but was not traced pin by pin. A clock buffer of the
-       new flops' own is the next step
+     - R33 missed the clock-pin slew at tt on 103 pins (296.1 ps, worst on a new flop). The new
+       flops now get four clock buffers of their own, copies of a leaf buffer, one for each group
+       of eight; in trial R35b sign-off's ``clocks`` passes (34 of 34). Still to be seen on a
+       closing run
    * - H9
      - The SRAM pin nets' dont_touch marks and the antenna diodes on rerouted nets.
      - medium
@@ -441,14 +442,14 @@ fix or the reason for none, and the test or run that settles it.
      - medium
      - Not taken until run R33, since no logic was to be derived by hand. From trial R35 on, each
        copied cone ends where the patched netlist's net has a twin in the database of the same
-       simulated signature (``eco/holdoff_match.py``: both netlists on 4,608 random patterns,
-       registers, macros and ports matched by name), and the new gates read that net. The logic
-       is still the patched netlist's, gate for gate up to the cut; ``equiv`` compares the result
-       register by register with that netlist, so a wrong cut fails sign-off. The cut cones keep 384
-       gates, not the 100 derived by hand, since synthesis restructured the multiplexer's root
-       and the holdoff's own counter and register are new.
-     - R35: 364 gates copied, 233 cells removed (R33: 1,574 and 953); sign-off ``equiv`` on the
-       closing run
+       structure (``eco/holdoff_match.py``: gates, truth tables and inputs back to registers,
+       macros and ports matched by name), and the new gates read that net; the simulated
+       signature is a cross-check. The logic is still the patched netlist's, gate for gate up to
+       the cut, and ``equiv`` compares the result register by register with that netlist. The cut
+       cones keep 863 gates, not the 100 derived by hand, since synthesis restructured more than
+       the multiplexer's root and the holdoff's own counter and register are new.
+     - R35b: 364 gates copied on signature cuts, and ``equiv`` failed on six registers (row H17);
+       with structural cuts, 833 gates copied and ``equiv`` passes on trial R37's edited database
    * - H13
      - The ``[frozen]`` table and the goals were not yet written.
      - medium
@@ -473,3 +474,22 @@ fix or the reason for none, and the test or run that settles it.
      - Intended: the ECO starts from release 1.2's kept database. The closing run of release 1.3
        copies that folder and says which stages it reused.
      - release 1.3 run record
+   * - H17
+     - Found by sign-off in trial R35b, not by the reviewer: cuts made on equal simulation
+       signatures alone (4,608 random patterns) left six registers, ``bus_read_data[12:8]`` and
+       ``trig_armed``, whose next state differed from the patched netlist. A signature is no
+       proof where a difference needs a particular address and further conditions at once.
+     - high
+     - A cut now needs the same structure in both netlists, which proves the same function; the
+       signature stays as a cross-check, and 10,053 nets with a signature twin but no structural
+       twin are copied.
+     - ``equiv`` passes on trial R37's edited database (a partial sign-off run of ``lock``,
+       ``design`` and ``equiv``)
+   * - H18
+     - Found in trial R35b: the patch, packed where its mean starts fell beside the record table,
+       where the kept wires leave few free tracks, was routed only by detours; nets of 60 to 107 um
+       of half-perimeter took 140 to 272 fF, and setup missed by 31.06 ns at ss.
+     - high
+     - The global placer now spreads the new cells from their mean starts to the flow's density
+       of 0.50, with every start cell locked.
+     - Open: trial R37

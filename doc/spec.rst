@@ -715,32 +715,36 @@ Cut cones
 ^^^^^^^^^
 
 From trial R35 on, each copied cone ends where it meets logic that the database already has
-(``eco/holdoff_match.py``, review row H12). Both netlists are simulated in function mode on 4,608
-random patterns, every register, macro output and input port taking the same word in both by name,
-and a net of the patched netlist whose signature equals one of the database's is not copied: the
-new gates read the database's net instead, the one nearest the changed registers. Of the patched
-netlist's 36,688 gate nets, 30,054 have such a twin. A signature is evidence, not proof: sign-off's
-``equiv`` proves the result register by register against the patched netlist, and a net whose
-signature has fewer than eight ones or zeros is never matched, so that a rare or constant function
-is copied rather than guessed.
+(``eco/holdoff_match.py``, review rows H12 and H17). Every net of both netlists gets a structural
+identity: a gate's truth table and its inputs' identities, up to buffers, inverter pairs, drive
+strength and interchangeable pins, back to register outputs, macro outputs and ports, which are
+named alike in both. A net of the patched netlist that shares its identity with a database net
+has the same function; the new gates read the database's net instead, the one nearest the
+changed registers. Of the patched netlist's 36,688 gate nets, 21,065 have such a twin. Both
+netlists are also simulated in function mode on 4,608 random patterns as a cross-check: every
+cut joins nets of one signature. A further 10,053 nets have a signature twin without a structural
+one; they are copied, since in trial R35b cuts on signatures alone left six registers with a
+wrong next state (sign-off ``equiv``).
 
 ==============================================  ==========  ==============================================
 part                                            cells       from
 ==============================================  ==========  ==============================================
-cut cones, patched netlist                      384         49 registers; they end on 200 of the
-                                                            database's nets and 91 register outputs
-synthesis buffers in them, not copied           20
-gates copied                                    364
+cut cones, patched netlist                      863         49 registers; they end on 496 of the
+                                                            database's nets and 200 register outputs
+synthesis buffers in them, not copied           30
+gates copied                                    833
 new scan flops                                  32
 clock buffers of the new flops                  4           one for each group of eight (review row H8)
-old cones' cells that drive nothing any more    233         172 gates and 61 antenna diodes
+old cones' cells that drive nothing any more    415         354 gates and 61 antenna diodes
 ==============================================  ==========  ==============================================
 
-We therefore expect about 400 cells added, with some tens of repair buffers on top, 233 removed,
-and about 900 nets routed again: the new cells' own nets, the 200 database nets and 91 register
-outputs that gain loads, the clock, reset and scan nets of the new flops, and the nets that lose
-loads. The goals stay those of the first estimate (1,800 cells added, 1,400 removed, 3,000 nets
-routed again), which this estimate lies well inside.
+We therefore expect about 870 cells added, with some tens of repair buffers on top, 354 removed
+(with 61 diodes), and about 1,700 nets routed again by the ECO's own list: the new cells' own nets,
+the 496 database nets and 200 register outputs that gain loads, the clock, reset and scan nets of
+the new flops, and the nets that lose loads. In trial R35b the router changed about as many kept
+nets' wires again as the ECO gave it (1,933 against 854), so up to 3,400 nets may change in all,
+over the goal of 3,000. The goals stay those of the first estimate (1,800 cells added, 1,400
+removed, 3,000 nets routed again).
 
 Placement
 ^^^^^^^^^
@@ -776,10 +780,10 @@ Method
 
 #. The patched RTL is synthesized with release 1.2's flow settings (``make holdoff-synth``).
 #. ``eco/holdoff_dump.tcl`` writes release 1.2's routed database and the patched netlist as text,
-   and ``eco/holdoff_match.py`` simulates both on the same 4,608 random patterns (cut cones, above)
-   and lists each net of the patched netlist that has a twin of the same signature in the
-   database, with the twin's name; the list's own check, that every pair has one signature, is
-   seen to fail on a pair pointed at another net (``make holdoff-match-bad``).
+   and ``eco/holdoff_match.py`` lists each net of the patched netlist that has a twin of the same
+   structure in the database, with the twin's name (cut cones, above); the list's own check, that
+   every pair has one simulated signature, is seen to fail on a pair pointed at another net
+   (``make holdoff-match-bad``).
 #. ``eco/holdoff_cones.tcl`` reads the patched netlist and writes the cones of the 49 registers. A
    cone ends at registers and at the listed nets; a register source is named by register and pin,
    since register names match between the two netlists while gate and net names do not, and a
@@ -802,12 +806,14 @@ Method
 #. Each new cell starts at the mean of the cells that it connects, the start cells at their places,
    by 50 rounds of averaging with clock nets and nets of more than 40 pins left out, and the
    legalizer puts it on the nearest free sites with two free sites on either side and every start
-   cell locked. With the cones cut, the patch is mostly the holdoff's own counter and register
-   logic, which connects mostly to itself; the global placer, which served the uncut cones better
-   (run R32), spread it over some 300 um square, and setup read -26.7 ns at ss before repair
-   (trial R35). With one free site the detailed router stalled at 889 violations in the patch;
-   with two it finished in 33 passes (trials R35 and R35b). The clock buffers go to their groups'
-   centres once the flops are placed. The new flops join the nearest core chain as one run, in
+   cell locked. From those starts the global placer then spreads the new cells to the flow's
+   density of 0.50, with every start cell locked, and the legalizer places them. The global placer
+   alone, from its own starts, spread the cut cones' logic over some 300 um square, and setup read
+   -26.7 ns at ss before repair (trial R35); the starts alone, legalized, left the patch packed
+   beside the record table, and the router reached it only by detours, with setup at -31.06 ns at
+   ss after the route (trial R35b, review row H18). With one free site the detailed router stalled
+   at 889 violations in the patch; with two it finished in 33 passes (trials R35 and R35b). The
+   clock buffers go to their groups' centres once the flops are placed. The new flops join the nearest core chain as one run, in
    order of distance, with that link's scan enable.
 #. Slew, capacitance, setup (0.10 ns margin) and hold (0.05 ns margin) are repaired on placement
    estimates of every net, with every net that the patch did not touch marked dont_touch, so that
@@ -868,13 +874,18 @@ where they lie was not mapped.
 The repair before the route works on placement estimates, which read the copied multiplexer's long
 nets and the bus nets that gained loads far lighter than the extracted routes. A probe of the same
 repair on R33's extraction (run record, trial R34; no route) resized 67 cells and inserted 6
-buffers, after which setup read +0.115 ns, with 37 pins still over slew. The next attempt repairs
-slew, capacitance and setup on the extracted parasitics after the route (review row H6), with the
-new buffers routed as a second round; gives the 32 new flops a clock buffer of their own cloned from
-a leaf buffer, in place of four new sinks on each of eight leaf nets, which likely carry the pins
-over the clock slew limit (review row H8); and routes the patch with the kept nets held as they are,
-so that the router cannot rework them (``signoff help closing``, ECOs), or cuts the copied cones
-where they meet unchanged logic (review row H12), which would shrink the patch to about 100 gates.
+buffers, after which setup read +0.115 ns, with 37 pins still over slew.
+
+Since R33 the cones are cut where they meet the database's own logic, the new flops have four clock
+buffers of their own, and the new cells start at the mean of their neighbours (run record, R35 and
+R36). Trial R35b, with cuts on simulation signatures alone and its patch packed at those starts,
+passed ``frozen``, ``antenna``, ``routing``, ``parasitics`` and ``clocks`` (the clock-pin slew of
+R33 mended) and routed 1,933 nets again, within the goal; it failed ``equiv`` on six registers
+whose cuts were wrong, and setup (-31.06 ns at ss) and slew (326 pins at ss) on nets that the
+router detoured around the packed patch. The closing attempt R36 repeated R35b and was stopped.
+The cuts now need the same structure (the patch grows to 833 copied gates, and ``equiv`` passes
+on trial R37's edited database), and the global placer spreads the new cells from their starts.
+STATUS_R37
 
 Verification
 ------------

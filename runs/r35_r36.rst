@@ -69,9 +69,57 @@ R35c     as R35b, then the        475 added, 233          115 tracks    9,700, 3
 =======  =======================  ======================  ============  ==============================
 
 The overflow of every trial lay in the patch, between x = 2,028 and 2,125 um and y = 1,386 and
-1,559 um, beside the record table. R35b's placement became the method: its route finished, and
-R35c, whose placer shortened the wires (its half-perimeter wire of the patch's own nets 34,282 um
-against R35b's 43,588 um on the same database) but overflowed more, was no faster pass for pass.
-An extraction of R35b's routed database by OpenROAD's own extractor (a probe, not sign-off's
-extraction) showed no pin over slew or capacitance and the new flops' clock pins at 0.03 to 0.07
-ns of slew.
+1,559 um, beside the record table. R35b's placement was taken into the closing run R36, since its
+route finished; R35c, whose placer shortened the wires (the patch's own nets 34,282 um of
+half-perimeter wire against R35b's 43,588 um on the same database) but overflowed more, was no
+faster pass for pass. An extraction of R35b's routed database by OpenROAD's own extractor (a probe,
+not sign-off's extraction) showed no pin over slew or capacitance and the new flops' clock pins at
+0.03 to 0.07 ns of slew.
+
+R35b's antenna stage ran the script of ``a4ac074``, which differs from the method's only in routing
+again the nets that the routing stage's violation report names; that report was empty. The known
+reset pin of ``search_fetch/scan_overwritten`` was routed again from the start, 51 gate pins took
+diodes in the first round (1,362 violations to none in eight passes) and 4 in the second (none
+left in six), and the third found no pin over: 55 diodes. Filler and GDS followed (``make
+holdoff-eco``, 105 min in all).
+
+R35b was then read by part of the sign-off (``signoff run signoff/shelf_acq_holdoff.toml --only
+lock,design,frozen,equiv,parasitics,slack,electrical,clocks,antenna,routing,goals -j 3``, 14 min):
+
+=============  ==========================================================================
+check          R35b
+=============  ==========================================================================
+pass           lock, design, antenna, frozen (172 removed cells and 36 clock-tree changes
+               allowed by the table), parasitics, routing, clocks (34 of 34: the four clock
+               buffers mend R33's clock-pin slew)
+equiv          fail: 6 of 10,371 registers' next states differ from the patched netlist:
+               ``segment_ctrl.bus_read_data[8]`` to ``[12]`` and ``trig_armed``
+slack          fail: setup -31.06 ns at ss, ``segment_ctrl/cfg_holdoff[10]`` to
+               ``holdoff_left[15]``, 335 endpoints; -8.735 ns at tt, 17 endpoints; hold passes
+               (+0.029 ns)
+electrical     fail: 326 pins over slew at ss (worst ``holdoff_gate161/Y``, 15.49 ns), 65 over
+               capacitance (294.9 fF against 26.56)
+goals          nets routed again 1,933 (at most 3,000), cells added 477 (1,800), removed 172
+               (1,400), resized 13; the check itself erred, since a partial run measures no
+               bench or area figures
+=============  ==========================================================================
+
+Two faults of the method showed. The cuts on signatures alone were wrong for six registers: a net
+of the patched netlist and one of the database agreed on all 4,608 patterns but not on every input,
+where the difference needs a particular address with further conditions that the patterns never
+met together. And the patch, packed where its starts fell beside the record table, was routed only
+by detours: ``holdoff_gate31``'s net, 77 um of half-perimeter, took 272.5 fF, and the five nets of
+the worst path 140 to 272 fF, where the edit stage's estimate had read setup at +0.222 ns. Antenna
+diodes on four of those nets mark the same long wires.
+
+R36: the closing attempt, stopped
+---------------------------------
+
+R36 ran ``make holdoff-signoff SIGNOFF_FLAGS=--record NUM_CORES=12`` from a clean clone of
+``8e5c945`` (R35b's scripts, and the pending rows of release 1.3 taken out), over a copy of R35's
+build folder without the ECO's own stages: release 1.2's stages and the patched synthesis were
+reused, and release 1.2's GDS merge ran again. Its edit stage repeated R35b's figures exactly
+(477 added, 233 removed, 13 resized, 854 nets), and its detailed router R35b's violation counts
+pass for pass through the 15 passes that it ran (8,134 to 176), on 12 threads with R35b's stages
+beside it. It was stopped there, once R35b's partial sign-off had shown the two faults above,
+which R36 would have repeated. Nothing of it was recorded.

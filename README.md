@@ -19,45 +19,37 @@ east pins.
 
 **The design is not signed off against all of its targets, in release 1.2 or in release 1.3.** By
 the project's own rule a release is signed off only when `signoff run` ends in SIGNOFF PASS and every
-own check passes. The own clock-tree check fails on one figure in both releases: the `core_clk`
-insertion is 3.976 ns at ss against the specification's 3.5 ns (release 1.2, run R28; the same in
-run R33). Release 1.3 has not been made at all: its ECO now routes, but its sign-off fails.
+own check passes. The own clock-tree check fails on one figure in release 1.2: the `core_clk`
+insertion is 3.976 ns at ss against the specification's 3.5 ns (run R28; the same in run R33).
+Release 1.3 has not been made at all: no run of its ECO has passed its sign-off.
 
 **Release 1.3** (the trigger holdoff, `ACQ_HOLDOFF`, made as a functional ECO on release 1.2's
 routed database; interface notes and the specification's trigger holdoff ECO section) is not
-made, and no tag is set. Its latest closing attempt, run R33 (`make holdoff-signoff
-SIGNOFF_FLAGS=--record NUM_CORES=12` from a clean checkout of `ac1c431` over run R31's build
-folder, record *R32 and R33* in `runs/`), ends in **SIGNOFF FAIL** (26 checks passed; slack,
-clocks, electrical and goals failed). Its figures were not committed to `runs/signoff.csv`, since
-they are no release's. The ECO now places the new
-cells with the global placer, routes them with a global route of every net and the detailed router
-(no violation left after 33 passes), and puts in its own antenna diodes (66). On that database
-routing, LVS, antennas, parasitics, the frozen layout (892 cells removed, 1,683 added, none moved or
-resized), equivalence with the patched netlist, the RTL check, power, IR drop, the bench, coverage,
-mutants and gate-level simulation pass. It fails on:
+made, and no tag is set. Since run R33 (record *R32 and R33* in `runs/`: SIGNOFF FAIL on slew,
+setup, clock-pin slew and nets routed again) the ECO copies less and places it differently
+(record *R35 and R36*):
 
-* slew and capacitance: 228 pins over slew at ss (worst 4.684 ns, at an input of the copied gate
-  `holdoff_gate641`) and 36 over capacitance (worst `reg_block/bus_address[0]`, 466 fF against 163), both
-  modes;
-* setup: -10.845 ns at ss in function mode, `reg_block/bus_address[0]` to
-  `segment_ctrl/bus_read_data[3]` (902 endpoints); hold passes;
-* clock-pin slew: 296.1 ps at tt against 150 ps on 103 pins, the new flops among them;
-* the goal on nets routed again: 5,377 nets changed their wires against the specification's 3,000.
-  The ECO gave the router 2,630 nets, and about as many kept nets changed their wires as well;
-  where they lie was not mapped (the global route's overflow lay beside the record table).
+* each copied cone ends on a net that the database already has with the same structure
+  (`eco/holdoff_match.py`), so the patch keeps 863 gates of the cones where R33 copied 1,574;
+* the 32 new flops get four clock buffers of their own, copies of a leaf buffer, one for each
+  group of eight. On trial R35b's database the sign-off's `clocks` check passes, where R33 had
+  103 clock pins over the limit;
+* the new cells start at the mean of the cells that they connect, and the global placer spreads
+  them from there.
 
-DRC passes too.
-
-The repair of the edit stage works on placement estimates, which read these nets far lighter than
-the extracted routes; a repair on the extracted parasitics after the route, a clock buffer of
-their own for the new flops, and a route that holds the kept nets are the next steps. Each
-failure is a `shelf_acq-holdoff:` row in `signoff/pending` with its figure and cause.
+Trial R35b, which cut the cones on equal simulation signatures alone and left the patch packed
+where its starts fell, was read by part of the sign-off: `frozen`, `antenna`, `routing`,
+`parasitics` and `clocks` passed, and 1,933 nets were routed again (the goal is 3,000). It failed
+`equiv` on six registers, whose cuts were wrong, and `slack` (setup -31.06 ns at ss) and
+`electrical` (326 pins over slew), since the router reached the packed patch only by detours. The
+closing attempt R36 repeated R35b exactly and was stopped. The cuts now need the same structure,
+and on trial R37's edited database `equiv` passes. R37_STATUS
 
 ![Trigger holdoff patch](doc/images/holdoff_patch.png)
 
-The picture (`make holdoff-picture`, run R33) shows the patch on the die: its 1,749 new cells (1,683
-and 66 antenna diodes) in red, the 892 removed cells and 61 antenna diodes in blue, by
-`segment_ctrl` between the bank block and display banks 0 and 1, with the macros' outlines.
+The picture (`make holdoff-picture`, run R33) shows the patch of run R33 on the die: its 1,749 new
+cells (1,683 and 66 antenna diodes) in red, the 892 removed cells and 61 antenna diodes in blue,
+by `segment_ctrl` between the bank block and display banks 0 and 1, with the macros' outlines.
 
 **Release 1.2 is commit `8d57e6e`** (tag `v1.2`). Its closing run R28, one
 `make signoff SIGNOFF_FLAGS=--record NUM_CORES=12` from a clean checkout of that commit with an
@@ -168,12 +160,14 @@ are:
 | release | from a clean checkout of | command |
 |---|---|---|
 | 1.2 | `v1.2` (`8d57e6e`), empty build folder | `make signoff SIGNOFF_FLAGS=--record NUM_CORES=12` |
-| 1.3 (not made; attempt R33) | `ac1c431`, over release 1.2's build folder | `make holdoff-signoff SIGNOFF_FLAGS=--record NUM_CORES=12` |
+| 1.3 (not made; attempts R33, and R36 stopped) | `ac1c431` for R33, `8e5c945` for R36, over release 1.2's build folder | `make holdoff-signoff SIGNOFF_FLAGS=--record NUM_CORES=12` |
 
 The holdoff ECO's detailed route gave the same violation counts pass for pass at 6 threads (trial
 R32b) and at 12 (the first attempt of R33, at `ec50976`, with the same edit stage): all 17 passes
 to none, and the first six passes of the antenna stage's route, where that attempt was stopped.
-Whether the databases are identical was not compared.
+Whether the databases are identical was not compared. At one count, 12 threads, the closing attempt
+R36 repeated trial R35b's edit stage figure for figure and its detailed route violation count for
+violation count through the 15 passes that it ran.
 
 The full flow, the ECO, the whole sign-off run, the views and the own checks are run with `make signoff`, which took
 2 h 41 min on 12 threads in run R28 from an empty build folder (detailed routing 44 minutes, the ECO
