@@ -398,8 +398,9 @@ fix or the reason for none, and the test or run that settles it.
      - Open: until R33 the repair ran on wire load models (EST-0027); it now runs on placement
        estimates, which still read the long nets far too light, and R33 misses setup by 10.845 ns
        at ss and slew on 228 pins. In trial R35b the estimate read +0.222 ns and sign-off -31.06
-       ns, on nets that the router detoured (row H18). A repair on the extracted parasitics after
-       the route is still to be added
+       ns, on nets that the router detoured (row H18). A repair stage on OpenROAD's extraction after
+       the route (``eco/holdoff_repair.tcl``) took trial R38 from -4.838 to -2.236 ns and from 157
+       to 79 pins over slew at ss; it is not done (row H19)
    * - H7
      - The new chain links are shift paths, which the repair in function mode, with ``scan_en``
        held low, does not see.
@@ -492,4 +493,14 @@ fix or the reason for none, and the test or run that settles it.
      - high
      - The global placer now spreads the new cells from their mean starts to the flow's density
        of 0.50, with every start cell locked.
-     - Open: trial R37
+     - R37: routed clean in 8 passes (R35b: 33); setup -4.838 ns at ss and 157 pins over slew
+       remain on the patch's long nets (row H6)
+   * - H19
+     - Found in trial R38: the repair after the route left ``holdoff_net102`` and
+       ``holdoff_net521`` open on li1 at ``holdoff_gate483``, a cell that it resized (the detailed
+       router reported no violation), raised one group of new flops to 247 ps of clock-pin slew at
+       tt, and its extra routing took the nets routed again to 3,108 against the goal of 3,000.
+     - high
+     - Open. Not yet traced: whether the resized cell's nets kept wires to its old pins, and
+       which change reached the clock group's net.
+     - Open: trial R38's partial sign-off

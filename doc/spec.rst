@@ -829,8 +829,9 @@ Method
    that lost a pin to the sweep. The edited database is saved, and a second session
    (``eco/holdoff_route.tcl``) routes those nets again by a global route and the detailed router,
    with the ``core_clk`` trunk's guides held to met3 and met4 as in release 1.2's ECO, and fails if
-   any net with pins is left without wires. A third session repairs antennas and places filler
-   again, and the scan chain report is written again from the chains as traced in the database.
+   any net with pins is left without wires. A third session repairs after the route, a fourth
+   repairs antennas and places filler again, and the scan chain report is written again from the
+   chains as traced in the database.
 #. The detailed router can stop on a pin without an access point (DRT-1231) on a net that the
    patch did not touch. The routing stage is then run again from the edited database, with the
    nets of the pins that the log names routed again too (two pins in trial R30 and a third in runs
@@ -844,7 +845,17 @@ Method
    route, with each net marked by taking one of its pins off and on again, routed nothing: the
    detailed router then routed the old nets along release 1.2's guides, across the display banks,
    and left the new nets without wires (run record, R31).
-#. Antennas are repaired in a third session (``eco/holdoff_antennas.tcl``) by the ECO's own diodes:
+#. Slew, capacitance and setup are repaired once more after the route (``eco/holdoff_repair.tcl``,
+   review row H6), on OpenROAD's own extraction of the routed database, read into each corner
+   (``eco/holdoff_extract.tcl``, a session of its own, since the extractor leaves the wires unfit
+   for the detailed router). The repair keeps to the ECO's routed nets as in the edit stage, with
+   a setup margin of 0.20 ns against the extractor's optimism: on trial R37's routed database it
+   read setup at -3.694 ns and 96 pins over slew at ss, where sign-off read -4.838 ns and 157
+   pins on the finished database. A widened cell keeps its size only where it fits in its row
+   segment in place; the new buffers are legalized with every other cell locked, and the changed
+   nets are routed again by a global route and the detailed router, with a DRT-1231 retry as in
+   the routing stage.
+#. Antennas are repaired in a fourth session (``eco/holdoff_antennas.tcl``) by the ECO's own diodes:
    one ``sky130_fd_sc_hd__diode_2`` beside each gate pin that ``check_antennas`` names, legalized
    with every other cell locked, after which the nets that gained a diode lose their wires and are
    routed again as above; up to three rounds. The router's own antenna repair stopped on a
@@ -883,9 +894,15 @@ passed ``frozen``, ``antenna``, ``routing``, ``parasitics`` and ``clocks`` (the 
 R33 mended) and routed 1,933 nets again, within the goal; it failed ``equiv`` on six registers
 whose cuts were wrong, and setup (-31.06 ns at ss) and slew (326 pins at ss) on nets that the
 router detoured around the packed patch. The closing attempt R36 repeated R35b and was stopped.
-The cuts now need the same structure (the patch grows to 833 copied gates, and ``equiv`` passes
-on trial R37's edited database), and the global placer spreads the new cells from their starts.
-STATUS_R37
+The cuts now need the same structure (the patch grows to 833 copied gates), and the global placer
+spreads the new cells from their starts. Trial R37 then routed clean in 8 passes and passed
+``equiv``, ``frozen``, ``clocks``, ``routing`` and ``parasitics`` in a partial sign-off, and missed
+setup (-4.838 ns at ss), slew (157 pins at ss), the antenna rule on one net and the goal on nets
+routed again (3,015 against 3,000). Trial R38's repair after the route (method, above) took setup
+to -2.236 ns and the slew misses to 79 pins and mended the antenna, but left two nets open at a
+resized cell, one group of new flops over the clock slew limit (247 ps at tt) and 3,108 nets routed
+again (review row H19). The size derived above holds for cells (910 added against about 870 and
+some tens) and, as it foresaw, not for the goal on nets.
 
 Verification
 ------------

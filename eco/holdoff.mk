@@ -138,14 +138,40 @@ $(HOLDOFF_DROUTED): $(HOLDOFF_EDITED) eco/holdoff_route.tcl eco/access_pins.txt
 		cp $(HOLDOFF_LOGS)/holdoff_route.log $(HOLDOFF_LOGS)/holdoff_route_attempt$$attempt.log; \
 	done; exit 1
 
+# The repair stage (review row H6): slew, capacitance and setup repaired on the routed database's
+# extraction, and the changed nets routed again. A stop on DRT-1231 is handled as in the routing
+# stage, with a list of its own. Its setup margin keeps 0.20 ns against the extractor's optimism:
+# on trial R37's routed database it read setup at -3.694 ns and 96 pins over slew at ss, where
+# sign-off read -4.838 ns and 157 pins on the finished database.
+HOLDOFF_REPAIRED := $(HOLDOFF_RESULTS)/5_3_repair.odb
+HOLDOFF_REPAIRED_NETS := $(HOLDOFF_REPORTS)/repaired_nets.txt
+HOLDOFF_REPAIR_ACCESS_PINS := $(HOLDOFF_REPORTS)/repair_access_pins.txt
+HOLDOFF_REPAIR_SETUP_MARGIN ?= 0.20
+HOLDOFF_REPAIR_SPEF := $(HOLDOFF_RESULTS)/5_2_droute.spef
+$(HOLDOFF_REPAIRED): $(HOLDOFF_DROUTED) eco/holdoff_repair.tcl eco/holdoff_extract.tcl
+	HOLDOFF_DROUTE_OUT=$(HOLDOFF_DROUTED) HOLDOFF_REPAIR_SPEF=$(HOLDOFF_REPAIR_SPEF) \
+		$(call HOLDOFF_RUN,eco/holdoff_extract.tcl,holdoff_extract)
+	echo "# Pins without an access point in the repair stage's detailed route (DRT-1231)" > $(HOLDOFF_REPAIR_ACCESS_PINS)
+	for attempt in 1 2 3; do \
+		HOLDOFF_DROUTE_OUT=$(HOLDOFF_DROUTED) HOLDOFF_REPAIR_OUT=$@ PROJECT_DIR=$(CURDIR) $(HOLDOFF_HANDOVER) \
+			HOLDOFF_ROUTED_NETS=$(HOLDOFF_ROUTED_NETS) HOLDOFF_REPAIRED_NETS=$(HOLDOFF_REPAIRED_NETS) \
+			HOLDOFF_REPAIR_ACCESS_PINS=$(HOLDOFF_REPAIR_ACCESS_PINS) HOLDOFF_PAD=$(HOLDOFF_PAD) HOLDOFF_REPAIR_SPEF=$(HOLDOFF_REPAIR_SPEF) \
+			HOLDOFF_SETUP_MARGIN=$(HOLDOFF_REPAIR_SETUP_MARGIN) HOLDOFF_HOLD_MARGIN=$(HOLDOFF_HOLD_MARGIN) \
+			$(call HOLDOFF_RUN,eco/holdoff_repair.tcl,holdoff_repair) && exit 0; \
+		grep -q "DRT-1231" $(HOLDOFF_LOGS)/holdoff_repair.log || exit 1; \
+		sed -n 's/.*DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' $(HOLDOFF_LOGS)/holdoff_repair.log \
+			>> $(HOLDOFF_REPAIR_ACCESS_PINS); \
+		cp $(HOLDOFF_LOGS)/holdoff_repair.log $(HOLDOFF_LOGS)/holdoff_repair_attempt$$attempt.log; \
+	done; exit 1
+
 # Antennas, filler, the scan chain report and the figures. A stop on DRT-1231 is handled as in the
 # routing stage, with a list of its own.
 HOLDOFF_ANTENNA_ACCESS_PINS := $(HOLDOFF_REPORTS)/antenna_access_pins.txt
-$(HOLDOFF_ROUTED): $(HOLDOFF_DROUTED) eco/holdoff_antennas.tcl eco/antenna_access_pins.txt
+$(HOLDOFF_ROUTED): $(HOLDOFF_REPAIRED) eco/holdoff_antennas.tcl eco/antenna_access_pins.txt
 	cp eco/antenna_access_pins.txt $(HOLDOFF_ANTENNA_ACCESS_PINS)
 	for attempt in 1 2 3; do \
-		HOLDOFF_DROUTE_OUT=$(HOLDOFF_DROUTED) HOLDOFF_OUT=$@ PROJECT_DIR=$(CURDIR) $(HOLDOFF_HANDOVER) \
-			HOLDOFF_ROUTED_NETS=$(HOLDOFF_ROUTED_NETS) HOLDOFF_ANTENNA_ACCESS_PINS=$(HOLDOFF_ANTENNA_ACCESS_PINS) \
+		HOLDOFF_DROUTE_OUT=$(HOLDOFF_REPAIRED) HOLDOFF_OUT=$@ PROJECT_DIR=$(CURDIR) $(HOLDOFF_HANDOVER) \
+			HOLDOFF_ROUTED_NETS=$(HOLDOFF_REPAIRED_NETS) HOLDOFF_ANTENNA_ACCESS_PINS=$(HOLDOFF_ANTENNA_ACCESS_PINS) \
 			HOLDOFF_CHAINS_IN=$(WORK)/reports/sky130hd/shelf_acq/base/scan_chains.rpt HOLDOFF_CHAINS_OUT=$(HOLDOFF_REPORTS)/scan_chains.rpt \
 			HOLDOFF_BOXES=$(HOLDOFF_REPORTS)/patch_boxes.txt \
 			$(call HOLDOFF_RUN,eco/holdoff_antennas.tcl,holdoff_antennas) && exit 0; \

@@ -123,3 +123,90 @@ reused, and release 1.2's GDS merge ran again. Its edit stage repeated R35b's fi
 pass for pass through the 15 passes that it ran (8,134 to 176), on 12 threads with R35b's stages
 beside it. It was stopped there, once R35b's partial sign-off had shown the two faults above,
 which R36 would have repeated. Nothing of it was recorded.
+
+R37: structural cuts and a spread patch (trial)
+-----------------------------------------------
+
+R37 ran the ECO's stages with the two faults mended (``make VARIANT=holdoff holdoff-eco`` on
+R35's build folder, 12 threads, 39 min). A cut now needs the same structure in both netlists
+(21,065 nets have a structural twin; 10,053 more a signature twin alone, and are copied), so the
+cones keep 863 gates on 496 database nets and 200 register outputs. The new cells start at the mean
+of their neighbours, and the global placer spreads them from there to a density of 0.50.
+
+Edit stage: 32 new and 17 changed registers, 415 cells removed (354 gates and 61 antenna diodes),
+894 added (833 gates, 32 flops, 4 clock buffers and 25 repair buffers), 5 start cells widened in
+place and 6 given their old size back; setup +0.673 ns and hold +0.067 ns on placement estimates;
+1,613 nets to route again. A partial sign-off run on the edited database, saved in a scratch build
+folder as the final database (``--only lock,design,equiv``; ``lock`` not applicable there), passed
+``equiv`` (6 of 6 items).
+
+Routing stage: 1,616 nets, 237,884 um of global route with 23 tracks of overflow; the detailed
+router cleared every violation in 8 passes (8,152, 3,194, 2,976, 685, 250, 63, 63, 0), where R35b
+had needed 33. Antenna stage: a second reset pin lost its access point beside a new diode
+(``segment_ctrl/entry[31].first[4]``, DRT-1231); the retry routed its net again from the start, and
+``eco/antenna_access_pins.txt`` now names it. 44, 15 and 2 gate pins took diodes in three rounds (61
+diodes), and one net, ``segment_ctrl/_03382_``, still broke the rule at a new pin after the third.
+
+Partial sign-off (the same checks as R35b's, ``-j 4``, 12 min):
+
+=============  ==========================================================================
+check          R37
+=============  ==========================================================================
+pass           lock, design, equiv (6 of 6), frozen (354 removed cells and 36 clock-tree changes
+               allowed), parasitics, clocks (34 of 34), routing
+antenna        fail: ``segment_ctrl/_03382_`` on met3 at ``holdoff_gate625/B1``, ratio 763.72
+               against 400
+slack          fail: setup -4.838 ns at ss, ``segment_ctrl/record_select[0]`` to
+               ``bus_read_data[9]``, 68 endpoints; tt and ff pass; hold passes (+0.056 ns)
+electrical     fail: 157 pins over slew at ss (worst ``holdoff_gate502/Y``, 7.331 ns), 35 at tt,
+               2 at ff; 15 over capacitance at ss (269.7 fF against 46.7)
+goals          fail: nets routed again 3,015 against 3,000; cells added 894 (1,800), removed 354
+               (1,400), moved 0 pass; the check also erred on the bench and area figures that a
+               partial run does not measure
+=============  ==========================================================================
+
+The remaining misses are long nets of the patch, which the repair before the route reads from
+placement, and the goal on nets routed again, which the router's changes to kept nets (about 1,400
+beside the ECO's own 1,616) push over.
+
+R38: a repair after the route (trial)
+-------------------------------------
+
+R38 added the repair stage of review row H6 (``eco/holdoff_extract.tcl`` and
+``eco/holdoff_repair.tcl``) between R37's routing stage, which it reused, and the antenna stage
+(``make VARIANT=holdoff holdoff-eco``, 31 min). Two first attempts stopped: the legalizer's check
+failed on a widened cell that overhung the end of its row segment (DPL-0033), so a widened cell
+now has to fit inside a row segment; and the detailed router refused wires that the extractor had
+left in the session's database (DRT-1010, non-orthogonal wires on untouched clock nets), so the
+extraction now runs in a session of its own and the repair reads its SPEF.
+
+On OpenROAD's extraction of R37's routed database, read into each corner, setup read -3.694 ns
+at ss and 96 pins over slew (sign-off on R37's finished database: -4.838 ns and 157 pins). The
+repair found 36 slew and 7 capacitance violations on the ECO's nets, resized 34 cells and
+inserted buffers, then gave 13 widened cells their old size back and repaired again by buffers (16
+buffers in all, 27 cells resized); 109 nets were routed again (4 tracks of global-route overflow;
+the detailed router clean after 7 passes: 2,114, 349, 300, 89, 20, 18, 0). The antenna stage then
+added 44 diodes in two rounds, and none was left.
+
+Partial sign-off (the same checks, ``-j 4``, 11 min):
+
+=============  ==========================================================================
+check          R38
+=============  ==========================================================================
+pass           lock, design, antenna, equiv, frozen
+electrical     fail: 79 pins over slew at ss (worst ``holdoff_gate502/Y``, 3.034 ns), 5 at tt;
+               10 over capacitance at ss (190.9 fF against 83.3)
+slack          fail: setup -2.236 ns at ss, ``segment_ctrl/record_select[0]`` to
+               ``bus_read_data[0]``, 359 endpoints; tt and ff pass
+parasitics     fail: ``holdoff_net102`` and ``holdoff_net521`` have partial parasitics
+routing        fail: the same two nets are open on li1 at ``holdoff_gate483``'s pins B and C,
+               a cell that the repair resized; the detailed router reported no violation
+clocks         fail: clock-pin slew 247.03 ps at tt on 8 pins, worst
+               ``segment_ctrl/holdoff_left[15]`` (one of the new flops' groups)
+goals          fail: nets routed again 3,108 against 3,000; cells added 910, removed 354,
+               resized 12
+=============  ==========================================================================
+
+The repair after the route halves the slew misses and setup, and mends the antenna, but as it
+stands it leaves two opens at a resized cell, raises one new clock group's slew over the limit,
+and adds nets routed again. Those are review row H19.

@@ -89,5 +89,17 @@ R20  closing run, release      +0.225    0       +0.066     0         0     734,
 * R33: the trigger holdoff ECO and its sign-off from a clean checkout at ``ac1c431`` over R31's
   build folder (a first attempt at ``ec50976`` was stopped in its antenna stage). R32 and R33 share
   ``r32_r33.rst``.
+* R35: trials of the holdoff ECO with cut cones on R33's build folder: cuts on simulation
+  signatures (R35, R35b, R35c), the new cells at the mean of their neighbours, free sites and the
+  global placer's spread, four clock buffers of the new flops' own. R35b routes clean after 33
+  passes; its partial sign-off fails ``equiv`` on six wrong cuts and setup on detoured nets.
+* R36: the closing attempt from a clean checkout at ``8e5c945``, stopped in its detailed route once
+  R35b had shown both faults; it had repeated R35b exactly. R35 to R37 share ``r35_r36.rst``.
+* R37: trial of structural cuts (833 copied gates, ``equiv`` passing) and the global placer's
+  spread from the mean starts: routed clean in 8 passes; slack, slew, one antenna net and the goal
+  on nets routed again (3,015 against 3,000) miss.
+* R38: trial of a repair on the extracted parasitics after R37's route: slew and setup halved and
+  the antenna mended, but two opens at a resized cell, one clock group over the slew limit and 3,108
+  nets routed again.
 
 The RTL freeze is recorded in ``rtl_freeze.rst``.

@@ -43,11 +43,22 @@ where its starts fell, was read by part of the sign-off: `frozen`, `antenna`, `r
 `equiv` on six registers, whose cuts were wrong, and `slack` (setup -31.06 ns at ss) and
 `electrical` (326 pins over slew), since the router reached the packed patch only by detours. The
 closing attempt R36 repeated R35b exactly and was stopped. The cuts now need the same structure,
-and on trial R37's edited database `equiv` passes. R37_STATUS
+and the global placer spreads the patch.
+
+Trial R37, with both changes, routed clean in 8 passes and passed `equiv`, `frozen`, `clocks`,
+`routing` and `parasitics` in a partial sign-off. It misses setup (-4.838 ns at ss, 68 endpoints;
+tt and ff pass), slew (157 pins at ss, worst 7.331 ns), the antenna rule on one net, and the goal
+on nets routed again (3,015 against 3,000), on long nets of the patch that the edit stage's
+repair reads from placement. Trial R38 added a repair on the extracted parasitics after the
+route (`eco/holdoff_repair.tcl`, now in `make holdoff-eco`): setup -2.236 ns, 79 pins over slew,
+the antenna mended, but two nets left open at a resized cell, one group of new flops over the
+clock slew limit (247 ps at tt) and 3,108 nets routed again. Those are the open items, each a
+`shelf_acq-holdoff:` row in `signoff/pending`; no full sign-off run was made of R37 or R38.
 
 ![Trigger holdoff patch](doc/images/holdoff_patch.png)
 
-The picture (`make holdoff-picture`, run R33) shows the patch of run R33 on the die: its 1,749 new
+The picture (`make holdoff-picture`, run R33) shows the patch of run R33, not yet redrawn for the
+cut cones, on the die: its 1,749 new
 cells (1,683 and 66 antenna diodes) in red, the 892 removed cells and 61 antenna diodes in blue,
 by `segment_ctrl` between the bank block and display banks 0 and 1, with the macros' outlines.
 
