@@ -30,7 +30,7 @@ setup, clock-pin slew and nets routed again) the ECO copies less and places it d
 (record *R35 and R36*):
 
 * each copied cone ends on a net that the database already has with the same structure
-  (`eco/holdoff_match.py`), so the patch keeps 863 gates of the cones where R33 copied 1,574;
+  (`eco/holdoff_match.py`), so the patch copies 833 gates where R33 copied 1,574;
 * the 32 new flops get four clock buffers of their own, copies of a leaf buffer, one for each
   group of eight. On trial R35b's database the sign-off's `clocks` check passes, where R33 had
   103 clock pins over the limit;
@@ -57,10 +57,9 @@ clock slew limit (247 ps at tt) and 3,108 nets routed again. Those are the open 
 
 ![Trigger holdoff patch](doc/images/holdoff_patch.png)
 
-The picture (`make holdoff-picture`, run R33) shows the patch of run R33, not yet redrawn for the
-cut cones, on the die: its 1,749 new
-cells (1,683 and 66 antenna diodes) in red, the 892 removed cells and 61 antenna diodes in blue,
-by `segment_ctrl` between the bank block and display banks 0 and 1, with the macros' outlines.
+The picture (`make holdoff-picture`, trial R38) shows the patch on the die: its 954 new cells (910
+and 44 antenna diodes) in red, the 354 removed cells and 61 antenna diodes in blue, by
+`segment_ctrl` between the bank block and display banks 0 and 1, with the macros' outlines.
 
 **Release 1.2 is commit `8d57e6e`** (tag `v1.2`). Its closing run R28, one
 `make signoff SIGNOFF_FLAGS=--record NUM_CORES=12` from a clean checkout of that commit with an
