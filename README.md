@@ -145,7 +145,8 @@ the project's sign-off. Only a `signoff run` that ends in SIGNOFF PASS signs the
 | `make model-check`, `make model-check-shift`, `make model-check-bad` | the timing models against the block, and the check's refusal of an optimistic model |
 | `make backend-report model-report integration-report` | the reports in `doc/` from a run's logs (`REPORT_RUN`, `REPORT_COMMIT`); `integration-report-bad` shows that report refusing damaged logs |
 | `make holdoff-src`, `make holdoff-synth`, `make holdoff-bench` | release 1.3: the frozen sources patched with `eco/*.patch` into `build/holdoff/src`, their synthesis with the flow's settings, and the patched design's bench |
-| `make holdoff-eco` | release 1.3: the trigger holdoff ECO on release 1.2's routed database (edit, route, antennas), then fill and GDS, into the `holdoff` variant |
+| `make holdoff-eco` | release 1.3: the trigger holdoff ECO on release 1.2's routed database (matching, edit, route, repair after the route, antennas), then fill and GDS, into the `holdoff` variant |
+| `make holdoff-match-bad` | release 1.3: the cut check of `eco/holdoff_match.py` (every cut joins nets of one simulated signature), seen to fail on a cut pointed at another net; `make holdoff-signoff` runs it too |
 | `make holdoff-signoff` | release 1.3: the ECO, its whole sign-off run (`signoff/shelf_acq_holdoff.toml`), its views and the own checks on its database |
 | `make VARIANT=holdoff views own-checks ...` | the views, own checks, pictures and reports of the `holdoff` variant, in `build/flow/holdoff` |
 | `make holdoff-picture`, `make holdoff-frozen-table` | the picture of the patch's cells, and the sign-off's `[frozen]` table from a run's removed cells |
