@@ -815,18 +815,25 @@ Method
    at 889 violations in the patch; with two it finished in 33 passes (trials R35 and R35b). The
    clock buffers go to their groups' centres once the flops are placed. The new flops join the nearest core chain as one run, in
    order of distance, with that link's scan enable.
-#. Slew, capacitance, setup (0.10 ns margin) and hold (0.05 ns margin) are repaired on placement
-   estimates of every net, with every net that the patch did not touch marked dont_touch, so that
-   only the patch's nets are buffered, and without pin swaps or gate clones, which would
-   disconnect a held net (ODB-0372, trial R35). Hold is repaired once more with the scan case
-   analysis lifted, for the new chain links. A start cell may not move, so one that the repair
-   widened keeps its new size only where it fits on the free sites beside it; the others take
-   their old size back and are held at it while slew, capacitance and setup (by buffers alone)
-   are repaired again. The margins lie below release 1.2's own slack at sign-off (setup +0.230 ns,
-   hold +0.073 ns), so no start endpoint calls for repair. New cells are legalized again with the
-   start cells locked.
-#. Only the nets whose pins were added, removed or moved lose their wires, including every net
-   that lost a pin to the sweep. The edited database is saved, and a second session
+#. Slew, capacitance, setup (0.20 ns margin) and hold (0.05 ns margin) are repaired on the global
+   router's estimate of the patch's nets: they lose their wires and are routed on the routing
+   stage's resources, which count the kept wires as blockages, with every layer's capacitance
+   scaled by 1.2; the kept nets keep release 1.2's extracted parasitics, and the nets that the
+   repair changes are routed again incrementally. Placement estimates did not see the detours that
+   the crowded patch area forces: sign-off's extraction held 1.52 times their capacitance on the
+   patch's nets, and 1.13 times the global route's (1.22 on the nets of more than 20 fF; run
+   record, R39). Every net that the patch did not touch is dont_touch, so that only the patch's
+   nets are buffered, and the clock network is held whole: its nets and clock buffers are
+   dont_touch and flops and clock gates may not be sized. There are no pin swaps or gate clones,
+   which would disconnect a held net (ODB-0372, trial R35). Hold is repaired on the legalized
+   cells' global route, once more with the scan case analysis lifted, for the new chain links. A
+   start cell may not move, so one that the repair widened keeps its new size only where it fits
+   inside its row segment beside its neighbours; the others take their old size back and are held
+   at it while slew, capacitance and setup (by buffers alone) are repaired again. New cells are
+   legalized again with the start cells locked.
+#. Only the nets whose pins were added, removed, exchanged or moved lose their wires, including
+   every net that lost a pin to the sweep: each stage compares every net's pins before and after
+   its edits. The edited database is saved, and a second session
    (``eco/holdoff_route.tcl``) routes those nets again by a global route and the detailed router,
    with the ``core_clk`` trunk's guides held to met3 and met4 as in release 1.2's ECO, and fails if
    any net with pins is left without wires. A third session repairs after the route, a fourth
@@ -846,19 +853,22 @@ Method
    detailed router then routed the old nets along release 1.2's guides, across the display banks,
    and left the new nets without wires (run record, R31).
 #. Slew, capacitance and setup are repaired once more after the route (``eco/holdoff_repair.tcl``,
-   review row H6), on OpenROAD's own extraction of the routed database, read into each corner
-   (``eco/holdoff_extract.tcl``, a session of its own, since the extractor leaves the wires unfit
-   for the detailed router). The repair keeps to the ECO's routed nets as in the edit stage, with
-   a setup margin of 0.20 ns against the extractor's optimism: on trial R37's routed database it
-   read setup at -3.694 ns and 96 pins over slew at ss, where sign-off read -4.838 ns and 157
-   pins on the finished database. A widened cell keeps its size only where it fits in its row
-   segment in place; the new buffers are legalized with every other cell locked, and the changed
-   nets are routed again by a global route and the detailed router, with a DRT-1231 retry as in
-   the routing stage.
+   review row H6), on OpenROAD's extraction of the routed database with the kit's rules for each
+   corner (max at ss, nom at tt, min at ff, as release 1.2's views), each in a session of its own
+   (``eco/holdoff_extract.tcl``, since the extractor leaves the wires unfit for the detailed
+   router). A net that the repair changes is estimated from placement with its capacitance scaled
+   by 1.5. The repair keeps to the ECO's routed nets as in the edit stage, with a setup margin of
+   0.20 ns; until trial R39 it read the flow's own extraction rules at every corner, which read a
+   kept path at +0.389 ns where sign-off read -0.088 ns. Release 1.2's cells that it widens keep
+   their size only where they fit in their row segment in place; the patch's own cells may be
+   widened and moved. The new buffers and moved cells are legalized with release 1.2's cells
+   locked, and the changed nets are routed again by a global route and the detailed router, with
+   a DRT-1231 retry as in the routing stage; a repair that changes nothing routes nothing.
 #. Antennas are repaired in a fourth session (``eco/holdoff_antennas.tcl``) by the ECO's own diodes:
    one ``sky130_fd_sc_hd__diode_2`` beside each gate pin that ``check_antennas`` names, legalized
    with every other cell locked, after which the nets that gained a diode lose their wires and are
-   routed again as above; up to three rounds. The router's own antenna repair stopped on a
+   routed again as above; up to three rounds, and the nets of pins known to lose their access
+   points there are routed again only in a round that routes. The router's own antenna repair stopped on a
    segmentation fault in ``setDiodeLoc`` on this database in every session that it ran (trial R30,
    run R31).
 #. The flow's own finish then adds metal fill and writes the GDS of the ``holdoff`` variant.

@@ -93,7 +93,10 @@ $(HOLDOFF_CONES): $(HOLDOFF_SYNTH) $(HOLDOFF_CUTS) eco/holdoff_cones.tcl
 HOLDOFF_REPORTS := $(WORK)/reports/sky130hd/shelf_acq/holdoff
 HOLDOFF_ROUTED := $(HOLDOFF_RESULTS)/5_route.odb
 HOLDOFF_GDS := $(HOLDOFF_RESULTS)/6_final.gds
-HOLDOFF_SETUP_MARGIN ?= 0.10
+# The edit stage's setup margin over the global route's estimate, and the factor on every layer's
+# capacitance for that estimate (eco/holdoff_common.tcl, holdoff_scale_layer_caps).
+HOLDOFF_SETUP_MARGIN ?= 0.20
+HOLDOFF_CAP_SCALE ?= 1.2
 HOLDOFF_HOLD_MARGIN ?= 0.05
 # Sites kept free beside each new cell by the legalizer.
 HOLDOFF_PAD ?= 2
@@ -112,12 +115,12 @@ HOLDOFF_HANDOVER = HOLDOFF_EDIT_OUT=$(HOLDOFF_EDITED) HOLDOFF_TOUCHED=$(HOLDOFF_
 	HOLDOFF_START_CELLS=$(HOLDOFF_REPORTS)/start_cells.txt HOLDOFF_REMOVED=$(HOLDOFF_REPORTS)/removed_cells.txt
 
 # The edit stage: the new logic, the sweep, placement, scan and repair, saved before routing.
-$(HOLDOFF_EDITED): $(HOLDOFF_CONES) eco/holdoff_eco.tcl $(RELEASE_1_2)/5_route.odb
+$(HOLDOFF_EDITED): $(HOLDOFF_CONES) eco/holdoff_eco.tcl eco/holdoff_common.tcl flow/global_route.tcl $(RELEASE_1_2)/5_route.odb
 	mkdir -p $(HOLDOFF_REPORTS)
 	HOLDOFF_IN=$(RELEASE_1_2)/5_route.odb HOLDOFF_CONES=$(HOLDOFF_CONES) PROJECT_DIR=$(CURDIR) $(HOLDOFF_HANDOVER) \
 		HOLDOFF_SPEF_SLOW=$(RELEASE_1_2_VIEWS)/shelf_acq_ss_100C_1v60.spef HOLDOFF_SPEF_TYP=$(RELEASE_1_2_VIEWS)/shelf_acq_tt_025C_1v80.spef \
 		HOLDOFF_SPEF_FAST=$(RELEASE_1_2_VIEWS)/shelf_acq_ff_n40C_1v95.spef \
-		HOLDOFF_SETUP_MARGIN=$(HOLDOFF_SETUP_MARGIN) HOLDOFF_HOLD_MARGIN=$(HOLDOFF_HOLD_MARGIN) \
+		HOLDOFF_SETUP_MARGIN=$(HOLDOFF_SETUP_MARGIN) HOLDOFF_HOLD_MARGIN=$(HOLDOFF_HOLD_MARGIN) HOLDOFF_CAP_SCALE=$(HOLDOFF_CAP_SCALE) \
 		HOLDOFF_CLOCK_BUFFER=$(HOLDOFF_CLOCK_BUFFER) HOLDOFF_CLOCK_GROUP=$(HOLDOFF_CLOCK_GROUP) HOLDOFF_PAD=$(HOLDOFF_PAD) HOLDOFF_NEW='segment_ctrl/*holdoff*' HOLDOFF_NEW_COUNT=32 HOLDOFF_CHANGED_COUNT=17 \
 		$(call HOLDOFF_RUN,eco/holdoff_eco.tcl,holdoff_eco)
 
@@ -126,7 +129,7 @@ $(HOLDOFF_EDITED): $(HOLDOFF_CONES) eco/holdoff_eco.tcl $(RELEASE_1_2)/5_route.o
 HOLDOFF_DROUTED := $(HOLDOFF_RESULTS)/5_2_droute.odb
 HOLDOFF_ACCESS_PINS := $(HOLDOFF_REPORTS)/access_pins.txt
 HOLDOFF_ROUTED_NETS := $(HOLDOFF_REPORTS)/routed_nets.txt
-$(HOLDOFF_DROUTED): $(HOLDOFF_EDITED) eco/holdoff_route.tcl eco/access_pins.txt
+$(HOLDOFF_DROUTED): $(HOLDOFF_EDITED) eco/holdoff_route.tcl eco/holdoff_common.tcl eco/access_pins.txt
 	cp eco/access_pins.txt $(HOLDOFF_ACCESS_PINS)
 	for attempt in 1 2 3; do \
 		HOLDOFF_DROUTE_OUT=$@ PROJECT_DIR=$(CURDIR) $(HOLDOFF_HANDOVER) HOLDOFF_ACCESS_PINS=$(HOLDOFF_ACCESS_PINS) \
@@ -139,24 +142,34 @@ $(HOLDOFF_DROUTED): $(HOLDOFF_EDITED) eco/holdoff_route.tcl eco/access_pins.txt
 	done; exit 1
 
 # The repair stage (review row H6): slew, capacitance and setup repaired on the routed database's
-# extraction, and the changed nets routed again. A stop on DRT-1231 is handled as in the routing
-# stage, with a list of its own. Its setup margin keeps 0.20 ns against the extractor's optimism:
-# on trial R37's routed database it read setup at -3.694 ns and 96 pins over slew at ss, where
-# sign-off read -4.838 ns and 157 pins on the finished database.
+# extraction, with the kit's rules for each corner, and the changed nets routed again. A stop on
+# DRT-1231 is handled as in the routing stage, with a list of its own. Its setup margin keeps
+# 0.20 ns; a net that it changes is estimated from placement with its capacitance scaled by 1.5,
+# from trial R38's sign-off extraction against the placement estimate on the patch's nets.
 HOLDOFF_REPAIRED := $(HOLDOFF_RESULTS)/5_3_repair.odb
 HOLDOFF_REPAIRED_NETS := $(HOLDOFF_REPORTS)/repaired_nets.txt
 HOLDOFF_REPAIR_ACCESS_PINS := $(HOLDOFF_REPORTS)/repair_access_pins.txt
 HOLDOFF_REPAIR_SETUP_MARGIN ?= 0.20
-HOLDOFF_REPAIR_SPEF := $(HOLDOFF_RESULTS)/5_2_droute.spef
-$(HOLDOFF_REPAIRED): $(HOLDOFF_DROUTED) eco/holdoff_repair.tcl eco/holdoff_extract.tcl
-	HOLDOFF_DROUTE_OUT=$(HOLDOFF_DROUTED) HOLDOFF_REPAIR_SPEF=$(HOLDOFF_REPAIR_SPEF) \
-		$(call HOLDOFF_RUN,eco/holdoff_extract.tcl,holdoff_extract)
+HOLDOFF_REPAIR_CAP_SCALE ?= 1.5
+HOLDOFF_REPAIR_SPEF := $(HOLDOFF_RESULTS)/5_2_droute
+# The kit's extraction rules for each corner of the repair, beside the corner's name in the SPEF's.
+HOLDOFF_EXTRACT_RULES := slow:max typ:nom fast:min
+$(HOLDOFF_REPAIRED): $(HOLDOFF_DROUTED) eco/holdoff_repair.tcl eco/holdoff_common.tcl eco/holdoff_extract.tcl
+	status=0; \
+	for entry in $(HOLDOFF_EXTRACT_RULES); do \
+		HOLDOFF_DROUTE_OUT=$(HOLDOFF_DROUTED) HOLDOFF_EXTRACT_SPEF=$(HOLDOFF_REPAIR_SPEF)_$${entry%%:*}.spef \
+			HOLDOFF_EXTRACT_RULES=$(RCX_DIR)/rules.openrcx.sky130A.$${entry##*:}.calibre \
+			$(ORFS) NUM_CORES=4 FLOW_VARIANT=holdoff run RUN_SCRIPT=$(CURDIR)/eco/holdoff_extract.tcl \
+			RUN_LOG_NAME_STEM=holdoff_extract_$${entry%%:*} & \
+	done; \
+	for job in 1 2 3; do wait -n || status=1; done; \
+	exit $$status
 	echo "# Pins without an access point in the repair stage's detailed route (DRT-1231)" > $(HOLDOFF_REPAIR_ACCESS_PINS)
 	for attempt in 1 2 3; do \
 		HOLDOFF_DROUTE_OUT=$(HOLDOFF_DROUTED) HOLDOFF_REPAIR_OUT=$@ PROJECT_DIR=$(CURDIR) $(HOLDOFF_HANDOVER) \
 			HOLDOFF_ROUTED_NETS=$(HOLDOFF_ROUTED_NETS) HOLDOFF_REPAIRED_NETS=$(HOLDOFF_REPAIRED_NETS) \
 			HOLDOFF_REPAIR_ACCESS_PINS=$(HOLDOFF_REPAIR_ACCESS_PINS) HOLDOFF_PAD=$(HOLDOFF_PAD) HOLDOFF_REPAIR_SPEF=$(HOLDOFF_REPAIR_SPEF) \
-			HOLDOFF_SETUP_MARGIN=$(HOLDOFF_REPAIR_SETUP_MARGIN) HOLDOFF_HOLD_MARGIN=$(HOLDOFF_HOLD_MARGIN) \
+			HOLDOFF_SETUP_MARGIN=$(HOLDOFF_REPAIR_SETUP_MARGIN) HOLDOFF_HOLD_MARGIN=$(HOLDOFF_HOLD_MARGIN) HOLDOFF_REPAIR_CAP_SCALE=$(HOLDOFF_REPAIR_CAP_SCALE) \
 			$(call HOLDOFF_RUN,eco/holdoff_repair.tcl,holdoff_repair) && exit 0; \
 		grep -q "DRT-1231" $(HOLDOFF_LOGS)/holdoff_repair.log || exit 1; \
 		sed -n 's/.*DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' $(HOLDOFF_LOGS)/holdoff_repair.log \
@@ -167,7 +180,7 @@ $(HOLDOFF_REPAIRED): $(HOLDOFF_DROUTED) eco/holdoff_repair.tcl eco/holdoff_extra
 # Antennas, filler, the scan chain report and the figures. A stop on DRT-1231 is handled as in the
 # routing stage, with a list of its own.
 HOLDOFF_ANTENNA_ACCESS_PINS := $(HOLDOFF_REPORTS)/antenna_access_pins.txt
-$(HOLDOFF_ROUTED): $(HOLDOFF_REPAIRED) eco/holdoff_antennas.tcl eco/antenna_access_pins.txt
+$(HOLDOFF_ROUTED): $(HOLDOFF_REPAIRED) eco/holdoff_antennas.tcl eco/holdoff_common.tcl eco/antenna_access_pins.txt
 	cp eco/antenna_access_pins.txt $(HOLDOFF_ANTENNA_ACCESS_PINS)
 	for attempt in 1 2 3; do \
 		HOLDOFF_DROUTE_OUT=$(HOLDOFF_REPAIRED) HOLDOFF_OUT=$@ PROJECT_DIR=$(CURDIR) $(HOLDOFF_HANDOVER) \

@@ -40,11 +40,8 @@ close $listing
 # with every other cell locked. The nets that gained a diode lose their wires, and a global route
 # of every net (which routes the nets without wires alone) and the detailed router route them
 # again. Up to three rounds; what is left is judged by the sign-off's antenna check.
-source $::env(PROJECT_DIR)/flow/global_route.tcl
-set_global_routing_layer_adjustment met1 0.20
-set_global_routing_layer_adjustment met2 0.00
-set_global_routing_layer_adjustment met3 0.00
-set_global_routing_layer_adjustment met4 0.00
+source $::env(PROJECT_DIR)/eco/holdoff_common.tcl
+holdoff_routing_resources
 source $::env(PROJECT_DIR)/flow/clock_guides.tcl
 set route_args [list -output_drc $::env(REPORTS_DIR)/holdoff_antenna_drc.rpt -droute_end_iter 64 -verbose 1]
 set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
@@ -74,7 +71,9 @@ proc antenna_pins {report} {
 
 # The detailed router can stop on a pin without an access point (DRT-1231) beside a new diode, as in
 # the routing stage. The stage is then run again from the routed database with the nets of the pins
-# that its log named routed again from the start too (eco/holdoff.mk).
+# that its log named routed again from the start too (eco/holdoff.mk). Those nets lose their wires
+# only when a round routes at all: every detailed route also moves kept wires beside the nets that
+# it routes.
 set access_nets [dict create]
 if {[file exists $::env(HOLDOFF_ANTENNA_ACCESS_PINS)]} {
     set listing [open $::env(HOLDOFF_ANTENNA_ACCESS_PINS)]
@@ -85,8 +84,7 @@ if {[file exists $::env(HOLDOFF_ANTENNA_ACCESS_PINS)]} {
         regexp {^(.*)/([^/]+)$} $pin -> inst_name pin_name
         set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
         dict set access_nets [$net getName] $net
-        dict set touched [$net getName] $net
-        puts "holdoff_antennas: $pin without an access point, [$net getName] routed again"
+        puts "holdoff_antennas: $pin without an access point, [$net getName] routed again if a round routes"
     }
     close $listing
 }
@@ -97,12 +95,15 @@ for {set round 1} {$round <= 3} {incr round} {
     check_antennas -report_file $report
     set pins [antenna_pins $report]
     puts "holdoff_antennas: round $round, [llength $pins] gate pins over the rule"
-    if {[llength $pins] == 0 && ($round > 1 || [dict size $access_nets] == 0)} {
+    if {[llength $pins] == 0} {
         break
     }
     set nets [dict create]
     if {$round == 1} {
         set nets $access_nets
+        dict for {name net} $access_nets {
+            dict set touched $name $net
+        }
     }
     foreach entry $pins {
         lassign $entry net_name pin_name

@@ -8,6 +8,7 @@ read_db $::env(HOLDOFF_IN)
 set block [ord::get_db_block]
 set db [ord::get_db]
 source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(PROJECT_DIR)/eco/holdoff_common.tcl
 source $::env(HOLDOFF_CONES)
 
 # TIMING
@@ -32,6 +33,7 @@ set before [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
+set terminals_before [holdoff_net_terminals $block]
 set wired_before [dict create]
 foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
@@ -598,12 +600,17 @@ puts "holdoff_eco: [llength $order] new flops stitched ahead of [$anchor getName
 # so only the patch's nets can be buffered, and no start endpoint is short of the margins below.
 # Start cells stay free to be sized, since a dont_touch load stops buffering on its net (RSZ-3006),
 # but a start cell whose new size is wider than its site takes its old size back below, since it
-# may not move. Every net is estimated from placement for the repair: release 1.2's extracted
-# parasitics do not reach the new pins, and until run R33 the patch's own nets had none, so the
-# repair fell back on wire load models (EST-0027), saw 8 slew violations and trial R32b reached
-# sign-off with 672 pins over slew at ss (worst 9.3 ns, an inv_1 driving 33 pins over 795 um) and
-# setup at -24.2 ns. On the same edited database the estimate showed 51 slew and 6 capacitance
-# violations, which 49 resized cells and 29 buffers mended (run record, R33). The new chain links
+# may not move; the clock network is held whole (holdoff_hold_clock_network).
+# The patch's nets lose their wires here and are estimated from a global route that counts the
+# kept wires as blockages, as the routing stage's does, while the kept nets keep release 1.2's
+# extracted parasitics. Placement estimates did not see the detours that the crowded patch area
+# forces: on trial R37's edited database the estimate read setup at +0.673 ns, sign-off at
+# -4.838 ns, where holdoff_gate502 drove a 132 um net that the global route took over 1,300 um
+# (placement estimate 23 fF, global route 188 fF, sign-off 270 fF). On that database the global
+# route's estimate read -0.891 ns on the same path, and its repair, with the changed nets routed
+# again incrementally, ended at +1.432 ns with no slew or capacitance miss (run record, R39).
+# Until run R33 the patch's own nets had no parasitics at all and the repair fell back on wire load
+# models (EST-0027): trial R32b reached sign-off with 672 pins over slew at ss. The new chain links
 # are shift paths, so hold is repaired once more with the scan case analysis lifted.
 proc patch_nets {} {
     set found [dict create]
@@ -623,6 +630,24 @@ proc patch_nets {} {
     return $found
 }
 set free_nets [patch_nets]
+foreach net [holdoff_changed_nets $block $terminals_before] {
+    dict set free_nets [$net getName] 1
+}
+set unwired 0
+dict for {name value} $free_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr unwired
+    }
+}
+puts "holdoff_eco: [dict size $free_nets] nets of the patch, $unwired of them lose their wires for the repair's global route"
+holdoff_routing_resources
+holdoff_scale_layer_caps $::env(HOLDOFF_CAP_SCALE)
+global_route -congestion_iterations 30 -allow_congestion -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_check_types -max_slew -max_capacitance -violators -digits 3
 set held_nets {}
 foreach net [$block getNets] {
     if {![$net isSpecial] && ![dict exists $free_nets [$net getName]] && ![$net isDoNotTouch]} {
@@ -631,13 +656,15 @@ foreach net [$block getNets] {
     }
 }
 puts "holdoff_eco: repair held off [llength $held_nets] nets"
+set held_clock [holdoff_hold_clock_network $block]
+puts "holdoff_eco: repair held off [llength $held_clock] nets and cells of the clock network"
 proc with_scan_free {args} {
     unset_case_analysis [get_ports {scan_en scan_mode}]
     {*}$args
     set_case_analysis 0 [get_ports scan_mode]
     set_case_analysis 0 [get_ports scan_en]
 }
-estimate_parasitics -placement
+global_route -start_incremental
 with_scan_free repair_design -slew_margin 20 -cap_margin 20 -match_cell_footprint -verbose
 # Pin swaps and gate clones are left out: a swap on a start cell disconnects a held net, which
 # stopped trial R35's first edit with ODB-0372.
@@ -648,46 +675,11 @@ repair_timing -setup -setup_margin $::env(HOLDOFF_SETUP_MARGIN) -match_cell_foot
 # splitting alone, so that the new loads are buffered instead.
 # In trial R35 the repair widened 36 start cells, mostly drivers of the database's nets on which the
 # copied logic now ends, and restoring 34 of them without a second repair left setup at -0.849 ns.
-set core [$block getCoreArea]
-proc start_rows {} {
-    set rows [dict create]
-    set ::macro_boxes {}
-    foreach inst [$::block getInsts] {
-        if {![dict exists $::before [$inst getName]]} {
-            continue
-        }
-        set box [$inst getBBox]
-        if {[[$inst getMaster] getType] eq "BLOCK"} {
-            lappend ::macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-            continue
-        }
-        dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$inst getName]]
-    }
-    return $rows
-}
-proc fits_in_place {inst rows} {
-    set box [$inst getBBox]
-    if {[$box xMin] < [$::core xMin] || [$box xMax] > [$::core xMax]} {
-        return 0
-    }
-    foreach entry [dict get $rows [$box yMin]] {
-        lassign $entry x0 x1 name
-        if {$name ne [$inst getName] && $x0 < [$box xMax] && $x1 > [$box xMin]} {
-            return 0
-        }
-    }
-    foreach macro $::macro_boxes {
-        lassign $macro x0 y0 x1 y1
-        if {$x0 < [$box xMax] && $x1 > [$box xMin] && $y0 < [$box yMax] && $y1 > [$box yMin]} {
-            return 0
-        }
-    }
-    return 1
-}
+set segments [holdoff_row_segments $block]
 set restored 0
 set held_cells {}
 for {set round 1} {1} {incr round} {
-    set rows [start_rows]
+    set rows [holdoff_start_rows $block $before]
     set wider {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
@@ -696,7 +688,7 @@ for {set round 1} {1} {incr round} {
         }
         set was [master [lindex [dict get $before $name] 0]]
         if {$was ne [$inst getMaster] && [[$inst getMaster] getWidth] > [$was getWidth]
-                && ![fits_in_place $inst $rows]} {
+                && ![holdoff_fits_in_place $inst $rows $segments]} {
             lappend wider [list $inst $was]
         }
     }
@@ -714,14 +706,19 @@ for {set round 1} {1} {incr round} {
     with_scan_free repair_design -slew_margin 20 -cap_margin 20 -match_cell_footprint -verbose
     repair_timing -setup -setup_margin $::env(HOLDOFF_SETUP_MARGIN) -match_cell_footprint -sequence "buffer,split" -verbose
 }
+# Hold is repaired on the legalized cells' global route. It cannot mend a kept path: trial R39's
+# edit ended at -0.093 ns of hold on the estimate, on reg_block's port registers, whose nets are
+# held; the extraction after its route read +0.040 ns there.
+legalize
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_worst_slack -min -digits 3
+global_route -start_incremental
 repair_timing -hold -hold_margin $::env(HOLDOFF_HOLD_MARGIN) -match_cell_footprint -verbose
 with_scan_free repair_timing -hold -hold_margin $::env(HOLDOFF_HOLD_MARGIN) -match_cell_footprint -verbose
-foreach net $held_nets {
-    $net setDoNotTouch 0
-}
-foreach inst $held_cells {
-    $inst setDoNotTouch 0
-}
+holdoff_release $held_nets
+holdoff_release $held_cells
+holdoff_release $held_clock
 set start_resized 0
 set start_widened 0
 foreach inst [$block getInsts] {
@@ -734,7 +731,7 @@ foreach inst [$block getInsts] {
         continue
     }
     if {[[$inst getMaster] getWidth] > [$was getWidth]} {
-        if {![fits_in_place $inst [start_rows]]} {
+        if {![holdoff_fits_in_place $inst [holdoff_start_rows $block $before] $segments]} {
             error "holdoff_eco: [$inst getName] was widened by the hold repair and does not fit in place"
         }
         incr start_widened
@@ -743,13 +740,15 @@ foreach inst [$block getInsts] {
 }
 puts "holdoff_eco: $start_resized start cells resized in place ($start_widened of them wider, on free sites), $restored widened ones given their old size back"
 legalize
+global_route -end_incremental
+estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_checks -path_delay max -fields {slew cap fanout} -digits 3
 report_check_types -max_slew -max_capacitance -violators -digits 3
 
 # ROUTING
-# Only nets whose pins were added, removed or moved lose their wires.
+# Only nets whose pins were added, removed, exchanged or moved lose their wires.
 set touched [dict create]
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -769,6 +768,9 @@ foreach inst [$block getInsts] {
     }
 }
 foreach net $created_nets {
+    dict set touched [$net getName] $net
+}
+foreach net [holdoff_changed_nets $block $terminals_before] {
     dict set touched [$net getName] $net
 }
 dict for {name value} $lost_pins {

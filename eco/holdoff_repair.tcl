@@ -9,6 +9,7 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(HOLDOFF_DROUTE_OUT)
 set block [ord::get_db_block]
 source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(PROJECT_DIR)/eco/holdoff_common.tcl
 
 set before [dict create]
 set listing [open $::env(HOLDOFF_START_CELLS)]
@@ -34,24 +35,36 @@ proc master {name} {
 # TIMING
 # Function mode as sign-off times it, on OpenROAD's own extraction of the routed database. It is
 # not sign-off's extraction, so the repair keeps margins.
-# The extraction (eco/holdoff_extract.tcl, a session of its own) is read into each corner, as the
-# flow's final report does; read straight from the extractor, it reached one corner alone.
+# The extraction (eco/holdoff_extract.tcl, a session of its own for each corner, with the kit's
+# rules for that corner) is read into its corner; read straight from the extractor, it reached one
+# corner alone.
+# Every net is first estimated from placement, with the capacitance scaled by
+# HOLDOFF_REPAIR_CAP_SCALE, and then read from the extraction: a net that the repair changes is
+# estimated again from placement. Without the estimate the changed nets fell back on wire load
+# models (EST-0027) in trial R38, whose repair read setup at +0.011 ns where sign-off found -2.236.
+# Trial R38's sign-off extraction at ss held 1.52 times the capacitance that the placement estimate
+# gave the patch's nets, in sum.
 set spef $::env(HOLDOFF_REPAIR_SPEF)
 set ::env(SCAN_PORTS) held
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
+holdoff_scale_layer_caps $::env(HOLDOFF_REPAIR_CAP_SCALE)
+estimate_parasitics -placement
 foreach corner {slow typ fast} {
-    read_spef -corner $corner $spef
+    read_spef -corner $corner ${spef}_$corner.spef
 }
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_check_types -max_slew -max_capacitance -violators -digits 3
 
 # REPAIR
-# As in the edit stage: only the nets that the ECO routed are free, start cells may be sized but
-# take their old size back where a wider one does not fit in place, and there are no pin swaps or
-# gate clones.
+# As in the edit stage: only the nets that the ECO routed are free, and there are no pin swaps or
+# gate clones. Release 1.2's cells (the edit stage's start cells) may be sized but take their old
+# size back where a wider one does not fit in place, since they may not move; the patch's own cells
+# may be sized and moved by the legalizer like the new buffers. In trial R39 this stage gave
+# holdoff_gate472, a cell of the patch, its old size back since the wider one did not fit, held
+# it, and sign-off found its output at 1.634 ns of slew at ss against 1.488.
 set held_nets {}
 foreach net [$block getNets] {
     if {![$net isSpecial] && ![dict exists $routed [$net getName]] && ![$net isDoNotTouch]} {
@@ -60,10 +73,13 @@ foreach net [$block getNets] {
     }
 }
 puts "holdoff_repair: repair held off [llength $held_nets] nets"
+set held_clock [holdoff_hold_clock_network $block]
+puts "holdoff_repair: repair held off [llength $held_clock] nets and cells of the clock network"
 set cells_before [dict create]
 foreach inst [$block getInsts] {
     dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
+set terminals_before [holdoff_net_terminals $block]
 proc with_scan_free {args} {
     unset_case_analysis [get_ports {scan_en scan_mode}]
     {*}$args
@@ -73,74 +89,20 @@ proc with_scan_free {args} {
 with_scan_free repair_design -slew_margin 20 -cap_margin 20 -match_cell_footprint -verbose
 repair_timing -setup -setup_margin $::env(HOLDOFF_SETUP_MARGIN) -match_cell_footprint -skip_pin_swap -skip_gate_cloning -verbose
 
-set core [$block getCoreArea]
-proc start_rows {} {
-    set rows [dict create]
-    set ::macro_boxes {}
-    foreach inst [$::block getInsts] {
-        if {![dict exists $::cells_before [$inst getName]]} {
-            continue
-        }
-        set box [$inst getBBox]
-        if {[[$inst getMaster] getType] eq "BLOCK"} {
-            lappend ::macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-            continue
-        }
-        dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$inst getName]]
-    }
-    return $rows
-}
-# A cell fits only inside one row segment: rows end at macros, not at the core's edge (trial R38's
-# first attempt kept a widened cell that overhung its row's end, and the legalizer's check failed).
-set row_boxes [dict create]
-foreach row [$block getRows] {
-    set box [$row getBBox]
-    dict lappend row_boxes [$box yMin] [list [$box xMin] [$box xMax]]
-}
-proc fits_in_place {inst rows} {
-    set box [$inst getBBox]
-    if {[$box xMin] < [$::core xMin] || [$box xMax] > [$::core xMax]} {
-        return 0
-    }
-    set in_row 0
-    if {[dict exists $::row_boxes [$box yMin]]} {
-        foreach segment [dict get $::row_boxes [$box yMin]] {
-            lassign $segment x0 x1
-            if {[$box xMin] >= $x0 && [$box xMax] <= $x1} {
-                set in_row 1
-            }
-        }
-    }
-    if {!$in_row} {
-        return 0
-    }
-    foreach entry [dict get $rows [$box yMin]] {
-        lassign $entry x0 x1 name
-        if {$name ne [$inst getName] && $x0 < [$box xMax] && $x1 > [$box xMin]} {
-            return 0
-        }
-    }
-    foreach macro $::macro_boxes {
-        lassign $macro x0 y0 x1 y1
-        if {$x0 < [$box xMax] && $x1 > [$box xMin] && $y0 < [$box yMax] && $y1 > [$box yMin]} {
-            return 0
-        }
-    }
-    return 1
-}
+set segments [holdoff_row_segments $block]
 set restored 0
 set held_cells {}
 for {set round 1} {1} {incr round} {
-    set rows [start_rows]
+    set rows [holdoff_start_rows $block $before]
     set wider {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
-        if {![dict exists $cells_before $name]} {
+        if {![dict exists $before $name]} {
             continue
         }
         set was [master [lindex [dict get $cells_before $name] 0]]
         if {$was ne [$inst getMaster] && [[$inst getMaster] getWidth] > [$was getWidth]
-                && ![fits_in_place $inst $rows]} {
+                && ![holdoff_fits_in_place $inst $rows $segments]} {
             lappend wider [list $inst $was]
         }
     }
@@ -160,19 +122,16 @@ for {set round 1} {1} {incr round} {
 }
 repair_timing -hold -hold_margin $::env(HOLDOFF_HOLD_MARGIN) -match_cell_footprint -verbose
 with_scan_free repair_timing -hold -hold_margin $::env(HOLDOFF_HOLD_MARGIN) -match_cell_footprint -verbose
-foreach net $held_nets {
-    $net setDoNotTouch 0
-}
-foreach inst $held_cells {
-    $inst setDoNotTouch 0
-}
+holdoff_release $held_nets
+holdoff_release $held_cells
+holdoff_release $held_clock
 
-# Only the new buffers move in legalization; every other cell is locked, and a resized cell keeps
-# its place.
+# Release 1.2's cells are locked in legalization, and a resized one keeps its place; the patch's
+# cells and the new buffers may move.
 remove_fillers
 set locked {}
 foreach inst [$block getInsts] {
-    if {[dict exists $cells_before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
@@ -189,10 +148,11 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Nets whose pins were added, removed, resized or moved lose their wires.
+# Nets whose pins were added, removed, exchanged, resized or moved lose their wires.
 set touched [dict create]
 set added 0
 set resized 0
+set moved 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $cells_before $name]} {
@@ -201,9 +161,14 @@ foreach inst [$block getInsts] {
             continue
         }
         if {$was_location ne [$inst getLocation]} {
-            error "holdoff_repair: $name moved"
+            if {[dict exists $before $name]} {
+                error "holdoff_repair: $name, a cell of release 1.2, moved"
+            }
+            incr moved
         }
-        incr resized
+        if {$was_master ne [[$inst getMaster] getName]} {
+            incr resized
+        }
     } else {
         incr added
     }
@@ -213,6 +178,9 @@ foreach inst [$block getInsts] {
             dict set touched [$net getName] $net
         }
     }
+}
+foreach net [holdoff_changed_nets $block $terminals_before] {
+    dict set touched [$net getName] $net
 }
 foreach name [dict keys $cells_before] {
     if {[$block findInst $name] eq "NULL"} {
@@ -237,20 +205,22 @@ dict for {name net} $touched {
         odb::dbWire_destroy [$net getWire]
     }
 }
-puts "holdoff_repair: $added buffers added, $resized cells resized ($restored widened ones given their old size back), [dict size $touched] nets to route again"
+puts "holdoff_repair: $added buffers added, $resized cells resized ($restored widened ones given their old size back), $moved cells of the patch moved, [dict size $touched] nets to route again"
 
 # ROUTE
 # As in the routing stage: a global route of every net routes the nets without wires alone, the
-# core_clk trunk's guides are held, and no net with pins may be left without wires.
-source $::env(PROJECT_DIR)/flow/global_route.tcl
-set_global_routing_layer_adjustment met1 0.20
-set_global_routing_layer_adjustment met2 0.00
-set_global_routing_layer_adjustment met3 0.00
-set_global_routing_layer_adjustment met4 0.00
-global_route -congestion_iterations 30 -allow_congestion -verbose
-source $::env(PROJECT_DIR)/flow/clock_guides.tcl
-hold_trunk_guides
-detailed_route -output_drc $::env(REPORTS_DIR)/holdoff_repair_drc.rpt -droute_end_iter 64 -verbose 1
+# core_clk trunk's guides are held, and no net with pins may be left without wires. A repair that
+# changed nothing routes nothing: every detailed route also moves kept wires beside the nets that it
+# routes (trial R38: 291 nets' wires changed in this stage for the 109 that it routed again).
+if {[dict size $touched] > 0} {
+    holdoff_routing_resources
+    global_route -congestion_iterations 30 -allow_congestion -verbose
+    source $::env(PROJECT_DIR)/flow/clock_guides.tcl
+    hold_trunk_guides
+    detailed_route -output_drc $::env(REPORTS_DIR)/holdoff_repair_drc.rpt -droute_end_iter 64 -verbose 1
+} else {
+    puts "holdoff_repair: nothing to route again, no detailed route"
+}
 set unwired {}
 foreach net [$block getNets] {
     if {![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {

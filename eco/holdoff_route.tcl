@@ -5,6 +5,7 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(HOLDOFF_EDIT_OUT)
 set block [ord::get_db_block]
 source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(PROJECT_DIR)/eco/holdoff_common.tcl
 
 proc center {inst} {
     set box [$inst getBBox]
@@ -55,16 +56,11 @@ if {[file exists $::env(HOLDOFF_ACCESS_PINS)]} {
 
 # GLOBAL ROUTE
 # A global route of every net routes the nets without wires alone, and counts the kept wires as
-# blockages (run record, R31 trial 9 and R32). The flow's layer adjustments stand for wires that do
-# not exist yet; here the kept wires are real, so met1 keeps 0.20 for its pins and rails and the
-# other layers their full capacity. In run R31 an incremental global route, with each net marked by
-# taking one of its pins off and on again, routed nothing, and the detailed router left the new nets
-# without wires.
-source $::env(PROJECT_DIR)/flow/global_route.tcl
-set_global_routing_layer_adjustment met1 0.20
-set_global_routing_layer_adjustment met2 0.00
-set_global_routing_layer_adjustment met3 0.00
-set_global_routing_layer_adjustment met4 0.00
+# blockages (run record, R31 trial 9 and R32), on the resources of holdoff_routing_resources
+# (eco/holdoff_common.tcl), as in the edit stage's estimate. In run R31 an incremental global
+# route, with each net marked by taking one of its pins off and on again, routed nothing, and the
+# detailed router left the new nets without wires.
+holdoff_routing_resources
 proc unwired_nets {} {
     set found {}
     foreach net [[ord::get_db_block] getNets] {
