@@ -391,16 +391,22 @@ fix or the reason for none, and the test or run that settles it.
      - Timing was repaired only before routing, with release 1.2's parasitics on the source nets
        that gain loads and no parasitics on the patch's own nets.
      - high
-     - Kept, with the repair confined to the patch (every untouched net dont_touch) and margins of
-       0.10 ns setup and 0.05 ns hold, on paths with 2 ns or more of setup to spare. The sign-off's
-       timing on the extracted ECO database is the judge, and a miss there would get an ECO round
-       of its own on the extracted parasitics.
-     - Open: until R33 the repair ran on wire load models (EST-0027); it now runs on placement
-       estimates, which still read the long nets far too light, and R33 misses setup by 10.845 ns
+     - Kept, with the repair confined to the patch (every untouched net dont_touch), and a repair
+       stage after the route on the extracted parasitics (``eco/holdoff_repair.tcl``) added.
+       The edit stage's margins are 0.20 ns setup and 0.05 ns hold on the global router's
+       estimate; the repair after the route keeps 0.20 ns of setup.
+     - R40: setup, hold, slew and capacitance pass in the closing run's sign-off. Until R33 the
+       repair ran on wire load models (EST-0027); then on placement estimates, which still read
+       the long nets far too light, and R33 misses setup by 10.845 ns
        at ss and slew on 228 pins. In trial R35b the estimate read +0.222 ns and sign-off -31.06
        ns, on nets that the router detoured (row H18). A repair stage on OpenROAD's extraction after
        the route (``eco/holdoff_repair.tcl``) took trial R38 from -4.838 to -2.236 ns and from 157
-       to 79 pins over slew at ss; it is not done (row H19)
+       to 79 pins over slew at ss. Since trial R39 the edit stage repairs on the global router's
+       estimate, which sees the detours (sign-off held 1.13 times its capacitance on the patch's
+       nets, 1.52 times the placement estimate's), and the repair after the route reads each
+       corner's extraction with the kit's rules: R39, with the flow's own rules after the route,
+       reached -0.088 ns and 5 pins over slew at ss, and R40, with the kit's, +0.150 ns with no pin
+       over slew or capacitance at any corner
    * - H7
      - The new chain links are shift paths, which the repair in function mode, with ``scan_en``
        held low, does not see.
@@ -501,6 +507,26 @@ fix or the reason for none, and the test or run that settles it.
        router reported no violation), raised one group of new flops to 247 ps of clock-pin slew at
        tt, and its extra routing took the nets routed again to 3,108 against the goal of 3,000.
      - high
-     - Open. Not yet traced: whether the resized cell's nets kept wires to its old pins, and
-       which change reached the clock group's net.
-     - Open: trial R38's partial sign-off
+     - Traced (run record, R39). The cell was not resized: a repair move exchanged its inputs B
+       and C, and the stage routed again only the nets of added, resized or moved cells, so both
+       nets kept their wires to the old pins. Every stage now routes again each net whose pins
+       changed (``holdoff_changed_nets``). The clock net of the group lost its wires because a
+       cell on it was resized, and was routed again over 965 um where it had taken 368; the
+       repairs now hold the clock network (clock nets and buffers dont_touch, flops and clock
+       gates not sized). The nets routed again are row H20.
+     - R39: ``routing``, ``parasitics`` and ``clocks`` pass in a partial sign-off; R40: they pass
+       in the closing run's sign-off
+   * - H20
+     - Found in trials R33 to R39: the detailed router moves about as many kept nets' wires as
+       the ECO gives it to route (R39: 931 kept nets moved beside 1,654 routed), and the goal on
+       nets routed again (3,000) is missed (R39: 3,159).
+     - medium
+     - Open. The repair and antenna stages now route only when they change something and keep
+       their known access-pin nets for a round that routes (R39: 33 nets more after the routing
+       stage, R38: 142). A route with every kept net held as special wires did not converge
+       (1,176 violations after 9 passes), and shorter ones stopped on DRT-0300 when the router
+       wrote its result back; holding them from the DEF in a scratch session, and releasing only
+       the held nets that the router's violations name, is the next step (run record, R39).
+     - Open: ``goals`` in the closing run R40's sign-off (3,180 nets), and the own clock-tree
+       check's core skew (0.701 ns against 0.70 ns), which the router's moves of 63 kept clock
+       nets' wires raised

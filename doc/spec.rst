@@ -914,6 +914,19 @@ resized cell, one group of new flops over the clock slew limit (247 ps at tt) an
 again (review row H19). The size derived above holds for cells (910 added against about 870 and
 some tens) and, as it foresaw, not for the goal on nets.
 
+Since trial R39 the repair before the route reads the global router's estimate, every repair holds
+the clock network, every stage routes again each net whose pins changed, and the repair after the
+route reads the kit's extraction rules for each corner (method, above; run record, R39 and R40).
+The closing run R40 (``286b82b``) passes every check of its sign-off but ``goals``, which misses
+nets routed again (3,180 against 3,000): setup +0.150 ns at ss, hold +0.039 ns at ff, no pin over
+slew or capacitance, and ``equiv``, ``frozen``, ``routing``, ``drc``, ``lvs``, ``antenna`` and
+``clocks`` pass, with 940 cells added (and 52 antenna diodes), 354 removed, 13 resized and none
+moved. The own checks pass but the clock tree, which misses the listed insertion (4.035 ns) and the
+core skew by 1 ps (0.701 ns against 0.70 ns). Release 1.3 is therefore not released. The nets
+routed again are about 930 kept nets that the detailed router moves beside the ECO's own; the
+estimate above foresaw the ECO's own nets but not those, and holding the kept wires in the route is
+the next step (review row H20).
+
 Verification
 ------------
 

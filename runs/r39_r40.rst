@@ -107,6 +107,92 @@ whose pins the ECO changed, and 931 kept nets that the detailed router moved bes
 47). A trial route of R39's edited database with every kept net held (made special, its wires
 copied as special wires: 1,061,785 shapes on 59,325 nets) left 5,173, 3,386, 3,166, 1,854, ... and
 1,176 violations after 9 passes and was stopped; after 3 passes its violations named 378 held nets.
-Releasing just the held nets that the router's violations name, and routing again, is the next
-step, and is not part of this release. Holding only the kept nets whose metal lies over the pins of
-changed cells would free 1,735 nets, more than the router's 931.
+Two routes of 3 passes on that database then stopped when the router wrote its result back to the
+database (DRT-0300, "Preferred access point is not found"), so special wires made in the database
+do not serve; the flow's notes do it from the DEF in a scratch session and splice the new nets'
+wiring back. That, with only the held nets that the router's violations name released, is the
+next step, and is not part of this release. Holding only the kept nets whose metal lies over the
+pins of changed cells would free 1,735 nets, more than the router's 931.
+
+R39b: the repair after the route on the kit's extraction (trial)
+----------------------------------------------------------------
+
+R39b ran the changed repair stage on R39's routed database, then the antenna stage and GDS
+(``make VARIANT=holdoff holdoff-eco``, 12 threads). The extraction with the kit's max rules read
+setup at -0.287 ns at ss (hold +0.060 ns at ff), where the flow's own rules had read +0.077 ns. The
+repair found 8 slew and 2 capacitance violations and 82 endpoints under the 0.20 ns margin; it
+resized 13 cells (3 of release 1.2's gave their old size back), inserted 6 buffers and moved 5
+cells of the patch, and read +0.208 ns at its end; 53 nets were routed again (483, 104, 92, 30, 26,
+26, 0). The antenna stage added 52 diodes in three rounds (44, 6 and 2 gate pins).
+
+Partial sign-off (the same checks, ``-j 4``, 13 min): ``lock``, ``design``, ``antenna``,
+``equiv``, ``frozen``, ``electrical``, ``parasitics``, ``slack``, ``clocks`` and ``routing`` pass
+(setup +0.150 ns at ss, hold +0.039 ns at ff); ``goals`` fails on nets routed again, 3,180 against
+3,000 (own count 2,988: the repair stage added 30, the antenna stage 25), and erred on the bench
+and area figures that a partial run does not measure. Cells added 940, removed 354, resized 13.
+
+R40: the closing run of release 1.3
+-----------------------------------
+
+``make holdoff-signoff SIGNOFF_FLAGS=--record NUM_CORES=12`` from a clean checkout of ``286b82b``
+(``git clone``, ``build`` linked to a build folder that held release 1.2's stages from runs R28
+and R36, with every output of the ``holdoff`` variant removed first). ``scripts/restamp.py`` gave
+144 files their build times back; release 1.2's synthesis, floorplan, placement, tree, routes,
+ECO and views were reused as they were (``Nothing to be done``; the base GDS's merge ran again),
+and every stage of the ``holdoff`` variant ran afresh: the patched synthesis, both dumps, the
+matcher, the cones, the edit (12:50 to 12:59), the route (to 13:12), the three extractions and the
+repair (to 13:22), the antenna stage (to 13:37) and the GDS (13:40). Each stage repeated R39's and
+R39b's figures: cells added 934, removed 415 and resized 9 in the edit stage, setup +0.915 ns on
+its estimate; the route's 10 passes (7,933 to 0, 9 min 03 s); the repair's -0.287 ns before and
+53 nets after; 52 diodes in three rounds.
+
+The first sign-off run (13:40 to 14:17) ran beside ``signoff run --release`` on the same database,
+started to save time, and beside the views and own checks. The ``routing`` check's router was
+killed when memory ran out (the kernel's out-of-memory killer; ``openroad exited with -9``), and
+the run ended SIGNOFF FAIL on that error with 28 checks passed and ``goals`` open. The ``--release``
+run was stopped, and the sign-off was run again alone on the same database (``signoff run
+signoff/shelf_acq_holdoff.toml -j 12 --out build/signoff/shelf_acq-holdoff --record``, 14:18 to
+14:52); its record is the one in ``runs/signoff.csv``.
+
+The second run ends in **SIGNOFF OPEN**: 29 checks pass, ``goals`` is open on its pending row
+(nets routed again 3,180 against 3,000; cells added 940, removed 354, moved 0 pass), and
+``rebuilt``, ``levels``, ``faults`` and ``record`` are not applicable (the record is written).
+Before and after:
+
+==========================================  ====================  ====================
+figure                                      release 1.2 (R28)     release 1.3 (R40)
+==========================================  ====================  ====================
+placed cells                                63,852                64,429
+cells added, removed, resized, moved        \-                    940 (and 52 antenna
+                                                                  diodes), 354 (and 61
+                                                                  diodes), 13, 0
+nets routed again                           \-                    3,180
+setup, func, ss / tt / ff (ns)              +0.230 / +2.658 /     +0.150 / +2.652 /
+                                            +3.200                +3.197
+setup, shift, ss / tt / ff (ns)             +0.515 / +3.449 /     +0.515 / +3.449 /
+                                            +4.568                +4.568
+hold, func, ss / tt / ff (ns)               +0.379 / +0.163 /     +0.379 / +0.121 /
+                                            +0.073                +0.039
+hold, shift, ss / tt / ff (ns)              +0.403 / +0.163 /     +0.402 / +0.121 /
+                                            +0.073                +0.039
+clock-pin slew at tt (ps)                   136.5                 137.9
+wire length (um)                            4,359,878             4,430,621
+power at ss (mW)                            133.6                 134.0
+scan chain 6 (flops; the other 11 equal)    993                   1,025
+core insertion, skew at ss (own check, ns)  3.976, 0.649          4.035, 0.701
+==========================================  ====================  ====================
+
+Own checks (``make VARIANT=holdoff own-checks``, in the same make): Gray bus, SRAM pins (0.125 ns
+at ss), utilization (50.92%), scan shift (12 chains, chain 6 from 993 to 1,025 flops, both modes),
+four-state reset, fixed latencies, views and model checks pass, and each ``-bad`` twin refused its
+damaged input; ``make holdoff-match-bad`` refused the matcher's wrong cut. The clock-tree check
+fails at ss: ``core_clk`` insertion 4.035 ns against 3.5 (release 1.2: 3.976 ns) and core skew
+0.701 ns against 0.70 (release 1.2: 0.649 ns); tt and ff pass. The latest sink is now
+``readout/segment_index[2]`` (release 1.2: ``search_fetch/group[0].capture_word[104]``), and the
+detailed router moved 63 kept clock nets' wires (own count on R39b's database); the new flops'
+own buffers are not the latest. Both are listed in ``signoff/pending`` (``clock_tree_figures``).
+
+The picture of the patch was drawn from R40's boxes (``make holdoff-picture``: 992 added cells with
+the diodes, 415 removed), and ``make holdoff-frozen-table REPORT_RUN=R40`` wrote the committed
+``[frozen]`` table again with only its header's run name changed (R40's 354 removed cells are
+R37's), so the committed table was kept.

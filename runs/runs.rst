@@ -101,5 +101,17 @@ R20  closing run, release      +0.225    0       +0.066     0         0     734,
 * R38: trial of a repair on the extracted parasitics after R37's route: slew and setup halved and
   the antenna mended, but two opens at a resized cell, one clock group over the slew limit and 3,108
   nets routed again.
+* R39: probes that traced R38's faults, and trials of the edit stage's repair on the global router's
+  estimate, the held clock network and the rerouting of every net whose pins changed (R39), then of
+  the repair after the route on the kit's extraction rules (R39b): in R39 ``routing``,
+  ``parasitics``, ``clocks``, ``antenna``, ``equiv`` and ``frozen`` pass; setup -0.088 ns, 5 pins
+  over slew and 3,159 nets routed again miss; in R39b all of the partial sign-off but the goal on
+  nets routed again (3,180) passes.
+* R40: the closing run of release 1.3, ``make holdoff-signoff SIGNOFF_FLAGS=--record
+  NUM_CORES=12`` from a clean checkout at ``286b82b`` over release 1.2's build folder: SIGNOFF OPEN
+  (29 checks pass; ``goals`` open on nets routed again, 3,180 against 3,000), from a second
+  sign-off run on the same database after the first erred on ``routing`` when memory ran out
+  beside a ``--release`` run; own checks pass but the clock tree (core insertion 4.035 ns, core
+  skew 0.701 ns against 0.70). R39 and R40 share ``r39_r40.rst``.
 
 The RTL freeze is recorded in ``rtl_freeze.rst``.

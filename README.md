@@ -21,44 +21,53 @@ east pins.
 the project's own rule a release is signed off only when `signoff run` ends in SIGNOFF PASS and every
 own check passes. The own clock-tree check fails on one figure in release 1.2: the `core_clk`
 insertion is 3.976 ns at ss against the specification's 3.5 ns (run R28; the same in run R33).
-Release 1.3 has not been made at all: no run of its ECO has passed its sign-off.
+Release 1.3 is not released and has no tag: its sign-off ends in SIGNOFF OPEN, since the goal on
+nets routed again is missed (3,180 against the specification's 3,000, run R40), and its own
+clock-tree check misses the `core_clk` insertion (4.035 ns) and, by 1 ps, the core skew (0.701 ns
+against 0.70 ns at ss).
 
 **Release 1.3** (the trigger holdoff, `ACQ_HOLDOFF`, made as a functional ECO on release 1.2's
-routed database; interface notes and the specification's trigger holdoff ECO section) is not
-made, and no tag is set. Since run R33 (record *R32 and R33* in `runs/`: SIGNOFF FAIL on slew,
-setup, clock-pin slew and nets routed again) the ECO copies less and places it differently
-(record *R35 and R36*):
+routed database; interface notes and the specification's trigger holdoff ECO section) was built by
+its closing run R40 (record *R39 and R40* in `runs/`): `make holdoff-signoff SIGNOFF_FLAGS=--record
+NUM_CORES=12` from a clean checkout of `286b82b` over release 1.2's kept build folder (release
+1.2's stages reused as they were; the patched synthesis, matching, edit, route, repair, antennas
+and GDS run afresh, 51 minutes to the GDS). Its first sign-off run erred on the `routing` check,
+whose router was killed when memory ran out while `--release` ran beside it, and was run again
+alone on the same database (`signoff run signoff/shelf_acq_holdoff.toml --record -j 12`). On that
+run every check passes but `goals`, which fails on nets routed again alone (an open
+`shelf_acq-holdoff:` row in `signoff/pending`): setup and hold are met in both modes at ss, tt and
+ff, no pin is over slew or capacitance, and `equiv` (with the patched netlist), `frozen`, `rtl`,
+routing, antennas, DRC, LVS, IR drop, the bench, coverage, mutants and gate-level simulation pass.
+`signoff run --release` cannot pass while a row is open. The hand-off views (`make VARIANT=holdoff
+views`, into `build/flow/holdoff/views`) and the three generated reports in `doc/holdoff/`
+(`make VARIANT=holdoff backend-report model-report integration-report REPORT_RUN=R40
+REPORT_SIGNOFF=build/signoff/shelf_acq-holdoff`, copied there from the files that the targets write
+in `doc/`, which stay release 1.2's) come from R40's database.
 
-* each copied cone ends on a net that the database already has with the same structure
-  (`eco/holdoff_match.py`), so the patch copies 833 gates where R33 copied 1,574;
-* the 32 new flops get four clock buffers of their own, copies of a leaf buffer, one for each
-  group of eight. On trial R35b's database the sign-off's `clocks` check passes, where R33 had
-  103 clock pins over the limit;
-* the new cells start at the mean of the cells that they connect, and the global placer spreads
-  them from there.
+| target | specification | measured | run |
+|---|---|---|---|
+| period, both modes | 12.8 ns at ss_100C_1v60 with 5% OCV | setup slack +0.150 ns at ss (func), +0.515 ns (shift) | R40 sign-off |
+| hold | no violation | +0.039 ns at ff | R40 sign-off |
+| slew and capacitance | Liberty's and the SDC's limits | no pin over at any corner, both modes | R40 sign-off |
+| cells added, removed, moved | at most 1,800, 1,400 and 0 (the specification's estimate) | 940 (and 52 antenna diodes), 354, 0; 13 resized in place | R40 sign-off |
+| nets routed again | at most 3,000 (the specification's estimate) | 3,180 (miss) | R40 sign-off |
+| clock tree, core | insertion 3.5 ns, skew 0.7 ns | 4.035 ns (miss) and 0.701 ns (miss) at ss | R40, `make VARIANT=holdoff clock-tree` |
+| scan chains | every chain shifts | chain 6 993 to 1,025 flops with the 32 new ones; all 12 shift in both modes | R40, `make VARIANT=holdoff scan-shift` |
+| own checks | pass | Gray bus, SRAM pins, utilization (50.92%), scan shift, four-state reset, fixed latencies, views and model checks pass; every `-bad` twin refused its damaged input | R40, `make VARIANT=holdoff own-checks` |
 
-Trial R35b, which cut the cones on equal simulation signatures alone and left the patch packed
-where its starts fell, was read by part of the sign-off: `frozen`, `antenna`, `routing`,
-`parasitics` and `clocks` passed, and 1,933 nets were routed again (the goal is 3,000). It failed
-`equiv` on six registers, whose cuts were wrong, and `slack` (setup -31.06 ns at ss) and
-`electrical` (326 pins over slew), since the router reached the packed patch only by detours. The
-closing attempt R36 repeated R35b exactly and was stopped. The cuts now need the same structure,
-and the global placer spreads the patch.
-
-Trial R37, with both changes, routed clean in 8 passes and passed `equiv`, `frozen`, `clocks`,
-`routing` and `parasitics` in a partial sign-off. It misses setup (-4.838 ns at ss, 68 endpoints;
-tt and ff pass), slew (157 pins at ss, worst 7.331 ns), the antenna rule on one net, and the goal
-on nets routed again (3,015 against 3,000), on long nets of the patch that the edit stage's
-repair reads from placement. Trial R38 added a repair on the extracted parasitics after the
-route (`eco/holdoff_repair.tcl`, now in `make holdoff-eco`): setup -2.236 ns, 79 pins over slew,
-the antenna mended, but two nets left open at a resized cell, one group of new flops over the
-clock slew limit (247 ps at tt) and 3,108 nets routed again. Those are the open items, each a
-`shelf_acq-holdoff:` row in `signoff/pending`; no full sign-off run was made of R37 or R38.
+Since trial R38 (record *R35 and R36*) the ECO repairs on the global router's estimate of the
+patch's nets, which sees the detours that the crowded patch area forces; it holds the clock
+network in every repair; every stage routes again each net whose pins changed; and the repair
+after the route reads the kit's extraction rules for each corner (review rows H6 and H19). The nets
+routed again are review row H20: the detailed router moves some 930 kept nets' wires beside the
+1,650 that the ECO gives it, and a route that held the kept nets did not yet work. The core skew
+miss follows from the same moves: the router moved 63 kept clock nets' wires (own count, trial
+R39b), and the latest core sink now arrives at 4.035 ns where release 1.2's arrived at 3.976 ns.
 
 ![Trigger holdoff patch](doc/images/holdoff_patch.png)
 
-The picture (`make holdoff-picture`, trial R38) shows the patch on the die: its 954 new cells (910
-and 44 antenna diodes) in red, the 354 removed cells and 61 antenna diodes in blue, by
+The picture (`make holdoff-picture`, run R40) shows the patch on the die: its 992 new cells (940
+and 52 antenna diodes) in red, the 354 removed cells and 61 antenna diodes in blue, by
 `segment_ctrl` between the bank block and display banks 0 and 1, with the macros' outlines.
 
 **Release 1.2 is commit `8d57e6e`** (tag `v1.2`). Its closing run R28, one
@@ -171,14 +180,17 @@ are:
 | release | from a clean checkout of | command |
 |---|---|---|
 | 1.2 | `v1.2` (`8d57e6e`), empty build folder | `make signoff SIGNOFF_FLAGS=--record NUM_CORES=12` |
-| 1.3 (not made; attempts R33, and R36 stopped) | `ac1c431` for R33, `8e5c945` for R36, over release 1.2's build folder | `make holdoff-signoff SIGNOFF_FLAGS=--record NUM_CORES=12` |
+| 1.3 (not released: SIGNOFF OPEN; closing run R40) | `286b82b`, over release 1.2's build folder | `make holdoff-signoff SIGNOFF_FLAGS=--record NUM_CORES=12` |
 
 The holdoff ECO's detailed route gave the same violation counts pass for pass at 6 threads (trial
 R32b) and at 12 (the first attempt of R33, at `ec50976`, with the same edit stage): all 17 passes
 to none, and the first six passes of the antenna stage's route, where that attempt was stopped.
 Whether the databases are identical was not compared. At one count, 12 threads, the closing attempt
 R36 repeated trial R35b's edit stage figure for figure and its detailed route violation count for
-violation count through the 15 passes that it ran.
+violation count through the 15 passes that it ran, and the closing run R40 repeated trials R39 and
+R39b the same way: the edit stage's figures, the routing stage's 10 passes, the repair stage's
+figures and its sign-off figures (R39b's partial sign-off: setup +0.150 ns at ss, 940 cells added,
+3,180 nets routed again).
 
 The full flow, the ECO, the whole sign-off run, the views and the own checks are run with `make signoff`, which took
 2 h 41 min on 12 threads in run R28 from an empty build folder (detailed routing 44 minutes, the ECO
