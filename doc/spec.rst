@@ -922,7 +922,8 @@ nets routed again (3,180 against 3,000): setup +0.150 ns at ss, hold +0.039 ns a
 slew or capacitance, and ``equiv``, ``frozen``, ``routing``, ``drc``, ``lvs``, ``antenna`` and
 ``clocks`` pass, with 940 cells added (and 52 antenna diodes), 354 removed, 13 resized and none
 moved. The own checks pass but the clock tree, which misses the listed insertion (4.035 ns) and the
-core skew by 1 ps (0.701 ns against 0.70 ns). Release 1.3 is therefore not released. The nets
+core skew by 1 ps (0.701 ns against 0.70 ns). ``signoff run --release`` passes 30 checks and fails
+on ``goals``. Release 1.3 is therefore not released. The nets
 routed again are about 930 kept nets that the detailed router moves beside the ECO's own; the
 estimate above foresaw the ECO's own nets but not those, and holding the kept wires in the route is
 the next step (review row H20).

@@ -192,6 +192,16 @@ fails at ss: ``core_clk`` insertion 4.035 ns against 3.5 (release 1.2: 3.976 ns)
 detailed router moved 63 kept clock nets' wires (own count on R39b's database); the new flops'
 own buffers are not the latest. Both are listed in ``signoff/pending`` (``clock_tree_figures``).
 
+``signoff run signoff/shelf_acq_holdoff.toml --release -j 12`` on the same database (14:52 to
+15:24) passes 30 checks, ``record`` among them (18 of 18 figures as recorded), and fails on
+``goals`` alone (nets routed again 3,180), since the release bars allow no open row: SIGNOFF FAIL.
+Release 1.3 is therefore not released and no ``v1.3`` tag is set.
+
+The three generated reports were written from R40's logs (``make VARIANT=holdoff backend-report
+model-report integration-report REPORT_RUN=R40 REPORT_COMMIT=286b82b
+REPORT_SIGNOFF=build/signoff/shelf_acq-holdoff``) and copied to ``doc/holdoff/``; the targets'
+own files in ``doc/`` stay release 1.2's.
+
 The picture of the patch was drawn from R40's boxes (``make holdoff-picture``: 992 added cells with
 the diodes, 415 removed), and ``make holdoff-frozen-table REPORT_RUN=R40`` wrote the committed
 ``[frozen]`` table again with only its header's run name changed (R40's 354 removed cells are

@@ -38,7 +38,9 @@ run every check passes but `goals`, which fails on nets routed again alone (an o
 `shelf_acq-holdoff:` row in `signoff/pending`): setup and hold are met in both modes at ss, tt and
 ff, no pin is over slew or capacitance, and `equiv` (with the patched netlist), `frozen`, `rtl`,
 routing, antennas, DRC, LVS, IR drop, the bench, coverage, mutants and gate-level simulation pass.
-`signoff run --release` cannot pass while a row is open. The hand-off views (`make VARIANT=holdoff
+`signoff run signoff/shelf_acq_holdoff.toml --release` on the same database passes 30 checks, the
+record's 18 figures among them, and fails on `goals` alone (SIGNOFF FAIL), since the release bars
+leave no row open. The hand-off views (`make VARIANT=holdoff
 views`, into `build/flow/holdoff/views`) and the three generated reports in `doc/holdoff/`
 (`make VARIANT=holdoff backend-report model-report integration-report REPORT_RUN=R40
 REPORT_SIGNOFF=build/signoff/shelf_acq-holdoff`, copied there from the files that the targets write
