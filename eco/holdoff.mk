@@ -124,12 +124,18 @@ $(HOLDOFF_EDITED): $(HOLDOFF_CONES) eco/holdoff_eco.tcl eco/holdoff_common.tcl f
 		HOLDOFF_CLOCK_BUFFER=$(HOLDOFF_CLOCK_BUFFER) HOLDOFF_CLOCK_GROUP=$(HOLDOFF_CLOCK_GROUP) HOLDOFF_PAD=$(HOLDOFF_PAD) HOLDOFF_NEW='segment_ctrl/*holdoff*' HOLDOFF_NEW_COUNT=32 HOLDOFF_CHANGED_COUNT=17 \
 		$(call HOLDOFF_RUN,eco/holdoff_eco.tcl,holdoff_eco)
 
+# Every stage that routes holds the kept nets as fixed wires (eco/holdoff_held.tcl,
+# holdoff_held_route): one round of the detailed router for each entry, ending at that pass, and
+# the held nets that a round's violations name are routed in the next.
+HOLDOFF_HELD := eco/holdoff_held.tcl eco/holdoff_hold.py eco/holdoff_held_round.tcl
+export HOLDOFF_HELD_PASSES ?= 8 8 8 8 12 16 24 32 64 64
+
 # The routing stage. A route that stops on pins without an access point (DRT-1231) is run again,
 # up to three times, with the pins that the log names added to those known from the trials.
 HOLDOFF_DROUTED := $(HOLDOFF_RESULTS)/5_2_droute.odb
 HOLDOFF_ACCESS_PINS := $(HOLDOFF_REPORTS)/access_pins.txt
 HOLDOFF_ROUTED_NETS := $(HOLDOFF_REPORTS)/routed_nets.txt
-$(HOLDOFF_DROUTED): $(HOLDOFF_EDITED) eco/holdoff_route.tcl eco/holdoff_common.tcl eco/access_pins.txt
+$(HOLDOFF_DROUTED): $(HOLDOFF_EDITED) eco/holdoff_route.tcl eco/holdoff_common.tcl $(HOLDOFF_HELD) eco/access_pins.txt
 	cp eco/access_pins.txt $(HOLDOFF_ACCESS_PINS)
 	for attempt in 1 2 3; do \
 		HOLDOFF_DROUTE_OUT=$@ PROJECT_DIR=$(CURDIR) $(HOLDOFF_HANDOVER) HOLDOFF_ACCESS_PINS=$(HOLDOFF_ACCESS_PINS) \
@@ -140,6 +146,13 @@ $(HOLDOFF_DROUTED): $(HOLDOFF_EDITED) eco/holdoff_route.tcl eco/holdoff_common.t
 			>> $(HOLDOFF_ACCESS_PINS); \
 		cp $(HOLDOFF_LOGS)/holdoff_route.log $(HOLDOFF_LOGS)/holdoff_route_attempt$$attempt.log; \
 	done; exit 1
+
+# The held route's copy check is seen to fail on a bad copy (eco/holdoff_held_bad.tcl).
+.PHONY: holdoff-held-bad
+holdoff-held-bad: $(HOLDOFF_DROUTED)
+	HOLDOFF_DROUTE_OUT=$(HOLDOFF_DROUTED) PROJECT_DIR=$(CURDIR) \
+		$(ORFS) NUM_CORES=2 FLOW_VARIANT=holdoff run RUN_SCRIPT=$(CURDIR)/eco/holdoff_held_bad.tcl \
+		RUN_LOG_NAME_STEM=holdoff_held_bad
 
 # The repair stage (review row H6): slew, capacitance and setup repaired on the routed database's
 # extraction, with the kit's rules for each corner, and the changed nets routed again. A stop on
@@ -154,7 +167,7 @@ HOLDOFF_REPAIR_CAP_SCALE ?= 1.5
 HOLDOFF_REPAIR_SPEF := $(HOLDOFF_RESULTS)/5_2_droute
 # The kit's extraction rules for each corner of the repair, beside the corner's name in the SPEF's.
 HOLDOFF_EXTRACT_RULES := slow:max typ:nom fast:min
-$(HOLDOFF_REPAIRED): $(HOLDOFF_DROUTED) eco/holdoff_repair.tcl eco/holdoff_common.tcl eco/holdoff_extract.tcl
+$(HOLDOFF_REPAIRED): $(HOLDOFF_DROUTED) eco/holdoff_repair.tcl eco/holdoff_common.tcl $(HOLDOFF_HELD) eco/holdoff_extract.tcl
 	status=0; \
 	for entry in $(HOLDOFF_EXTRACT_RULES); do \
 		HOLDOFF_DROUTE_OUT=$(HOLDOFF_DROUTED) HOLDOFF_EXTRACT_SPEF=$(HOLDOFF_REPAIR_SPEF)_$${entry%%:*}.spef \
@@ -180,7 +193,7 @@ $(HOLDOFF_REPAIRED): $(HOLDOFF_DROUTED) eco/holdoff_repair.tcl eco/holdoff_commo
 # Antennas, filler, the scan chain report and the figures. A stop on DRT-1231 is handled as in the
 # routing stage, with a list of its own.
 HOLDOFF_ANTENNA_ACCESS_PINS := $(HOLDOFF_REPORTS)/antenna_access_pins.txt
-$(HOLDOFF_ROUTED): $(HOLDOFF_REPAIRED) eco/holdoff_antennas.tcl eco/holdoff_common.tcl eco/antenna_access_pins.txt
+$(HOLDOFF_ROUTED): $(HOLDOFF_REPAIRED) eco/holdoff_antennas.tcl eco/holdoff_common.tcl $(HOLDOFF_HELD) eco/antenna_access_pins.txt
 	cp eco/antenna_access_pins.txt $(HOLDOFF_ANTENNA_ACCESS_PINS)
 	for attempt in 1 2 3; do \
 		HOLDOFF_DROUTE_OUT=$(HOLDOFF_REPAIRED) HOLDOFF_OUT=$@ PROJECT_DIR=$(CURDIR) $(HOLDOFF_HANDOVER) \
@@ -214,6 +227,7 @@ holdoff-signoff:
 	$(MAKE) --no-print-directory VARIANT=holdoff -j3 views || status=1; \
 	$(MAKE) --no-print-directory VARIANT=holdoff own-checks || status=1; \
 	$(MAKE) --no-print-directory VARIANT=holdoff holdoff-match-bad || status=1; \
+	$(MAKE) --no-print-directory VARIANT=holdoff holdoff-held-bad || status=1; \
 	wait $$run || status=1; \
 	cat $(HOLDOFF_SIGNOFF_LOG); \
 	exit $$status

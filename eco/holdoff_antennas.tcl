@@ -41,9 +41,7 @@ close $listing
 # of every net (which routes the nets without wires alone) and the detailed router route them
 # again. Up to three rounds; what is left is judged by the sign-off's antenna check.
 source $::env(PROJECT_DIR)/eco/holdoff_common.tcl
-holdoff_routing_resources
-source $::env(PROJECT_DIR)/flow/clock_guides.tcl
-set route_args [list -output_drc $::env(REPORTS_DIR)/holdoff_antenna_drc.rpt -droute_end_iter 64 -verbose 1]
+source $::env(PROJECT_DIR)/eco/holdoff_held.tcl
 set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
 
 # Gate pins over the rule, from check_antennas' report: {net inst pin} for each.
@@ -147,9 +145,9 @@ for {set round 1} {$round <= 3} {incr round} {
             odb::dbWire_destroy [$net getWire]
         }
     }
-    global_route -congestion_iterations 30 -allow_congestion -verbose
-    hold_trunk_guides
-    detailed_route {*}$route_args
+    foreach name [holdoff_held_route antenna$round] {
+        dict set touched $name [$block findNet $name]
+    }
 }
 check_antennas -report_file $::env(REPORTS_DIR)/holdoff_antennas.log
 puts "holdoff_antennas: $diodes diodes added"

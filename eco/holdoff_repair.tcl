@@ -10,6 +10,7 @@ read_db $::env(HOLDOFF_DROUTE_OUT)
 set block [ord::get_db_block]
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(PROJECT_DIR)/eco/holdoff_common.tcl
+source $::env(PROJECT_DIR)/eco/holdoff_held.tcl
 
 set before [dict create]
 set listing [open $::env(HOLDOFF_START_CELLS)]
@@ -213,11 +214,9 @@ puts "holdoff_repair: $added buffers added, $resized cells resized ($restored wi
 # changed nothing routes nothing: every detailed route also moves kept wires beside the nets that it
 # routes (trial R38: 291 nets' wires changed in this stage for the 109 that it routed again).
 if {[dict size $touched] > 0} {
-    holdoff_routing_resources
-    global_route -congestion_iterations 30 -allow_congestion -verbose
-    source $::env(PROJECT_DIR)/flow/clock_guides.tcl
-    hold_trunk_guides
-    detailed_route -output_drc $::env(REPORTS_DIR)/holdoff_repair_drc.rpt -droute_end_iter 64 -verbose 1
+    foreach name [holdoff_held_route repair] {
+        dict set touched $name [$block findNet $name]
+    }
 } else {
     puts "holdoff_repair: nothing to route again, no detailed route"
 }

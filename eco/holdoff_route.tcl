@@ -6,6 +6,7 @@ read_db $::env(HOLDOFF_EDIT_OUT)
 set block [ord::get_db_block]
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(PROJECT_DIR)/eco/holdoff_common.tcl
+source $::env(PROJECT_DIR)/eco/holdoff_held.tcl
 
 proc center {inst} {
     set box [$inst getBBox]
@@ -54,13 +55,9 @@ if {[file exists $::env(HOLDOFF_ACCESS_PINS)]} {
     close $listing
 }
 
-# GLOBAL ROUTE
-# A global route of every net routes the nets without wires alone, and counts the kept wires as
-# blockages (run record, R31 trial 9 and R32), on the resources of holdoff_routing_resources
-# (eco/holdoff_common.tcl), as in the edit stage's estimate. In run R31 an incremental global
-# route, with each net marked by taking one of its pins off and on again, routed nothing, and the
-# detailed router left the new nets without wires.
-holdoff_routing_resources
+# ROUTE
+# The nets without wires are routed with every other signal net held (holdoff_held_route,
+# eco/holdoff_held.tcl); the held nets that the router's violations name are routed again too.
 proc unwired_nets {} {
     set found {}
     foreach net [[ord::get_db_block] getNets] {
@@ -72,24 +69,10 @@ proc unwired_nets {} {
     return $found
 }
 set unwired [llength [unwired_nets]]
-puts "holdoff_route: $unwired nets without wires before the global route, [dict size $touched] to route again"
-# The overflow that is left lies beside the record table in segment_ctrl, where release 1.2's cells
-# fill 55% of the core, and the detailed router clears it (run R32, trial b: 278 tracks of
-# overflow, no violation after 17 passes). Freeing kept nets there until the global route had no
-# overflow cost 191 nets more and did not speed the detailed router (trial e).
-global_route -congestion_iterations 30 -allow_congestion -verbose \
-    -congestion_report_file $::env(REPORTS_DIR)/congestion_holdoff.rpt
-
-# DETAILED ROUTE
-# The core_clk trunk's guides are held to met3 and met4 before every detailed route, as in release
-# 1.2's ECO (flow/clock_guides.tcl).
-source $::env(PROJECT_DIR)/flow/clock_guides.tcl
-set route_args [list -output_drc $::env(REPORTS_DIR)/holdoff_route_drc.rpt -droute_end_iter 64 -verbose 1]
-proc route_patch {} {
-    hold_trunk_guides
-    detailed_route {*}$::route_args
+puts "holdoff_route: $unwired nets without wires before the route, [dict size $touched] to route again"
+foreach name [holdoff_held_route route] {
+    dict set touched $name [$block findNet $name]
 }
-route_patch
 
 # A net with pins and no wires after the detailed route is an open that the router did not report
 # (run R31): the stage fails on it.
