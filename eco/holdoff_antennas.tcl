@@ -37,9 +37,9 @@ close $listing
 # this database, in the routing session and in a session of its own (trial R30, run R31), which
 # suits a database whose removed cells left holes in its instance table. Diodes are therefore put
 # in here: one sky130_fd_sc_hd__diode_2 beside each gate pin that check_antennas names, legalized
-# with every other cell locked. The nets that gained a diode lose their wires, and a global route
-# of every net (which routes the nets without wires alone) and the detailed router route them
-# again. Up to three rounds; what is left is judged by the sign-off's antenna check.
+# with every other cell locked. The nets that gained a diode lose their wires, and the held route
+# (eco/holdoff_held.tcl) routes them again with every other signal net held. Up to three rounds;
+# what is left is judged by the sign-off's antenna check.
 source $::env(PROJECT_DIR)/eco/holdoff_common.tcl
 source $::env(PROJECT_DIR)/eco/holdoff_held.tcl
 set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
@@ -70,8 +70,7 @@ proc antenna_pins {report} {
 # The detailed router can stop on a pin without an access point (DRT-1231) beside a new diode, as in
 # the routing stage. The stage is then run again from the routed database with the nets of the pins
 # that its log named routed again from the start too (eco/holdoff.mk). Those nets lose their wires
-# only when a round routes at all: every detailed route also moves kept wires beside the nets that
-# it routes.
+# only when a round routes at all.
 set access_nets [dict create]
 if {[file exists $::env(HOLDOFF_ANTENNA_ACCESS_PINS)]} {
     set listing [open $::env(HOLDOFF_ANTENNA_ACCESS_PINS)]

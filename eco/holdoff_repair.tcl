@@ -209,10 +209,11 @@ dict for {name net} $touched {
 puts "holdoff_repair: $added buffers added, $resized cells resized ($restored widened ones given their old size back), $moved cells of the patch moved, [dict size $touched] nets to route again"
 
 # ROUTE
-# As in the routing stage: a global route of every net routes the nets without wires alone, the
-# core_clk trunk's guides are held, and no net with pins may be left without wires. A repair that
-# changed nothing routes nothing: every detailed route also moves kept wires beside the nets that it
-# routes (trial R38: 291 nets' wires changed in this stage for the 109 that it routed again).
+# As in the routing stage: the held route (eco/holdoff_held.tcl) routes the nets without wires,
+# with every other signal net held, and no net with pins may be left without wires. A repair that
+# changed nothing routes nothing. Before the held route, every detailed route also moved kept wires
+# beside the nets that it routed (trial R38: 291 nets' wires changed in this stage for the 109 that
+# it routed again).
 if {[dict size $touched] > 0} {
     foreach name [holdoff_held_route repair] {
         dict set touched $name [$block findNet $name]
