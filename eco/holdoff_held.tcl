@@ -24,6 +24,7 @@ proc holdoff_held_route {tag} {
     set round 0
     set released 0
     set done 0
+    set last 0
     foreach passes $::env(HOLDOFF_HELD_PASSES) {
         set ::env(HOLDOFF_ROUND_IN) $dir/round$round.def
         incr round
@@ -51,9 +52,14 @@ proc holdoff_held_route {tag} {
         }
         incr released $names
         puts "holdoff_held_route: $tag round $round, $violations violations after pass $passes, $names held nets released"
-    }
-    if {!$done} {
-        error "holdoff_held_route: $tag: violations left after round $round"
+        # A round that leaves nine tenths of the last one's violations and releases few held nets
+        # ends the rounds: in run R41's first attempt some 400 violations between routed nets stayed
+        # through rounds 5 and 6 (28 passes) while they named 27 held nets in all, and a round
+        # after 82 more held nets near them were released (within 0.5 um on their layer) left 409.
+        if {$round > 1 && $violations > 0.9 * $last && $names < 0.1 * $violations} {
+            break
+        }
+        set last $violations
     }
     file link -symbolic $dir/final.def round$round.def
     # SPLICE
@@ -82,6 +88,36 @@ proc holdoff_held_route {tag} {
     }
     odb::dbDatabase_destroy $scratch
     puts "holdoff_held_route: $tag: $round rounds, [llength $copied] nets' wires copied, $released of them released from the held nets"
+    # FINISH
+    # Violations that the rounds left are routed out by the detailed router on the live database,
+    # with every net free, from the spliced wires: it works only where violations are, so it moves
+    # few kept wires.
+    if {!$done} {
+        puts "holdoff_held_route: $tag: $violations violations left after round $round, routed out on the live database"
+        set before [holdoff_wire_signatures $block]
+        detailed_route -output_drc $dir/finish.drc -droute_end_iter 64 -verbose 1
+        set left 0
+        set listing [open $dir/finish.drc]
+        while {[gets $listing line] >= 0} {
+            if {[string match "violation type:*" $line]} {
+                incr left
+            }
+        }
+        close $listing
+        if {$left > 0} {
+            error "holdoff_held_route: $tag: $left violations left after the finishing route"
+        }
+        set moved 0
+        dict for {name signature} [holdoff_wire_signatures $block] {
+            if {![dict exists $before $name] || [dict get $before $name] ne $signature} {
+                if {[lsearch -exact $copied $name] < 0} {
+                    lappend copied $name
+                    incr moved
+                }
+            }
+        }
+        puts "holdoff_held_route: $tag: the finishing route changed the wires of $moved more nets"
+    }
     return $copied
 }
 
@@ -199,4 +235,17 @@ proc holdoff_wire_boxes {wire} {
     odb::delete_dbWirePath $path
     odb::delete_dbWirePathItr $paths
     return $boxes
+}
+
+# Each signal net's wire length and number of wire entries, for a count of the nets whose wires a
+# route changed.
+proc holdoff_wire_signatures {block} {
+    set found [dict create]
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+            set wire [$net getWire]
+            dict set found [$net getName] [list [odb::dbWire_length $wire] [odb::dbWire_count $wire]]
+        }
+    }
+    return $found
 }
