@@ -52,11 +52,13 @@ proc holdoff_held_route {tag} {
         }
         incr released $names
         puts "holdoff_held_route: $tag round $round, $violations violations after pass $passes, $names held nets released"
-        # A round that leaves nine tenths of the last one's violations and releases few held nets
-        # ends the rounds: in run R41's first attempt some 400 violations between routed nets stayed
-        # through rounds 5 and 6 (28 passes) while they named 27 held nets in all, and a round
-        # after 82 more held nets near them were released (within 0.5 um on their layer) left 409.
-        if {$round > 1 && $violations > 0.9 * $last && $names < 0.1 * $violations} {
+        # A round that leaves more than nine tenths of the last one's violations ends the rounds: in
+        # run R41's first attempt some 400 violations between routed nets stayed through rounds 5
+        # and 6 (28 passes) while they named 27 held nets in all, and a round after 82 more held
+        # nets near them were released (within 0.5 um on their layer) left 409. In its repair
+        # stage the violations grew from round to round (32, 53, 97) as each round's released
+        # nets, back on their old wires, met further held nets.
+        if {$round > 1 && $violations > 0.9 * $last} {
             break
         }
         set last $violations
