@@ -147,10 +147,11 @@ $(HOLDOFF_DROUTED): $(HOLDOFF_EDITED) eco/holdoff_route.tcl eco/holdoff_common.t
 		cp $(HOLDOFF_LOGS)/holdoff_route.log $(HOLDOFF_LOGS)/holdoff_route_attempt$$attempt.log; \
 	done; exit 1
 
-# The held route's copy check is seen to fail on a bad copy (eco/holdoff_held_bad.tcl).
+# The held route's copy check is seen to fail on a bad copy (eco/holdoff_held_bad.tcl), with the
+# repair stage's held route as the source and its database as the live one.
 .PHONY: holdoff-held-bad
-holdoff-held-bad: $(HOLDOFF_DROUTED)
-	HOLDOFF_DROUTE_OUT=$(HOLDOFF_DROUTED) PROJECT_DIR=$(CURDIR) \
+holdoff-held-bad: $(HOLDOFF_REPAIRED)
+	HOLDOFF_BAD_DB=$(HOLDOFF_REPAIRED) HOLDOFF_BAD_DEF=$(HOLDOFF_RESULTS)/held_repair/final.def PROJECT_DIR=$(CURDIR) \
 		$(ORFS) NUM_CORES=2 FLOW_VARIANT=holdoff run RUN_SCRIPT=$(CURDIR)/eco/holdoff_held_bad.tcl \
 		RUN_LOG_NAME_STEM=holdoff_held_bad
 

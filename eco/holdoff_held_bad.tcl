@@ -1,8 +1,9 @@
 # The held route's copy check (eco/holdoff_held.tcl, holdoff_copy_wire) is seen to fail on a bad
-# copy: with every encoded point moved by one database unit, it must refuse the routing stage's
-# first routed net. The stage's final round is the source, its result the live database.
+# copy: with every encoded point moved by one database unit, it must refuse the first net that a
+# stage's held route routed. The stage's final round (HOLDOFF_BAD_DEF) is the source, the stage's
+# result (HOLDOFF_BAD_DB) the live database.
 source $::env(SCRIPTS_DIR)/util.tcl
-read_db $::env(HOLDOFF_DROUTE_OUT)
+read_db $::env(HOLDOFF_BAD_DB)
 set block [ord::get_db_block]
 source $::env(PROJECT_DIR)/eco/holdoff_held.tcl
 rename odb::dbWireEncoder_addPoint holdoff_add_point
@@ -15,7 +16,7 @@ odb::read_lef $scratch $::env(SC_LEF)
 foreach lef $::env(ADDITIONAL_LEFS) {
     odb::read_lef $scratch $lef
 }
-set routed [[odb::read_def [$scratch getTech] $::env(RESULTS_DIR)/held_route/final.def] getBlock]
+set routed [[odb::read_def [$scratch getTech] $::env(HOLDOFF_BAD_DEF)] getBlock]
 foreach net [$routed getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
         break
