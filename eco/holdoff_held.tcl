@@ -82,7 +82,11 @@ proc holdoff_held_route {tag} {
         if {$live eq "NULL"} {
             error "holdoff_held_route: [$net getName] is not in the live database"
         }
-        if {[$net getWire] eq "NULL" && [$live getWire] eq "NULL"} {
+        # A net without wires here was released by the last round; it keeps its wires from before
+        # the route for the finishing route below. In run R41's repair stage, 35 such nets lost
+        # their wires instead, and the finishing route, which routed them again from the start,
+        # changed 222 nets' wires besides the 97 that the rounds had routed.
+        if {[$net getWire] eq "NULL"} {
             continue
         }
         holdoff_copy_wire $net $live $tech $block
