@@ -72,6 +72,8 @@ proc antenna_pins {report} {
 # that its log named routed again from the start too (eco/holdoff.mk). Those nets lose their wires
 # only when a round routes at all.
 set access_nets [dict create]
+# The held route keeps free the nets over these pins' cells (eco/holdoff_hold.py).
+set ::env(HOLDOFF_HELD_PINS) $::env(HOLDOFF_ANTENNA_ACCESS_PINS)
 if {[file exists $::env(HOLDOFF_ANTENNA_ACCESS_PINS)]} {
     set listing [open $::env(HOLDOFF_ANTENNA_ACCESS_PINS)]
     while {[gets $listing pin] >= 0} {

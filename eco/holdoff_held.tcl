@@ -19,8 +19,11 @@ proc holdoff_held_route {tag} {
     file mkdir $dir
     write_db $dir/start.odb
     set openroad [list $::env(OPENROAD_EXE) -no_init -threads $::env(NUM_CORES) -exit]
+    # HOLDOFF_HELD_PINS, where a stage sets it, names pins whose cells' nets are not held
+    # (eco/holdoff_hold.py).
+    set pins [expr {[info exists ::env(HOLDOFF_HELD_PINS)] ? [list $::env(HOLDOFF_HELD_PINS)] : {}}]
     exec {*}$openroad -python $::env(PROJECT_DIR)/eco/holdoff_hold.py $dir/start.odb $dir/start.def $dir/round0.def $dir/held.txt \
-        >@ stdout 2>@ stderr
+        {*}$pins >@ stdout 2>@ stderr
     set round 0
     set released 0
     set done 0

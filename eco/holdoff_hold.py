@@ -7,7 +7,12 @@
 # The database as it is, every net with its wires, is written too (START.def), from which later
 # rounds take the wires of the held nets that they release.
 #
-#   openroad -python -no_init -exit eco/holdoff_hold.py IN.odb START.def OUT.def HELD.txt
+# A list of pins (PINS.txt, instance/pin as the router names them) keeps free the nets with a wire
+# over a listed pin's cell, grown by 0.5 um: in run R41's antenna stage the router found no access
+# point (DRT-1231) on search_fetch/scan_overwritten$_DFF_PN0_/RESET_B, a pin of a net that it
+# routed, with the held wires around it fixed.
+#
+#   openroad -python -no_init -exit eco/holdoff_hold.py IN.odb START.def OUT.def HELD.txt [PINS.txt]
 import re
 import sys
 
@@ -31,6 +36,19 @@ def write_def(path):
 
 
 write_def(start_def)
+boxes_free = []
+if len(sys.argv) > 5:
+    with open(sys.argv[5]) as listing:
+        for line in listing:
+            line = line.strip()
+            if not line or line.startswith("#"):
+                continue
+            inst = block.findInst(line.rsplit("/", 1)[0])
+            if inst is None:
+                sys.exit("holdoff_hold: no cell for pin %s" % line)
+            box = inst.getBBox()
+            boxes_free.append((box.xMin() - 500, box.yMin() - 500, box.xMax() + 500, box.yMax() + 500))
+kept_free = 0
 held = []
 free = 0
 boxes = 0
@@ -43,6 +61,22 @@ for net in block.getNets():
         if len(net.getITerms()) + len(net.getBTerms()) > 1:
             free += 1
         continue
+    if boxes_free:
+        near = False
+        paths = odb.dbWirePathItr()
+        paths.begin(wire)
+        path = odb.dbWirePath()
+        shape = odb.dbWirePathShape()
+        while paths.getNextPath(path) and not near:
+            while paths.getNextShape(shape):
+                b = shape.shape
+                if any(b.xMin() < x1 and b.xMax() > x0 and b.yMin() < y1 and b.yMax() > y0
+                       for x0, y0, x1, y1 in boxes_free):
+                    near = True
+                    break
+        if near:
+            kept_free += 1
+            continue
     swire = odb.dbSWire_create(net, "ROUTED")
     paths = odb.dbWirePathItr()
     paths.begin(wire)
@@ -88,4 +122,4 @@ if free == 0:
 with open(held_file, "w") as listing:
     listing.write("\n".join(held) + "\n")
 write_def(out_def)
-print("holdoff_hold: %d nets held with %d shapes and %d patches, %d nets to route" % (len(held), boxes, patches, free))
+print("holdoff_hold: %d nets held with %d shapes and %d patches, %d nets to route, %d kept free by listed pins" % (len(held), boxes, patches, free, kept_free))
