@@ -37,11 +37,18 @@ close $listing
 # this database, in the routing session and in a session of its own (trial R30, run R31), which
 # suits a database whose removed cells left holes in its instance table. Diodes are therefore put
 # in here: one sky130_fd_sc_hd__diode_2 beside each gate pin that check_antennas names, legalized
-# with every other cell locked. The nets that gained a diode lose their wires, and the held route
-# (eco/holdoff_held.tcl) routes them again with every other signal net held. Up to three rounds;
-# what is left is judged by the sign-off's antenna check.
+# with every other cell locked. The nets that gained a diode lose their wires, and a global route
+# of every net (which routes the nets without wires alone) and the detailed router route them
+# again. Up to three rounds; what is left is judged by the sign-off's antenna check.
+# This stage does not use the held route (eco/holdoff_held.tcl): the diodes sit beside gate pins
+# in the crowded patch, and in run R41 the held route's first round for 38 diodes (33 nets to
+# route, with the 55 nets over the two known access pins' cells kept free) named 202 held nets,
+# while the free route of this stage changed some 55 nets' wires with the repair stage in trial
+# R39 (run record, R39 and R40).
 source $::env(PROJECT_DIR)/eco/holdoff_common.tcl
-source $::env(PROJECT_DIR)/eco/holdoff_held.tcl
+holdoff_routing_resources
+source $::env(PROJECT_DIR)/flow/clock_guides.tcl
+set route_args [list -output_drc $::env(REPORTS_DIR)/holdoff_antenna_drc.rpt -droute_end_iter 64 -verbose 1]
 set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
 
 # Gate pins over the rule, from check_antennas' report: {net inst pin} for each.
@@ -70,10 +77,9 @@ proc antenna_pins {report} {
 # The detailed router can stop on a pin without an access point (DRT-1231) beside a new diode, as in
 # the routing stage. The stage is then run again from the routed database with the nets of the pins
 # that its log named routed again from the start too (eco/holdoff.mk). Those nets lose their wires
-# only when a round routes at all.
+# only when a round routes at all: every detailed route also moves kept wires beside the nets that
+# it routes.
 set access_nets [dict create]
-# The held route keeps free the nets over these pins' cells (eco/holdoff_hold.py).
-set ::env(HOLDOFF_HELD_PINS) $::env(HOLDOFF_ANTENNA_ACCESS_PINS)
 if {[file exists $::env(HOLDOFF_ANTENNA_ACCESS_PINS)]} {
     set listing [open $::env(HOLDOFF_ANTENNA_ACCESS_PINS)]
     while {[gets $listing pin] >= 0} {
@@ -146,9 +152,9 @@ for {set round 1} {$round <= 3} {incr round} {
             odb::dbWire_destroy [$net getWire]
         }
     }
-    foreach name [holdoff_held_route antenna$round] {
-        dict set touched $name [$block findNet $name]
-    }
+    global_route -congestion_iterations 30 -allow_congestion -verbose
+    hold_trunk_guides
+    detailed_route {*}$route_args
 }
 check_antennas -report_file $::env(REPORTS_DIR)/holdoff_antennas.log
 puts "holdoff_antennas: $diodes diodes added"
