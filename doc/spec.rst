@@ -834,11 +834,38 @@ Method
 #. Only the nets whose pins were added, removed, exchanged or moved lose their wires, including
    every net that lost a pin to the sweep: each stage compares every net's pins before and after
    its edits. The edited database is saved, and a second session
-   (``eco/holdoff_route.tcl``) routes those nets again by a global route and the detailed router,
-   with the ``core_clk`` trunk's guides held to met3 and met4 as in release 1.2's ECO, and fails if
+   (``eco/holdoff_route.tcl``) routes those nets again by the held route below, and fails if
    any net with pins is left without wires. A third session repairs after the route, a fourth
    repairs antennas and places filler again, and the scan chain report is written again from the
    chains as traced in the database.
+#. The routing and repair stages use the held route (``eco/holdoff_held.tcl``, review row H20). A
+   detailed route of the live database moves kept wires beside the nets that it routes: in run R40
+   it changed the wires of 1,197 kept nets whose pins the ECO had not changed, most of them routed
+   again from the start, against some 1,700 that the ECO routed itself, and the router's
+   ``FIXED`` wire type does not stop it. The held route writes the database as DEF with every
+   signal net that keeps its wires made special, its wires and the router's patches copied as
+   special wires (``eco/holdoff_hold.py``), and routes the nets without wires in scratch sessions
+   read from that DEF (``eco/holdoff_held_round.tcl``). The global router sees no special wire of a
+   signal net as a blockage (with them alone it put the new nets on met1 and met2, and the
+   detailed router's first pass found 15,608 violations), so each held wire is an obstruction for
+   the global route alone. Each round ends at a set pass of the detailed router
+   (``HOLDOFF_HELD_PASSES``); the held nets that its violations name are released, and the next
+   round, in a session of its own, routes them again from their old wires, which it puts back once
+   the global router has given them guides. A round that ends with no violation ends the route, and
+   the wires of every net that the rounds routed are copied into the live database net by net, with
+   a check that the copy has the source's shapes and patches (``make holdoff-held-bad`` shows it
+   refuse a copy whose points are moved by one database unit). The rounds stall where the held
+   wires leave the routed nets too little room: in run R41's first attempt some 400 violations
+   between routed nets stayed through rounds 5 and 6 (28 passes) while they named 27 held nets,
+   and a round after 82 more held nets near them were released (a wire on their layer within
+   0.5 um) still left 409; in the repair stage the violations grew from round to round (32, 53,
+   97) as each round's released nets, back on their old wires, met further held nets. A round
+   that leaves more than nine tenths of the last round's violations therefore ends the rounds: the
+   wires are copied as above, and the detailed router finishes the route on the live database with
+   every net free, working only where violations are. The ``core_clk`` trunk, like every
+   other kept net, is held whole. Routing from the database itself, with the kept nets made
+   special there, stopped on DRT-0300 when the router wrote its result back (run record, R39 and
+   R40), and a second route in one session stopped on DRT-0218 for released nets.
 #. The detailed router can stop on a pin without an access point (DRT-1231) on a net that the
    patch did not touch. The routing stage is then run again from the edited database, with the
    nets of the pins that the log names routed again too (two pins in trial R30 and a third in runs
@@ -846,8 +873,8 @@ Method
    one's unfinished state and ended with 25,000 violations in trial R30, so each attempt is a
    session of its own.
 #. The global route is of every net. It routes the nets without wires alone, and counts the kept
-   wires as blockages, so the flow's layer adjustments, which stand for wires not yet made, are
-   lowered to 0.20 on met1 (its pins and rails) and none above. Freeing kept nets at its overflow
+   wires as blockages (as obstructions in the held route), so the flow's layer adjustments, which
+   stand for wires not yet made, are lowered to 0.20 on met1 (its pins and rails) and none above. Freeing kept nets at its overflow
    until it had none cost 191 nets more and did not speed the detailed router (run R32, trial e). Run R31's incremental global
    route, with each net marked by taking one of its pins off and on again, routed nothing: the
    detailed router then routed the old nets along release 1.2's guides, across the display banks,
@@ -862,12 +889,14 @@ Method
    kept path at +0.389 ns where sign-off read -0.088 ns. Release 1.2's cells that it widens keep
    their size only where they fit in their row segment in place; the patch's own cells may be
    widened and moved. The new buffers and moved cells are legalized with release 1.2's cells
-   locked, and the changed nets are routed again by a global route and the detailed router, with
-   a DRT-1231 retry as in the routing stage; a repair that changes nothing routes nothing.
+   locked, and the changed nets are routed again by the held route, with a DRT-1231 retry as in
+   the routing stage; a repair that changes nothing routes nothing.
 #. Antennas are repaired in a fourth session (``eco/holdoff_antennas.tcl``) by the ECO's own diodes:
    one ``sky130_fd_sc_hd__diode_2`` beside each gate pin that ``check_antennas`` names, legalized
    with every other cell locked, after which the nets that gained a diode lose their wires and are
-   routed again as above; up to three rounds, and the nets of pins known to lose their access
+   routed again by a global route and the detailed router on the live database, not by the held
+   route (its first round for 38 diodes named 202 held nets in run R41, where this stage's free
+   route had changed some 55 nets' wires with the repair stage in trial R39); up to three rounds, and the nets of pins known to lose their access
    points there are routed again only in a round that routes. The router's own antenna repair stopped on a
    segmentation fault in ``setDiodeLoc`` on this database in every session that it ran (trial R30,
    run R31).

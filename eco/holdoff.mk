@@ -124,7 +124,7 @@ $(HOLDOFF_EDITED): $(HOLDOFF_CONES) eco/holdoff_eco.tcl eco/holdoff_common.tcl f
 		HOLDOFF_CLOCK_BUFFER=$(HOLDOFF_CLOCK_BUFFER) HOLDOFF_CLOCK_GROUP=$(HOLDOFF_CLOCK_GROUP) HOLDOFF_PAD=$(HOLDOFF_PAD) HOLDOFF_NEW='segment_ctrl/*holdoff*' HOLDOFF_NEW_COUNT=32 HOLDOFF_CHANGED_COUNT=17 \
 		$(call HOLDOFF_RUN,eco/holdoff_eco.tcl,holdoff_eco)
 
-# Every stage that routes holds the kept nets as fixed wires (eco/holdoff_held.tcl,
+# The routing and repair stages hold the kept nets as fixed wires (eco/holdoff_held.tcl,
 # holdoff_held_route): one round of the detailed router for each entry, ending at that pass, and
 # the held nets that a round's violations name are routed in the next.
 HOLDOFF_HELD := eco/holdoff_held.tcl eco/holdoff_hold.py eco/holdoff_held_round.tcl
@@ -194,7 +194,7 @@ $(HOLDOFF_REPAIRED): $(HOLDOFF_DROUTED) eco/holdoff_repair.tcl eco/holdoff_commo
 # Antennas, filler, the scan chain report and the figures. A stop on DRT-1231 is handled as in the
 # routing stage, with a list of its own.
 HOLDOFF_ANTENNA_ACCESS_PINS := $(HOLDOFF_REPORTS)/antenna_access_pins.txt
-$(HOLDOFF_ROUTED): $(HOLDOFF_REPAIRED) eco/holdoff_antennas.tcl eco/holdoff_common.tcl $(HOLDOFF_HELD) eco/antenna_access_pins.txt
+$(HOLDOFF_ROUTED): $(HOLDOFF_REPAIRED) eco/holdoff_antennas.tcl eco/holdoff_common.tcl eco/antenna_access_pins.txt
 	cp eco/antenna_access_pins.txt $(HOLDOFF_ANTENNA_ACCESS_PINS)
 	for attempt in 1 2 3; do \
 		HOLDOFF_DROUTE_OUT=$(HOLDOFF_REPAIRED) HOLDOFF_OUT=$@ PROJECT_DIR=$(CURDIR) $(HOLDOFF_HANDOVER) \

@@ -113,5 +113,11 @@ R20  closing run, release      +0.225    0       +0.066     0         0     734,
   sign-off run on the same database after the first erred on ``routing`` when memory ran out
   beside a ``--release`` run; own checks pass but the clock tree (core insertion 4.035 ns, core
   skew 0.701 ns against 0.70). R39 and R40 share ``r39_r40.rst``.
+* R41: probes that built the held route (the kept nets held as special wires in scratch sessions
+  from DEF, released where the router's violations name them, a finishing route on the live
+  database where the rounds stall), and the closing attempt of release 1.3 in seven attempts over
+  commits ``b0753ec`` to ``4e62f44``, its routing stage kept from attempt 2; own count of nets routed again 2,719 after the antenna stage;
+  no sign-off figure, since the build folder was lost with the machine while its sign-off ran.
+  ``r41.rst``.
 
 The RTL freeze is recorded in ``rtl_freeze.rst``.
