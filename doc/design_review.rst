@@ -525,8 +525,22 @@ fix or the reason for none, and the test or run that settles it.
        their known access-pin nets for a round that routes (R39: 33 nets more after the routing
        stage, R38: 142). A route with every kept net held as special wires did not converge
        (1,176 violations after 9 passes), and shorter ones stopped on DRT-0300 when the router
-       wrote its result back; holding them from the DEF in a scratch session, and releasing only
-       the held nets that the router's violations name, is the next step (run record, R39).
+       wrote its result back. The held route (specification, trigger holdoff ECO, method; run
+       record, R41) now holds them from the DEF in scratch sessions, releases only the held nets
+       that the router's violations name, and finishes on the live database where the rounds
+       stall. Own count of nets routed again in R41 (new nets and kept nets whose wires differ
+       from release 1.2's): 2,622 after the routing stage, 2,719 after the antenna stage.
      - Open: ``goals`` in the closing run R40's sign-off (3,180 nets), and the own clock-tree
        check's core skew (0.701 ns against 0.70 ns), which the router's moves of 63 kept clock
-       nets' wires raised
+       nets' wires raised. R42, the first closing run with the held route, was not read as far as
+       ``goals`` and the clock tree before the session closed (run record, R42)
+   * - H21
+     - Found in run R42: the antenna stage gave ``holdoff_net215`` (``holdoff_gate180/Y`` to
+       ``holdoff_gate179/D``, 71 um apart) a diode, and its free route took the net from 108 um
+       to 863 um. Nothing times the design after the antenna stage, so sign-off found the
+       detour: 188.4 fF against 50.36 fF at ss, and setup -3.121 ns at ss to
+       ``segment_ctrl/trig_armed``.
+     - high
+     - Open. Not tried: the held route for the antenna stage's nets, or a slew, capacitance and
+       timing check with a repair after the antenna stage (run record, R42).
+     - Open: ``slack`` and ``electrical`` fail in R42's sign-off

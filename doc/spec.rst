@@ -957,6 +957,12 @@ routed again are about 930 kept nets that the detailed router moves beside the E
 estimate above foresaw the ECO's own nets but not those, and holding the kept wires in the route is
 the next step (review row H20).
 
+The held route (method, above) is that step. Its closing run R42 (``00c9c4e``, from an empty build
+folder) ends in SIGNOFF FAIL on ``slack`` (setup -3.121 ns at ss to ``segment_ctrl/trig_armed``)
+and ``electrical`` (``holdoff_gate180/Y``, 188.4 fF against 50.36 fF at ss): the antenna stage
+gave ``holdoff_net215`` a diode and its free route took the net from 108 um to 863 um, and nothing
+times the design after that stage (review row H21). Release 1.3 is still not released.
+
 Verification
 ------------
 

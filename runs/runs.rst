@@ -119,5 +119,11 @@ R20  closing run, release      +0.225    0       +0.066     0         0     734,
   commits ``b0753ec`` to ``4e62f44``, its routing stage kept from attempt 2; own count of nets routed again 2,719 after the antenna stage;
   no sign-off figure, since the build folder was lost with the machine while its sign-off ran.
   ``r41.rst``.
+* R42: closing run of release 1.3, ``make holdoff-signoff SIGNOFF_FLAGS=--record NUM_CORES=12``
+  from a clean clone of ``00c9c4e`` with an empty build folder: the held route repeated R41's
+  rounds; sign-off fails ``slack`` (setup -3.121 ns at ss to ``segment_ctrl/trig_armed``) and
+  ``electrical`` (``holdoff_gate180/Y`` 188.4 fF), since the antenna stage's free route took
+  ``holdoff_net215`` from 108 um to 863 um after its diode (review row H21); its last checks and
+  the own checks were not read before the session closed. ``r42.rst``.
 
 The RTL freeze is recorded in ``rtl_freeze.rst``.

@@ -24,7 +24,13 @@ insertion is 3.976 ns at ss against the specification's 3.5 ns (run R28; the sam
 Release 1.3 is not released and has no tag: its sign-off ends in SIGNOFF OPEN, since the goal on
 nets routed again is missed (3,180 against the specification's 3,000, run R40), and its own
 clock-tree check misses the `core_clk` insertion (4.035 ns) and, by 1 ps, the core skew (0.701 ns
-against 0.70 ns at ss).
+against 0.70 ns at ss). Its later closing run R42 (record *R42* in `runs/`: `make holdoff-signoff
+SIGNOFF_FLAGS=--record NUM_CORES=12` from a clean checkout of `00c9c4e` with an empty build folder,
+with the held route of review row H20) ends in SIGNOFF FAIL: setup misses by 3.121 ns at ss on the
+path to `segment_ctrl/trig_armed` and `holdoff_gate180/Y` drives 188.4 fF against 50.36 fF, because
+the antenna stage's route took that net from 108 um to 863 um after giving it a diode, and nothing
+times the design after that stage (review row H21, open). The figures below are R40's, the last
+sign-off of release 1.3 that ran to its end.
 
 **Release 1.3** (the trigger holdoff, `ACQ_HOLDOFF`, made as a functional ECO on release 1.2's
 routed database; interface notes and the specification's trigger holdoff ECO section) was built by
@@ -158,6 +164,7 @@ the project's sign-off. Only a `signoff run` that ends in SIGNOFF PASS signs the
 | `make holdoff-src`, `make holdoff-synth`, `make holdoff-bench` | release 1.3: the frozen sources patched with `eco/*.patch` into `build/holdoff/src`, their synthesis with the flow's settings, and the patched design's bench |
 | `make holdoff-eco` | release 1.3: the trigger holdoff ECO on release 1.2's routed database (matching, edit, route, repair after the route, antennas), then fill and GDS, into the `holdoff` variant |
 | `make holdoff-match-bad` | release 1.3: the cut check of `eco/holdoff_match.py` (every cut joins nets of one simulated signature), seen to fail on a cut pointed at another net; `make holdoff-signoff` runs it too |
+| `make holdoff-held-bad` | release 1.3: the held route's copy check (each routed net's wires copied into the live database equal the source's shapes and patches), seen to fail on a copy whose points are moved by one database unit; `make holdoff-signoff` runs it too |
 | `make holdoff-signoff` | release 1.3: the ECO, its whole sign-off run (`signoff/shelf_acq_holdoff.toml`), its views and the own checks on its database |
 | `make VARIANT=holdoff views own-checks ...` | the views, own checks, pictures and reports of the `holdoff` variant, in `build/flow/holdoff` |
 | `make holdoff-picture`, `make holdoff-frozen-table` | the picture of the patch's cells, and the sign-off's `[frozen]` table from a run's removed cells |
@@ -183,6 +190,7 @@ are:
 |---|---|---|
 | 1.2 | `v1.2` (`8d57e6e`), empty build folder | `make signoff SIGNOFF_FLAGS=--record NUM_CORES=12` |
 | 1.3 (not released: SIGNOFF OPEN; closing run R40) | `286b82b`, over release 1.2's build folder | `make holdoff-signoff SIGNOFF_FLAGS=--record NUM_CORES=12` |
+| 1.3 (not released: SIGNOFF FAIL; closing run R42, the held route) | `00c9c4e`, empty build folder | `make holdoff-signoff SIGNOFF_FLAGS=--record NUM_CORES=12` |
 
 The holdoff ECO's detailed route gave the same violation counts pass for pass at 6 threads (trial
 R32b) and at 12 (the first attempt of R33, at `ec50976`, with the same edit stage): all 17 passes
