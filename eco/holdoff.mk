@@ -150,8 +150,8 @@ $(HOLDOFF_DROUTED): $(HOLDOFF_EDITED) eco/holdoff_route.tcl eco/holdoff_common.t
 # The held route's copy check is seen to fail on a bad copy (eco/holdoff_held_bad.tcl), with the
 # repair stage's held route as the source and its database as the live one.
 .PHONY: holdoff-held-bad
-holdoff-held-bad: $(HOLDOFF_REPAIRED)
-	HOLDOFF_BAD_DB=$(HOLDOFF_REPAIRED) HOLDOFF_BAD_DEF=$(HOLDOFF_RESULTS)/held_repair/final.def PROJECT_DIR=$(CURDIR) \
+holdoff-held-bad: $(HOLDOFF_REPAIRED_AGAIN)
+	HOLDOFF_BAD_DB=$(HOLDOFF_REPAIRED_AGAIN) HOLDOFF_BAD_DEF=$(HOLDOFF_RESULTS)/held_repair/final.def PROJECT_DIR=$(CURDIR) \
 		$(ORFS) NUM_CORES=2 FLOW_VARIANT=holdoff run RUN_SCRIPT=$(CURDIR)/eco/holdoff_held_bad.tcl \
 		RUN_LOG_NAME_STEM=holdoff_held_bad
 
@@ -160,6 +160,9 @@ holdoff-held-bad: $(HOLDOFF_REPAIRED)
 # DRT-1231 is handled as in the routing stage, with a list of its own. Its setup margin keeps
 # 0.20 ns; a net that it changes is estimated from placement with its capacitance scaled by 1.5,
 # from trial R38's sign-off extraction against the placement estimate on the patch's nets.
+# The stage runs twice, with the same script: after the routing stage, and after the first antenna
+# stage, whose free route can detour a net that gains a diode (review row H21: in run R42 it took
+# holdoff_net215 from 108 um to 863 um, and sign-off found its driver over the capacitance limit).
 HOLDOFF_REPAIRED := $(HOLDOFF_RESULTS)/5_3_repair.odb
 HOLDOFF_REPAIRED_NETS := $(HOLDOFF_REPORTS)/repaired_nets.txt
 HOLDOFF_REPAIR_ACCESS_PINS := $(HOLDOFF_REPORTS)/repair_access_pins.txt
@@ -168,45 +171,71 @@ HOLDOFF_REPAIR_CAP_SCALE ?= 1.5
 HOLDOFF_REPAIR_SPEF := $(HOLDOFF_RESULTS)/5_2_droute
 # The kit's extraction rules for each corner of the repair, beside the corner's name in the SPEF's.
 HOLDOFF_EXTRACT_RULES := slow:max typ:nom fast:min
-$(HOLDOFF_REPAIRED): $(HOLDOFF_DROUTED) eco/holdoff_repair.tcl eco/holdoff_common.tcl $(HOLDOFF_HELD) eco/holdoff_extract.tcl
+# A repair stage: (1) its database in, (2) out, (3) the nets that it may change, (4) the nets routed
+# again after it, (5) its list of pins without an access point, (6) the SPEFs' stem, (7) its logs'
+# stem. Its held route leaves its rounds in held_repair, the second stage's over the first's.
+define HOLDOFF_REPAIR_STAGE
 	status=0; \
 	for entry in $(HOLDOFF_EXTRACT_RULES); do \
-		HOLDOFF_DROUTE_OUT=$(HOLDOFF_DROUTED) HOLDOFF_EXTRACT_SPEF=$(HOLDOFF_REPAIR_SPEF)_$${entry%%:*}.spef \
+		HOLDOFF_DROUTE_OUT=$(1) HOLDOFF_EXTRACT_SPEF=$(6)_$${entry%%:*}.spef \
 			HOLDOFF_EXTRACT_RULES=$(RCX_DIR)/rules.openrcx.sky130A.$${entry##*:}.calibre \
 			$(ORFS) NUM_CORES=4 FLOW_VARIANT=holdoff run RUN_SCRIPT=$(CURDIR)/eco/holdoff_extract.tcl \
-			RUN_LOG_NAME_STEM=holdoff_extract_$${entry%%:*} & \
+			RUN_LOG_NAME_STEM=$(subst repair,extract,$(7))_$${entry%%:*} & \
 	done; \
 	for job in 1 2 3; do wait -n || status=1; done; \
 	exit $$status
-	echo "# Pins without an access point in the repair stage's detailed route (DRT-1231)" > $(HOLDOFF_REPAIR_ACCESS_PINS)
+	echo "# Pins without an access point in the repair stage's detailed route (DRT-1231)" > $(5)
 	for attempt in 1 2 3; do \
-		HOLDOFF_DROUTE_OUT=$(HOLDOFF_DROUTED) HOLDOFF_REPAIR_OUT=$@ PROJECT_DIR=$(CURDIR) $(HOLDOFF_HANDOVER) \
-			HOLDOFF_ROUTED_NETS=$(HOLDOFF_ROUTED_NETS) HOLDOFF_REPAIRED_NETS=$(HOLDOFF_REPAIRED_NETS) \
-			HOLDOFF_REPAIR_ACCESS_PINS=$(HOLDOFF_REPAIR_ACCESS_PINS) HOLDOFF_PAD=$(HOLDOFF_PAD) HOLDOFF_REPAIR_SPEF=$(HOLDOFF_REPAIR_SPEF) \
+		HOLDOFF_DROUTE_OUT=$(1) HOLDOFF_REPAIR_OUT=$(2) PROJECT_DIR=$(CURDIR) $(HOLDOFF_HANDOVER) \
+			HOLDOFF_ROUTED_NETS=$(3) HOLDOFF_REPAIRED_NETS=$(4) \
+			HOLDOFF_REPAIR_ACCESS_PINS=$(5) HOLDOFF_PAD=$(HOLDOFF_PAD) HOLDOFF_REPAIR_SPEF=$(6) \
 			HOLDOFF_SETUP_MARGIN=$(HOLDOFF_REPAIR_SETUP_MARGIN) HOLDOFF_HOLD_MARGIN=$(HOLDOFF_HOLD_MARGIN) HOLDOFF_REPAIR_CAP_SCALE=$(HOLDOFF_REPAIR_CAP_SCALE) \
-			$(call HOLDOFF_RUN,eco/holdoff_repair.tcl,holdoff_repair) && exit 0; \
-		grep -q "DRT-1231" $(HOLDOFF_LOGS)/holdoff_repair.log || exit 1; \
-		sed -n 's/.*DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' $(HOLDOFF_LOGS)/holdoff_repair.log \
-			>> $(HOLDOFF_REPAIR_ACCESS_PINS); \
-		cp $(HOLDOFF_LOGS)/holdoff_repair.log $(HOLDOFF_LOGS)/holdoff_repair_attempt$$attempt.log; \
+			$(call HOLDOFF_RUN,eco/holdoff_repair.tcl,$(7)) && exit 0; \
+		grep -q "DRT-1231" $(HOLDOFF_LOGS)/$(7).log || exit 1; \
+		sed -n 's/.*DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' $(HOLDOFF_LOGS)/$(7).log \
+			>> $(5); \
+		cp $(HOLDOFF_LOGS)/$(7).log $(HOLDOFF_LOGS)/$(7)_attempt$$attempt.log; \
 	done; exit 1
+endef
 
-# Antennas, filler, the scan chain report and the figures. A stop on DRT-1231 is handled as in the
-# routing stage, with a list of its own.
-HOLDOFF_ANTENNA_ACCESS_PINS := $(HOLDOFF_REPORTS)/antenna_access_pins.txt
-$(HOLDOFF_ROUTED): $(HOLDOFF_REPAIRED) eco/holdoff_antennas.tcl eco/holdoff_common.tcl eco/antenna_access_pins.txt
-	cp eco/antenna_access_pins.txt $(HOLDOFF_ANTENNA_ACCESS_PINS)
+$(HOLDOFF_REPAIRED): $(HOLDOFF_DROUTED) eco/holdoff_repair.tcl eco/holdoff_common.tcl $(HOLDOFF_HELD) eco/holdoff_extract.tcl
+	$(call HOLDOFF_REPAIR_STAGE,$(HOLDOFF_DROUTED),$@,$(HOLDOFF_ROUTED_NETS),$(HOLDOFF_REPAIRED_NETS),$(HOLDOFF_REPAIR_ACCESS_PINS),$(HOLDOFF_REPAIR_SPEF),holdoff_repair)
+
+# An antenna stage (eco/holdoff_antennas.tcl): (1) its database in, (2) out, (3) the nets routed
+# again before it, (4) after it, (5) its list of pins without an access point, (6) its logs' and
+# reports' stem, (7) 1 for the stage that finishes: filler, the scan chain report and the figures.
+# A stop on DRT-1231 is handled as in the routing stage, with a list of its own.
+define HOLDOFF_ANTENNA_STAGE
+	cp eco/antenna_access_pins.txt $(5)
 	for attempt in 1 2 3; do \
-		HOLDOFF_DROUTE_OUT=$(HOLDOFF_REPAIRED) HOLDOFF_OUT=$@ PROJECT_DIR=$(CURDIR) $(HOLDOFF_HANDOVER) \
-			HOLDOFF_ROUTED_NETS=$(HOLDOFF_REPAIRED_NETS) HOLDOFF_ANTENNA_ACCESS_PINS=$(HOLDOFF_ANTENNA_ACCESS_PINS) \
+		HOLDOFF_DROUTE_OUT=$(1) HOLDOFF_OUT=$(2) PROJECT_DIR=$(CURDIR) $(HOLDOFF_HANDOVER) \
+			HOLDOFF_ROUTED_NETS=$(3) HOLDOFF_ANTENNA_NETS=$(4) HOLDOFF_ANTENNA_ACCESS_PINS=$(5) \
+			HOLDOFF_ANTENNA_STEM=$(6) HOLDOFF_ANTENNA_FINISH=$(7) \
 			HOLDOFF_CHAINS_IN=$(WORK)/reports/sky130hd/shelf_acq/base/scan_chains.rpt HOLDOFF_CHAINS_OUT=$(HOLDOFF_REPORTS)/scan_chains.rpt \
 			HOLDOFF_BOXES=$(HOLDOFF_REPORTS)/patch_boxes.txt \
-			$(call HOLDOFF_RUN,eco/holdoff_antennas.tcl,holdoff_antennas) && exit 0; \
-		grep -q "DRT-1231" $(HOLDOFF_LOGS)/holdoff_antennas.log || exit 1; \
-		sed -n 's/.*DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' $(HOLDOFF_LOGS)/holdoff_antennas.log \
-			>> $(HOLDOFF_ANTENNA_ACCESS_PINS); \
-		cp $(HOLDOFF_LOGS)/holdoff_antennas.log $(HOLDOFF_LOGS)/holdoff_antennas_attempt$$attempt.log; \
+			$(call HOLDOFF_RUN,eco/holdoff_antennas.tcl,$(6)) && exit 0; \
+		grep -q "DRT-1231" $(HOLDOFF_LOGS)/$(6).log || exit 1; \
+		sed -n 's/.*DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' $(HOLDOFF_LOGS)/$(6).log \
+			>> $(5); \
+		cp $(HOLDOFF_LOGS)/$(6).log $(HOLDOFF_LOGS)/$(6)_attempt$$attempt.log; \
 	done; exit 1
+endef
+
+# The first antenna stage, on the repair stage's database.
+HOLDOFF_ANTENNAS := $(HOLDOFF_RESULTS)/5_4_antennas.odb
+HOLDOFF_ANTENNA_NETS := $(HOLDOFF_REPORTS)/antenna_nets.txt
+$(HOLDOFF_ANTENNAS): $(HOLDOFF_REPAIRED) eco/holdoff_antennas.tcl eco/holdoff_common.tcl eco/antenna_access_pins.txt
+	$(call HOLDOFF_ANTENNA_STAGE,$(HOLDOFF_REPAIRED),$@,$(HOLDOFF_REPAIRED_NETS),$(HOLDOFF_ANTENNA_NETS),$(HOLDOFF_REPORTS)/antenna_access_pins.txt,holdoff_antennas,0)
+
+# The second repair stage, on the first antenna stage's database, with its nets free.
+HOLDOFF_REPAIRED_AGAIN := $(HOLDOFF_RESULTS)/5_5_repair.odb
+HOLDOFF_REPAIRED_AGAIN_NETS := $(HOLDOFF_REPORTS)/repaired_again_nets.txt
+$(HOLDOFF_REPAIRED_AGAIN): $(HOLDOFF_ANTENNAS) eco/holdoff_repair.tcl eco/holdoff_common.tcl $(HOLDOFF_HELD) eco/holdoff_extract.tcl
+	$(call HOLDOFF_REPAIR_STAGE,$(HOLDOFF_ANTENNAS),$@,$(HOLDOFF_ANTENNA_NETS),$(HOLDOFF_REPAIRED_AGAIN_NETS),$(HOLDOFF_REPORTS)/repair_again_access_pins.txt,$(HOLDOFF_RESULTS)/5_4_antennas,holdoff_repair_again)
+
+# The second antenna stage, for the nets that the second repair stage routed again, and the finish.
+$(HOLDOFF_ROUTED): $(HOLDOFF_REPAIRED_AGAIN) eco/holdoff_antennas.tcl eco/holdoff_common.tcl eco/antenna_access_pins.txt
+	$(call HOLDOFF_ANTENNA_STAGE,$(HOLDOFF_REPAIRED_AGAIN),$@,$(HOLDOFF_REPAIRED_AGAIN_NETS),$(HOLDOFF_REPORTS)/antenna_again_nets.txt,$(HOLDOFF_REPORTS)/antenna_again_access_pins.txt,holdoff_antennas_again,1)
 
 $(HOLDOFF_GDS): $(HOLDOFF_ROUTED) $(KLAYOUT_TECH)
 	cp $(RELEASE_1_2)/5_route.sdc $(HOLDOFF_RESULTS)/5_route.sdc

@@ -1,5 +1,9 @@
-# Antenna and finishing stage of the trigger holdoff ECO, on the routed database of
-# eco/holdoff_route.tcl: antenna repair, filler, the scan chain report and the ECO's figures.
+# Antenna stages of the trigger holdoff ECO: antenna repair on the repair stage's database
+# (eco/holdoff_repair.tcl), and, with HOLDOFF_ANTENNA_FINISH set to 1, filler, the scan chain report
+# and the ECO's figures as well. The stage runs twice (eco/holdoff.mk): after the repair stage, and
+# again after a second repair stage that times and repairs what the first antenna stage's route
+# changed (review row H21); only the second finishes. Each writes the nets that the ECO has routed
+# again so far to HOLDOFF_ANTENNA_NETS, which the next stage reads as the nets that it may change.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(HOLDOFF_DROUTE_OUT)
@@ -48,7 +52,7 @@ close $listing
 source $::env(PROJECT_DIR)/eco/holdoff_common.tcl
 holdoff_routing_resources
 source $::env(PROJECT_DIR)/flow/clock_guides.tcl
-set route_args [list -output_drc $::env(REPORTS_DIR)/holdoff_antenna_drc.rpt -droute_end_iter 64 -verbose 1]
+set route_args [list -output_drc $::env(REPORTS_DIR)/$::env(HOLDOFF_ANTENNA_STEM)_drc.rpt -droute_end_iter 64 -verbose 1]
 set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
 
 # Gate pins over the rule, from check_antennas' report: {net inst pin} for each.
@@ -95,8 +99,14 @@ if {[file exists $::env(HOLDOFF_ANTENNA_ACCESS_PINS)]} {
 }
 
 set diodes 0
+set new_diodes [dict create]
+# Diodes are numbered on from those of an earlier antenna stage.
+set diode_number 0
+while {[$block findInst holdoff_diode[expr {$diode_number + 1}]] ne "NULL"} {
+    incr diode_number
+}
 for {set round 1} {$round <= 3} {incr round} {
-    set report $::env(REPORTS_DIR)/holdoff_antennas_round$round.log
+    set report $::env(REPORTS_DIR)/$::env(HOLDOFF_ANTENNA_STEM)_round$round.log
     check_antennas -report_file $report
     set pins [antenna_pins $report]
     puts "holdoff_antennas: round $round, [llength $pins] gate pins over the rule"
@@ -121,7 +131,9 @@ for {set round 1} {$round <= 3} {incr round} {
             error "holdoff_antennas: no cell $inst_name"
         }
         set net [[$inst findITerm $term] getNet]
-        set diode [odb::dbInst_create $block $diode_master holdoff_diode[incr diodes]]
+        set diode [odb::dbInst_create $block $diode_master holdoff_diode[incr diode_number]]
+        incr diodes
+        dict set new_diodes [$diode getName] 1
         $diode setLocation {*}[$inst getLocation]
         $diode setPlacementStatus PLACED
         # An SRAM input pin net is dont_touch (flow/sram_drivers.tcl); a diode adds a load to it and
@@ -136,7 +148,7 @@ for {set round 1} {$round <= 3} {incr round} {
     global_connect
     set locked {}
     foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED" && ![string match holdoff_diode* [$inst getName]]} {
+        if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $new_diodes [$inst getName]]} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
         }
@@ -156,8 +168,18 @@ for {set round 1} {$round <= 3} {incr round} {
     hold_trunk_guides
     detailed_route {*}$route_args
 }
-check_antennas -report_file $::env(REPORTS_DIR)/holdoff_antennas.log
+check_antennas -report_file $::env(REPORTS_DIR)/$::env(HOLDOFF_ANTENNA_STEM).log
 puts "holdoff_antennas: $diodes diodes added"
+set listing [open $::env(HOLDOFF_ANTENNA_NETS) w]
+foreach name [lsort [dict keys $touched]] {
+    puts $listing $name
+}
+close $listing
+
+# The first antenna stage ends here: the second repair stage times its result.
+if {!$::env(HOLDOFF_ANTENNA_FINISH)} {
+    write_db $::env(HOLDOFF_OUT)
+} else {
 
 # FINISH
 filler_placement $::env(FILL_CELLS)
@@ -261,3 +283,4 @@ close $listing
 close $boxes
 
 write_db $::env(HOLDOFF_OUT)
+}
