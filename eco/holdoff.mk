@@ -205,12 +205,17 @@ $(HOLDOFF_REPAIRED): $(HOLDOFF_DROUTED) eco/holdoff_repair.tcl eco/holdoff_commo
 # again before it, (4) after it, (5) its list of pins without an access point, (6) its logs' and
 # reports' stem, (7) 1 for the stage that finishes: filler, the scan chain report and the figures.
 # A stop on DRT-1231 is handled as in the routing stage, with a list of its own.
+# The nets that gain a diode are routed by the held route (held), or by a global route and the
+# detailed router on the live database (free): in run R43 the free route of the first antenna stage
+# changed some 60 kept nets' wires that the earlier stages had left as release 1.2's (own count by
+# wire length), and the goal on nets routed again was missed by 37 nets.
+HOLDOFF_ANTENNA_ROUTE ?= held
 define HOLDOFF_ANTENNA_STAGE
 	cp eco/antenna_access_pins.txt $(5)
 	for attempt in 1 2 3; do \
 		HOLDOFF_DROUTE_OUT=$(1) HOLDOFF_OUT=$(2) PROJECT_DIR=$(CURDIR) $(HOLDOFF_HANDOVER) \
 			HOLDOFF_ROUTED_NETS=$(3) HOLDOFF_ANTENNA_NETS=$(4) HOLDOFF_ANTENNA_ACCESS_PINS=$(5) \
-			HOLDOFF_ANTENNA_STEM=$(6) HOLDOFF_ANTENNA_FINISH=$(7) \
+			HOLDOFF_ANTENNA_STEM=$(6) HOLDOFF_ANTENNA_FINISH=$(7) HOLDOFF_ANTENNA_ROUTE=$(HOLDOFF_ANTENNA_ROUTE) \
 			HOLDOFF_CHAINS_IN=$(WORK)/reports/sky130hd/shelf_acq/base/scan_chains.rpt HOLDOFF_CHAINS_OUT=$(HOLDOFF_REPORTS)/scan_chains.rpt \
 			HOLDOFF_BOXES=$(HOLDOFF_REPORTS)/patch_boxes.txt \
 			$(call HOLDOFF_RUN,eco/holdoff_antennas.tcl,$(6)) && exit 0; \

@@ -41,17 +41,24 @@ close $listing
 # this database, in the routing session and in a session of its own (trial R30, run R31), which
 # suits a database whose removed cells left holes in its instance table. Diodes are therefore put
 # in here: one sky130_fd_sc_hd__diode_2 beside each gate pin that check_antennas names, legalized
-# with every other cell locked. The nets that gained a diode lose their wires, and a global route
-# of every net (which routes the nets without wires alone) and the detailed router route them
-# again. Up to three rounds; what is left is judged by the sign-off's antenna check.
-# This stage does not use the held route (eco/holdoff_held.tcl): the diodes sit beside gate pins
-# in the crowded patch, and in run R41 the held route's first round for 38 diodes (33 nets to
-# route, with the 55 nets over the two known access pins' cells kept free) named 202 held nets,
-# while the free route of this stage changed some 55 nets' wires with the repair stage in trial
-# R39 (run record, R39 and R40).
+# with every other cell locked. The nets that gained a diode lose their wires and are routed again:
+# by the held route (eco/holdoff_held.tcl) where HOLDOFF_ANTENNA_ROUTE is held, else by a global
+# route of every net (which routes the nets without wires alone) and the detailed router on the
+# live database. Up to three rounds; what is left is judged by the sign-off's antenna check.
+# In run R41 the held route's first round for 38 diodes (33 nets to route, with the 55 nets over
+# the two known access pins' cells kept free) named 202 held nets, and it was stopped there; in run
+# R43 the free route changed some 60 kept nets' wires that the earlier stages had left as release
+# 1.2's (own count by wire length), and the goal on nets routed again was missed by 37.
 source $::env(PROJECT_DIR)/eco/holdoff_common.tcl
 holdoff_routing_resources
 source $::env(PROJECT_DIR)/flow/clock_guides.tcl
+# HOLDOFF_ANTENNA_ROUTE set to held routes the nets that gained a diode by the held route instead
+# (eco/holdoff_held.tcl), with the nets over the cells of the known access pins kept free.
+set held_route [expr {[info exists ::env(HOLDOFF_ANTENNA_ROUTE)] && $::env(HOLDOFF_ANTENNA_ROUTE) eq "held"}]
+if {$held_route} {
+    source $::env(PROJECT_DIR)/eco/holdoff_held.tcl
+    set ::env(HOLDOFF_HELD_PINS) $::env(HOLDOFF_ANTENNA_ACCESS_PINS)
+}
 set route_args [list -output_drc $::env(REPORTS_DIR)/$::env(HOLDOFF_ANTENNA_STEM)_drc.rpt -droute_end_iter 64 -verbose 1]
 set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
 
@@ -164,9 +171,15 @@ for {set round 1} {$round <= 3} {incr round} {
             odb::dbWire_destroy [$net getWire]
         }
     }
-    global_route -congestion_iterations 30 -allow_congestion -verbose
-    hold_trunk_guides
-    detailed_route {*}$route_args
+    if {$held_route} {
+        foreach name [holdoff_held_route $::env(HOLDOFF_ANTENNA_STEM)$round] {
+            dict set touched $name [$block findNet $name]
+        }
+    } else {
+        global_route -congestion_iterations 30 -allow_congestion -verbose
+        hold_trunk_guides
+        detailed_route {*}$route_args
+    }
 }
 check_antennas -report_file $::env(REPORTS_DIR)/$::env(HOLDOFF_ANTENNA_STEM).log
 puts "holdoff_antennas: $diodes diodes added"
