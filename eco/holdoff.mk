@@ -205,11 +205,14 @@ $(HOLDOFF_REPAIRED): $(HOLDOFF_DROUTED) eco/holdoff_repair.tcl eco/holdoff_commo
 # again before it, (4) after it, (5) its list of pins without an access point, (6) its logs' and
 # reports' stem, (7) 1 for the stage that finishes: filler, the scan chain report and the figures.
 # A stop on DRT-1231 is handled as in the routing stage, with a list of its own.
-# The nets that gain a diode are routed by the held route (held), or by a global route and the
-# detailed router on the live database (free): in run R43 the free route of the first antenna stage
-# changed some 60 kept nets' wires that the earlier stages had left as release 1.2's (own count by
-# wire length), and the goal on nets routed again was missed by 37 nets.
-HOLDOFF_ANTENNA_ROUTE ?= held
+# The nets that gain a diode are routed by a global route and the detailed router on the live
+# database (free), or by the held route (held). In run R43 the free route of the first antenna
+# stage changed some 60 kept nets' wires that the earlier stages had left as release 1.2's (own
+# count by wire length), and the goal on nets routed again was missed by 37 nets. The held route
+# did worse in run R44: its first antenna round (34 nets to route) released 366 held nets beside
+# the new diodes, and among the 446 nets whose wires it copied, 73 had been release 1.2's; its
+# finishing route changed 62 more, and R44 was stopped in the second round.
+HOLDOFF_ANTENNA_ROUTE ?= free
 define HOLDOFF_ANTENNA_STAGE
 	cp eco/antenna_access_pins.txt $(5)
 	for attempt in 1 2 3; do \

@@ -45,10 +45,11 @@ close $listing
 # by the held route (eco/holdoff_held.tcl) where HOLDOFF_ANTENNA_ROUTE is held, else by a global
 # route of every net (which routes the nets without wires alone) and the detailed router on the
 # live database. Up to three rounds; what is left is judged by the sign-off's antenna check.
-# In run R41 the held route's first round for 38 diodes (33 nets to route, with the 55 nets over
-# the two known access pins' cells kept free) named 202 held nets, and it was stopped there; in run
-# R43 the free route changed some 60 kept nets' wires that the earlier stages had left as release
-# 1.2's (own count by wire length), and the goal on nets routed again was missed by 37.
+# The free route is the default (eco/holdoff.mk): in run R44 the held route's first antenna round
+# (34 nets to route, with the 57 nets over the two known access pins' cells kept free) released
+# 366 held nets beside the new diodes, whose cells sit under kept wires, and 73 of the 446 nets
+# whose wires it copied had been release 1.2's, against some 60 for the whole free route of R43's
+# first antenna stage (own counts by wire length).
 source $::env(PROJECT_DIR)/eco/holdoff_common.tcl
 holdoff_routing_resources
 source $::env(PROJECT_DIR)/flow/clock_guides.tcl
