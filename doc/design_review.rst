@@ -530,10 +530,12 @@ fix or the reason for none, and the test or run that settles it.
        that the router's violations name, and finishes on the live database where the rounds
        stall. Own count of nets routed again in R41 (new nets and kept nets whose wires differ
        from release 1.2's): 2,622 after the routing stage, 2,719 after the antenna stage.
-     - Open: ``goals`` in the closing run R40's sign-off (3,180 nets), and the own clock-tree
-       check's core skew (0.701 ns against 0.70 ns), which the router's moves of 63 kept clock
-       nets' wires raised. R42, the first closing run with the held route, was not read as far as
-       ``goals`` and the clock tree before the session closed (run record, R42)
+     - Open: ``goals`` in the closing run R43's sign-off, 3,037 nets against 3,000 (R40: 3,180).
+       The own clock-tree check's core skew, which R40 missed by 1 ps after the router moved 63
+       kept clock nets' wires, is met in R43 (0.641 ns). Own count by wire length in R43: 2,821
+       after the routing stage, 2,901 at the end, 60 of the difference from the first antenna
+       stage's free route; the held route there did worse in R44 (73 such nets in its first round
+       alone, run record, R43 and R44)
    * - H21
      - Found in run R42: the antenna stage gave ``holdoff_net215`` (``holdoff_gate180/Y`` to
        ``holdoff_gate179/D``, 71 um apart) a diode, and its free route took the net from 108 um
@@ -541,6 +543,11 @@ fix or the reason for none, and the test or run that settles it.
        detour: 188.4 fF against 50.36 fF at ss, and setup -3.121 ns at ss to
        ``segment_ctrl/trig_armed``.
      - high
-     - Open. Not tried: the held route for the antenna stage's nets, or a slew, capacitance and
-       timing check with a repair after the antenna stage (run record, R42).
-     - Open: ``slack`` and ``electrical`` fail in R42's sign-off
+     - Resolved. The repair stage runs a second time, with the same script, on a fresh
+       extraction of the antenna stage's database, and a second antenna stage follows it
+       (specification, trigger holdoff ECO, method). In run R43 the second repair read the same
+       misses as R42's sign-off (setup -3.115 ns at ss, ``holdoff_gate180/Y`` at 0.188 pF),
+       resized 3 cells and added 1 buffer, and the second antenna stage found no pin over the
+       rule.
+     - R43: ``slack`` (setup +0.294 ns at ss, hold +0.073 ns at ff) and ``electrical`` (no pin
+       over at any corner) pass in its sign-off (run record, R43)

@@ -894,12 +894,26 @@ Method
 #. Antennas are repaired in a fourth session (``eco/holdoff_antennas.tcl``) by the ECO's own diodes:
    one ``sky130_fd_sc_hd__diode_2`` beside each gate pin that ``check_antennas`` names, legalized
    with every other cell locked, after which the nets that gained a diode lose their wires and are
-   routed again by a global route and the detailed router on the live database, not by the held
-   route (its first round for 38 diodes named 202 held nets in run R41, where this stage's free
-   route had changed some 55 nets' wires with the repair stage in trial R39); up to three rounds, and the nets of pins known to lose their access
-   points there are routed again only in a round that routes. The router's own antenna repair stopped on a
+   routed again by a global route and the detailed router on the live database (the free route);
+   up to three rounds, and the nets of pins known to lose their access points there are routed
+   again only in a round that routes. In run R43 this free route changed some 60 kept nets' wires
+   that the earlier stages had left as release 1.2's (own count by wire length), and sign-off's
+   goal on nets routed again was missed by 37. The held route (``HOLDOFF_ANTENNA_ROUTE=held``) did
+   worse in run R44: the diodes sit under kept wires, so its first round for 34 nets released 366
+   held nets, and 73 nets that had kept release 1.2's wires changed in that round alone; in run
+   R41 its first round had named 202 held nets. The router's own antenna repair stopped on a
    segmentation fault in ``setDiodeLoc`` on this database in every session that it ran (trial R30,
    run R31).
+#. The antenna stage's route can detour a net that gains a diode: in run R42 its free route took
+   ``holdoff_net215`` from 108 um to 863 um, around the crowded patch, and sign-off found its
+   driver over the capacitance limit and setup missed through it (review row H21). The repair stage
+   therefore runs a second time, with the same script, on a fresh extraction of the antenna stage's
+   database, with the nets that the ECO has routed so far free; what it changes is routed again by
+   the held route. A second antenna stage, with the same script, then covers the nets that the
+   second repair routed, with its diodes numbered on from the first's and every earlier cell
+   locked, and adds the filler, the scan chain report and the ECO's figures. Nothing routes after
+   the second antenna stage, which routes at all only where its check finds a gate pin over the
+   rule.
 #. The flow's own finish then adds metal fill and writes the GDS of the ``holdoff`` variant.
 
 The ECO's sign-off configuration includes the same locked limits, takes the patched netlist as the
@@ -961,7 +975,20 @@ The held route (method, above) is that step. Its closing run R42 (``00c9c4e``, f
 folder) ends in SIGNOFF FAIL on ``slack`` (setup -3.121 ns at ss to ``segment_ctrl/trig_armed``)
 and ``electrical`` (``holdoff_gate180/Y``, 188.4 fF against 50.36 fF at ss): the antenna stage
 gave ``holdoff_net215`` a diode and its free route took the net from 108 um to 863 um, and nothing
-times the design after that stage (review row H21). Release 1.3 is still not released.
+timed the design after that stage (review row H21).
+
+Since run R43 the repair stage runs again after the antenna stage, and a second antenna stage
+follows it (method, above). The closing run R43 (``3dd610e``, over R42's build folder, with R42's
+stages up to the first repair reused) ends in SIGNOFF OPEN: 29 checks pass, among them ``slack``
+(setup +0.294 ns at ss, hold +0.073 ns at ff), ``electrical`` (no pin over), ``frozen`` (946
+cells added besides 47 antenna diodes, 354 removed, 12 resized, none moved), ``equiv``, ``rtl``,
+``routing``, ``drc``, ``lvs``, ``antenna`` and ``clocks``; ``goals`` is open on nets routed again,
+3,037 against the estimate's 3,000. The own checks pass but the clock tree's listed ``core_clk``
+insertion (3.976 ns, release 1.2's figure); the core skew is met again (0.641 ns). The nets
+routed again are the one target that the method above does not yet meet: by an own count by wire
+length, the routing stage's held route leaves 2,821 nets changed or new or removed, and the later
+stages add 80, most of them the first antenna stage's free route. Release 1.3 is therefore still
+not released.
 
 Verification
 ------------

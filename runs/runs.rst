@@ -125,5 +125,15 @@ R20  closing run, release      +0.225    0       +0.066     0         0     734,
   ``electrical`` (``holdoff_gate180/Y`` 188.4 fF), since the antenna stage's free route took
   ``holdoff_net215`` from 108 um to 863 um after its diode (review row H21); its last checks and
   the own checks were not read before the session closed. ``r42.rst``.
+* R43: closing run of ``3dd610e`` (a second repair stage and a second antenna stage after the
+  first antenna stage, review row H21), ``make holdoff-signoff SIGNOFF_FLAGS=--record
+  NUM_CORES=12`` in a clean checkout over R42's build folder (R42's stages up to its first repair
+  stage reused): SIGNOFF OPEN, 29 checks pass with setup +0.294 ns at ss and no pin over slew or
+  capacitance; ``goals`` open on nets routed again (3,037 against 3,000); own checks pass but the
+  listed ``core_clk`` insertion (3.976 ns), with the core skew met (0.641 ns). ``r43.rst``.
+* R44: ``36eb011`` (the held route in the antenna stages) over R43's build folder; stopped by hand
+  in the first antenna stage's second round, after its first round released 366 held nets beside
+  the new diodes and changed 73 nets that had kept release 1.2's wires (own count by wire length),
+  more than R43's whole free first antenna stage (some 60). ``r43.rst``.
 
 The RTL freeze is recorded in ``rtl_freeze.rst``.

@@ -21,61 +21,54 @@ east pins.
 the project's own rule a release is signed off only when `signoff run` ends in SIGNOFF PASS and every
 own check passes. The own clock-tree check fails on one figure in release 1.2: the `core_clk`
 insertion is 3.976 ns at ss against the specification's 3.5 ns (run R28; the same in run R33).
-Release 1.3 is not released and has no tag: its sign-off ends in SIGNOFF OPEN, since the goal on
-nets routed again is missed (3,180 against the specification's 3,000, run R40), and its own
-clock-tree check misses the `core_clk` insertion (4.035 ns) and, by 1 ps, the core skew (0.701 ns
-against 0.70 ns at ss). Its later closing run R42 (record *R42* in `runs/`: `make holdoff-signoff
-SIGNOFF_FLAGS=--record NUM_CORES=12` from a clean checkout of `00c9c4e` with an empty build folder,
-with the held route of review row H20) ends in SIGNOFF FAIL: setup misses by 3.121 ns at ss on the
-path to `segment_ctrl/trig_armed` and `holdoff_gate180/Y` drives 188.4 fF against 50.36 fF, because
-the antenna stage's route took that net from 108 um to 863 um after giving it a diode, and nothing
-times the design after that stage (review row H21, open). The figures below are R40's, the last
-sign-off of release 1.3 that ran to its end.
+Release 1.3 is not released and has no tag: its closing run R43 ends in SIGNOFF OPEN, since the
+goal on nets routed again is missed (3,037 against the specification's 3,000), and its own
+clock-tree check misses the same listed `core_clk` insertion as release 1.2 (3.976 ns).
 
 **Release 1.3** (the trigger holdoff, `ACQ_HOLDOFF`, made as a functional ECO on release 1.2's
 routed database; interface notes and the specification's trigger holdoff ECO section) was built by
-its closing run R40 (record *R39 and R40* in `runs/`): `make holdoff-signoff SIGNOFF_FLAGS=--record
-NUM_CORES=12` from a clean checkout of `286b82b` over release 1.2's kept build folder (release
-1.2's stages reused as they were; the patched synthesis, matching, edit, route, repair, antennas
-and GDS run afresh, 51 minutes to the GDS). Its first sign-off run erred on the `routing` check,
-whose router was killed when memory ran out while `--release` ran beside it, and was run again
-alone on the same database (`signoff run signoff/shelf_acq_holdoff.toml --record -j 12`). On that
-run every check passes but `goals`, which fails on nets routed again alone (an open
-`shelf_acq-holdoff:` row in `signoff/pending`): setup and hold are met in both modes at ss, tt and
-ff, no pin is over slew or capacitance, and `equiv` (with the patched netlist), `frozen`, `rtl`,
-routing, antennas, DRC, LVS, IR drop, the bench, coverage, mutants and gate-level simulation pass.
-`signoff run signoff/shelf_acq_holdoff.toml --release` on the same database passes 30 checks, the
-record's 18 figures among them, and fails on `goals` alone (SIGNOFF FAIL), since the release bars
-leave no row open. The hand-off views (`make VARIANT=holdoff
+its closing run R43 (record *R43* in `runs/`): `make holdoff-signoff SIGNOFF_FLAGS=--record
+NUM_CORES=12` in a clean checkout of `3dd610e` over the build folder of run R42, whose stages up to
+the ECO's first repair were reused (R42 built them from an empty build folder at `00c9c4e`; their
+inputs did not change), and whose antenna stage, second repair stage, second antenna stage, GDS,
+sign-off, views and own checks ran afresh. Its sign-off passes 29 checks and leaves `goals` open
+on nets routed again alone (an open `shelf_acq-holdoff:` row in `signoff/pending`): setup and hold
+are met in both modes at ss, tt and ff, no pin is over slew or capacitance, and `equiv` (with the
+patched netlist), `frozen`, `rtl`, routing, antennas, DRC, LVS, IR drop, the bench, coverage,
+mutants and gate-level simulation pass. The hand-off views (`make VARIANT=holdoff
 views`, into `build/flow/holdoff/views`) and the three generated reports in `doc/holdoff/`
-(`make VARIANT=holdoff backend-report model-report integration-report REPORT_RUN=R40
-REPORT_SIGNOFF=build/signoff/shelf_acq-holdoff`, copied there from the files that the targets write
-in `doc/`, which stay release 1.2's) come from R40's database.
+(`make VARIANT=holdoff backend-report model-report integration-report REPORT_RUN=R43
+REPORT_COMMIT=3dd610e REPORT_SIGNOFF=build/signoff/shelf_acq-holdoff`, copied there from the files
+that the targets write in `doc/`, which stay release 1.2's) come from R43's database.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| period, both modes | 12.8 ns at ss_100C_1v60 with 5% OCV | setup slack +0.150 ns at ss (func), +0.515 ns (shift) | R40 sign-off |
-| hold | no violation | +0.039 ns at ff | R40 sign-off |
-| slew and capacitance | Liberty's and the SDC's limits | no pin over at any corner, both modes | R40 sign-off |
-| cells added, removed, moved | at most 1,800, 1,400 and 0 (the specification's estimate) | 940 (and 52 antenna diodes), 354, 0; 13 resized in place | R40 sign-off |
-| nets routed again | at most 3,000 (the specification's estimate) | 3,180 (miss) | R40 sign-off |
-| clock tree, core | insertion 3.5 ns, skew 0.7 ns | 4.035 ns (miss) and 0.701 ns (miss) at ss | R40, `make VARIANT=holdoff clock-tree` |
-| scan chains | every chain shifts | chain 6 993 to 1,025 flops with the 32 new ones; all 12 shift in both modes | R40, `make VARIANT=holdoff scan-shift` |
-| own checks | pass | Gray bus, SRAM pins, utilization (50.92%), scan shift, four-state reset, fixed latencies, views and model checks pass; every `-bad` twin refused its damaged input | R40, `make VARIANT=holdoff own-checks` |
+| period, both modes | 12.8 ns at ss_100C_1v60 with 5% OCV | setup slack +0.294 ns at ss (func), +0.515 ns (shift) | R43 sign-off |
+| hold | no violation | +0.073 ns at ff | R43 sign-off |
+| slew and capacitance | Liberty's and the SDC's limits | no pin over at any corner, both modes | R43 sign-off |
+| cells added, removed, moved | at most 1,800, 1,400 and 0 (the specification's estimate) | 946 (and 47 antenna diodes), 354, 0; 12 resized in place | R43 sign-off |
+| nets routed again | at most 3,000 (the specification's estimate) | 3,037 (miss) | R43 sign-off |
+| clock tree, core | insertion 3.5 ns, skew 0.7 ns | 3.976 ns (miss, as release 1.2) and 0.641 ns at ss | R43, `make VARIANT=holdoff clock-tree` |
+| scan chains | every chain shifts | chain 6 993 to 1,025 flops with the 32 new ones; all 12 shift in both modes | R43, `make VARIANT=holdoff scan-shift` |
+| own checks | pass | Gray bus, SRAM pins, utilization (50.92%), scan shift, four-state reset, fixed latencies, views and model checks pass; every `-bad` twin refused its damaged input | R43, `make VARIANT=holdoff own-checks` |
 
 Since trial R38 (record *R35 and R36*) the ECO repairs on the global router's estimate of the
 patch's nets, which sees the detours that the crowded patch area forces; it holds the clock
 network in every repair; every stage routes again each net whose pins changed; and the repair
-after the route reads the kit's extraction rules for each corner (review rows H6 and H19). The nets
-routed again are review row H20: the detailed router moves some 930 kept nets' wires beside the
-1,650 that the ECO gives it, and a route that held the kept nets did not yet work. The core skew
-miss follows from the same moves: the router moved 63 kept clock nets' wires (own count, trial
-R39b), and the latest core sink now arrives at 4.035 ns where release 1.2's arrived at 3.976 ns.
+after the route reads the kit's extraction rules for each corner (review rows H6 and H19). Since
+run R41 the routing and repair stages route by the held route, which keeps every other net's wires
+(review row H20): nets routed again fell from R40's 3,180 to R43's 3,037, and the core skew, which
+R40 missed by 1 ps, is met again. Since R43 the repair stage runs a second time after the antenna
+stage (review row H21): in run R42, which had no such stage, the antenna stage's free route took
+one net from 108 um to 863 um and sign-off failed on setup (-3.121 ns) and capacitance. What is
+left of the nets routed again is mostly the routing stage's (2,821 by an own count by wire length,
+which sees fewer than sign-off) and the first antenna stage's free route (60); the held route in
+the antenna stage did worse (run R44, stopped).
 
 ![Trigger holdoff patch](doc/images/holdoff_patch.png)
 
-The picture (`make holdoff-picture`, run R40) shows the patch on the die: its 992 new cells (940
-and 52 antenna diodes) in red, the 354 removed cells and 61 antenna diodes in blue, by
+The picture (`make holdoff-picture`, run R43) shows the patch on the die: its 993 new cells (946
+and 47 antenna diodes) in red, the 354 removed cells and 61 antenna diodes of release 1.2 in blue, by
 `segment_ctrl` between the bank block and display banks 0 and 1, with the macros' outlines.
 
 **Release 1.2 is commit `8d57e6e`** (tag `v1.2`). Its closing run R28, one
@@ -162,7 +155,7 @@ the project's sign-off. Only a `signoff run` that ends in SIGNOFF PASS signs the
 | `make model-check`, `make model-check-shift`, `make model-check-bad` | the timing models against the block, and the check's refusal of an optimistic model |
 | `make backend-report model-report integration-report` | the reports in `doc/` from a run's logs (`REPORT_RUN`, `REPORT_COMMIT`); `integration-report-bad` shows that report refusing damaged logs |
 | `make holdoff-src`, `make holdoff-synth`, `make holdoff-bench` | release 1.3: the frozen sources patched with `eco/*.patch` into `build/holdoff/src`, their synthesis with the flow's settings, and the patched design's bench |
-| `make holdoff-eco` | release 1.3: the trigger holdoff ECO on release 1.2's routed database (matching, edit, route, repair after the route, antennas), then fill and GDS, into the `holdoff` variant |
+| `make holdoff-eco` | release 1.3: the trigger holdoff ECO on release 1.2's routed database (matching, edit, route, repair after the route, antennas, a second repair and a second antenna stage), then fill and GDS, into the `holdoff` variant; `HOLDOFF_ANTENNA_ROUTE=held` routes the antenna stages' nets by the held route instead of the free route |
 | `make holdoff-match-bad` | release 1.3: the cut check of `eco/holdoff_match.py` (every cut joins nets of one simulated signature), seen to fail on a cut pointed at another net; `make holdoff-signoff` runs it too |
 | `make holdoff-held-bad` | release 1.3: the held route's copy check (each routed net's wires copied into the live database equal the source's shapes and patches), seen to fail on a copy whose points are moved by one database unit; `make holdoff-signoff` runs it too |
 | `make holdoff-signoff` | release 1.3: the ECO, its whole sign-off run (`signoff/shelf_acq_holdoff.toml`), its views and the own checks on its database |
@@ -191,6 +184,7 @@ are:
 | 1.2 | `v1.2` (`8d57e6e`), empty build folder | `make signoff SIGNOFF_FLAGS=--record NUM_CORES=12` |
 | 1.3 (not released: SIGNOFF OPEN; closing run R40) | `286b82b`, over release 1.2's build folder | `make holdoff-signoff SIGNOFF_FLAGS=--record NUM_CORES=12` |
 | 1.3 (not released: SIGNOFF FAIL; closing run R42, the held route) | `00c9c4e`, empty build folder | `make holdoff-signoff SIGNOFF_FLAGS=--record NUM_CORES=12` |
+| 1.3 (not released: SIGNOFF OPEN; closing run R43, a repair after the antenna stage) | `3dd610e`, over R42's build folder | `make holdoff-signoff SIGNOFF_FLAGS=--record NUM_CORES=12` |
 
 The holdoff ECO's detailed route gave the same violation counts pass for pass at 6 threads (trial
 R32b) and at 12 (the first attempt of R33, at `ec50976`, with the same edit stage): all 17 passes
