@@ -89,7 +89,11 @@ antenna stage 2,901. The first antenna stage's free route adds the most of the l
 nets), against 16 for the first repair stage's held route with 47 nets to route. The next step
 was therefore the held route in the antenna stages too (run R44, below).
 
-Release 1.3 is not signed off by R43.
+Release 1.3 is not signed off by R43. ``signoff run signoff/shelf_acq_holdoff.toml --release -j 12``
+was run on its database afterwards (05:36 to 06:27, into a folder of its own, from the same
+checkout at ``36eb011``, whose sign-off configuration is that of ``3dd610e``): 30 checks pass, the
+record's 18 figures among them, and it ends in SIGNOFF FAIL on ``goals`` alone (nets routed again,
+3,037), since the release bars leave no row open.
 
 R44: the held route in the antenna stages (stopped)
 ----------------------------------------------------

@@ -35,7 +35,9 @@ sign-off, views and own checks ran afresh. Its sign-off passes 29 checks and lea
 on nets routed again alone (an open `shelf_acq-holdoff:` row in `signoff/pending`): setup and hold
 are met in both modes at ss, tt and ff, no pin is over slew or capacitance, and `equiv` (with the
 patched netlist), `frozen`, `rtl`, routing, antennas, DRC, LVS, IR drop, the bench, coverage,
-mutants and gate-level simulation pass. The hand-off views (`make VARIANT=holdoff
+mutants and gate-level simulation pass. `signoff run signoff/shelf_acq_holdoff.toml --release` on
+the same database passes 30 checks, the record's 18 figures among them, and fails on `goals` alone
+(SIGNOFF FAIL), since the release bars leave no row open. The hand-off views (`make VARIANT=holdoff
 views`, into `build/flow/holdoff/views`) and the three generated reports in `doc/holdoff/`
 (`make VARIANT=holdoff backend-report model-report integration-report REPORT_RUN=R43
 REPORT_COMMIT=3dd610e REPORT_SIGNOFF=build/signoff/shelf_acq-holdoff`, copied there from the files
@@ -61,7 +63,7 @@ run R41 the routing and repair stages route by the held route, which keeps every
 R40 missed by 1 ps, is met again. Since R43 the repair stage runs a second time after the antenna
 stage (review row H21): in run R42, which had no such stage, the antenna stage's free route took
 one net from 108 um to 863 um and sign-off failed on setup (-3.121 ns) and capacitance. What is
-left of the nets routed again is mostly the routing stage's (2,821 by an own count by wire length,
+left of the nets routed again is mostly the routing stage's (2,821 new, removed or changed nets by an own count by wire length,
 which sees fewer than sign-off) and the first antenna stage's free route (60); the held route in
 the antenna stage did worse (run R44, stopped).
 
