@@ -18,11 +18,10 @@ $(info $(RESTAMP))
 endif
 RESULTS := $(WORK)/results/sky130hd/shelf_acq/base
 # The routed database is closed by a scripted ECO into a flow variant of its own, whose final
-# database and GDS are release 1.2's, signed off and handed off.
+# database and GDS are the ones signed off and handed off.
 ECO_RESULTS := $(WORK)/results/sky130hd/shelf_acq/eco
-# The views, pictures and own checks read one variant's final database: release 1.2's by default,
-# and release 1.3's trigger holdoff ECO with VARIANT=holdoff, whose views and check logs then lie
-# in a folder of its own.
+# The views, pictures and own checks read one variant's final database, the eco variant's by
+# default. Another variant's views and check logs lie in a folder of its own.
 VARIANT ?= eco
 FINAL := $(WORK)/results/sky130hd/shelf_acq/$(VARIANT)
 CHECK_HOME := $(if $(filter eco,$(VARIANT)),$(WORK),$(WORK)/$(VARIANT))
@@ -208,7 +207,7 @@ bench-ci: $(SRAM_VIEWS)
 
 # CONTINUOUS INTEGRATION
 # The README's test command. Each step fails the run on its own failure.
-ci: bench-ci holdoff-bench-ci
+ci: bench-ci
 	$(MAKE) --no-print-directory PLACED_STAGE=ci-flow early check-floorplan-bad
 
 # SIGN-OFF
@@ -316,4 +315,3 @@ route-trial:
 # OWN CHECKS
 # Each check of the project's own keeps its targets in a fragment of its own.
 include $(sort $(wildcard scripts/*.mk))
-include eco/holdoff.mk

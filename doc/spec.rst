@@ -391,8 +391,8 @@ Word address ``w`` (0 to 1023) is stored in group ``w mod 2`` (banks 0-3 or 4-7)
 ``w / 2``. Slice ``i`` (samples ``4i`` to ``4i+3``, bits ``[32i+31:32i]``) goes to bank ``i`` or
 ``i+4``. The write address advances every core cycle while acquiring, whether or not the deskew word
 is valid, so the address parity equals a free-running cycle parity (``phase``) for the whole
-acquisition. A word that is not valid is not written, and the segment's gap flag is set. Each
-segment opens at its base plus ``phase``.
+acquisition. A word that is not valid is not written; the segment's gap flag is set at its close if
+such a word lies among the record's words. Each segment opens at its base plus ``phase``.
 
 Memory is divided into 1, 2, 4, 8, 16 or 32 segments of ``S = 1024 / N`` words (``ACQ_CFG``). The
 segment size, the pre- and post-trigger counts and the mode are latched when acquisition is armed,
@@ -417,15 +417,17 @@ timestamp          32      core cycles from the start of acquisition to the trig
 pre count          10      latched ``ACQ_PRE``
 post count         11      latched ``ACQ_POST``
 generation         8       steps every time the segment opens
-gap                1       a word of the segment was not valid
+gap                1       a word among the record's pre + post words was not valid
 valid              1       cleared when the segment opens, set when it closes
 =================  ======  =============================================================
 
 The record length is pre + post words, so a later change of the configuration never changes what a
-search or a segment readout covers. Arming clears every valid bit. In continuous mode a segment is
-reopened whatever is reading it. Its valid bit then clears and its generation steps, and
-``segment_ctrl`` broadcasts a reopen pulse with the segment's index. A search or a segment readout
-whose segment is reopened while it runs is flagged overwritten. Single mode never reopens a segment.
+search or a segment readout covers. Arming clears every valid bit. Every opening of a segment, in
+either mode and the first after an ``ARM`` included, reopens it whatever is reading it: its valid
+bit clears, its generation steps, and ``segment_ctrl`` broadcasts a reopen pulse with the segment's
+index. A search or a segment readout whose segment is reopened while it runs is flagged
+overwritten. The gap flag is set at the close when fewer than pre + post valid words stand in a row
+up to the segment's last word.
 
 Record read port
   ``segment_ctrl`` gives the search engine and readout a registered read port each: index in, the
@@ -441,10 +443,12 @@ registers word and command in the write stage at the west, carries them through 
 and registers them again in the bank input register of each group, in the bank channels. The macro
 takes its inputs at the edge that ends that cycle.
 
-Port 0 of each group is free in every cycle in which its bank input register holds no write. During
-acquisition that is every second cycle for each group. ``readout`` requests a port-0 read at the bus
-register stage with a word address, and ``write_interleaver`` grants it in the same cycle if the
-group's slot is free. Each group's ``clk0`` is gated so that it rises only for an access.
+A write of group g reaches the bank input register only in cycles whose ``phase`` is g, since the
+write address parity follows ``phase``. ``readout`` requests a port-0 read at the bus register stage
+with a word address, and ``write_interleaver`` grants a read of group g in the same cycle if the
+cycle's ``phase`` is not g, whether or not a write is under way. A read stream at one word address a
+cycle, granted once, is then granted in every cycle and never meets a write. Each group's ``clk0``
+is gated so that it rises only for an access.
 
 Fixed latencies
 ~~~~~~~~~~~~~~~

@@ -13,6 +13,7 @@ module segment_ctrl (
   output logic        write_enable,
   output logic [9:0]  write_address,
   output logic        write_hole,
+  output logic        write_phase,
   input  wire  [4:0]  search_record_index,
   output logic [39:0] search_record,
   input  wire  [4:0]  readout_record_index,
@@ -39,6 +40,7 @@ module segment_ctrl (
   localparam logic [7:0] W0_ADDRESS = 8'h26;
   localparam logic [7:0] W1_ADDRESS = 8'h27;
   localparam logic [7:0] W2_ADDRESS = 8'h28;
+  localparam logic [7:0] HOLDOFF_ADDRESS = 8'h29;
 
   // TRIGGER INPUT REGISTERS
 
@@ -68,6 +70,7 @@ module segment_ctrl (
   logic cmd_write;
   logic status_write;
   logic index_write;
+  logic holdoff_write;
   logic register_read;
   logic arm_command;
   logic stop_command;
@@ -78,6 +81,7 @@ module segment_ctrl (
   assign cmd_write = bus_request && bus_write && bus_address == CMD_ADDRESS;
   assign status_write = bus_request && bus_write && bus_address == STATUS_ADDRESS;
   assign index_write = bus_request && bus_write && bus_address == INDEX_ADDRESS;
+  assign holdoff_write = bus_request && bus_write && bus_address == HOLDOFF_ADDRESS;
   assign register_read = bus_request && !bus_write;
   assign arm_command = cmd_write && bus_write_data[0];
   assign stop_command = cmd_write && bus_write_data[1];
@@ -89,6 +93,7 @@ module segment_ctrl (
   logic [9:0]  cfg_pre;
   logic [10:0] cfg_post;
   logic [4:0]  record_select;
+  logic [15:0] cfg_holdoff;        // trigger holdoff in core cycles, used from the next accepted trigger
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -97,6 +102,7 @@ module segment_ctrl (
       cfg_pre <= '0;
       cfg_post <= 11'd1;
       record_select <= '0;
+      cfg_holdoff <= '0;
     end else begin
       if (cfg_write) begin
         cfg_segments_log2 <= bus_write_data[2:0];
@@ -110,6 +116,9 @@ module segment_ctrl (
       end
       if (index_write) begin
         record_select <= bus_write_data[4:0];
+      end
+      if (holdoff_write) begin
+        cfg_holdoff <= bus_write_data[15:0];
       end
     end
   end
@@ -140,6 +149,7 @@ module segment_ctrl (
   logic [9:0]  pre_count;
   logic [10:0] post_count;
   logic [9:0]  mask;               // word offset bits inside a segment
+  logic [10:0] record_words;       // ACQ_PRE + ACQ_POST, the record's words
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -147,11 +157,13 @@ module segment_ctrl (
       continuous <= 1'b0;
       pre_count <= '0;
       post_count <= 11'd1;
+      record_words <= 11'd1;
     end else if (arm) begin
       segments_log2 <= cfg_segments_log2;
       continuous <= cfg_continuous;
       pre_count <= cfg_pre;
       post_count <= cfg_post;
+      record_words <= cfg_words[10:0];
     end
   end
 
@@ -166,9 +178,12 @@ module segment_ctrl (
   logic [9:0]  pre_left;           // pre-trigger words still to come before arming
   logic        triggered;
   logic [10:0] post_left;          // post-trigger words left, this cycle's included
-  logic        gap;                // a hole among the segment's earlier words
+  // The record's words are the last ACQ_PRE + ACQ_POST words of the segment, so the gap flag is
+  // set when fewer valid words than that stand in a row at the close. need counts the valid words
+  // still wanted in a row: the record's length from the segment's first word and after every word
+  // that is not valid, less one for each valid word, down to 0.
+  logic [10:0] need;               // valid words in a row still wanted, after the earlier words
   logic        opening;            // this cycle's word is the segment's first
-  logic        wrapped;            // continuous mode has passed the last segment
   logic        accepted_last;
   logic [9:0]  address_last;
   logic [31:0] timestamp;          // cycles since the first word, less one
@@ -200,9 +215,8 @@ module segment_ctrl (
   logic [9:0]  now_pre_left;
   logic        now_triggered;
   logic [10:0] now_post_left;
-  logic        now_gap;
+  logic [10:0] now_need;
   logic        now_opening;
-  logic        now_wrapped;
 
   always_comb begin
     now_acquiring = acquiring;
@@ -211,24 +225,25 @@ module segment_ctrl (
     now_pre_left = pre_left;
     now_triggered = triggered || accept;
     now_post_left = accept ? post_count - 11'd1 : post_left;
-    now_gap = gap;
+    now_need = need;
     now_opening = opening;
-    now_wrapped = wrapped;
     if (close_late) begin
       now_acquiring = acquiring && !finishing;
       now_address = following_base | {9'd0, phase};
       now_segment = following_segment;
       now_pre_left = pre_count;
       now_triggered = 1'b0;
-      now_gap = 1'b0;
+      now_need = record_words;
       now_opening = acquiring && !finishing;
-      now_wrapped = wrapped || last_segment;
     end
   end
 
   assign write_enable = now_acquiring;
   assign write_address = now_address;
   assign write_hole = !word_valid;
+  // This cycle's write address, when there is one, has the parity of phase (ARM and every close
+  // align it), so the word reaches the bus register two cycles on in a cycle of the same parity.
+  assign write_phase = phase;
 
   // SEGMENT EVENTS
 
@@ -236,13 +251,16 @@ module segment_ctrl (
   logic       close_event;
   logic [4:0] close_index;
   logic       close_gap;
+  logic [10:0] need_next;          // need after this cycle's word
   logic       open_event;
   logic [9:0] next_in_segment;
 
   assign close_now = now_acquiring && now_triggered && now_post_left == 11'd1;
   assign close_event = close_now || close_late;
   assign close_index = segment;
-  assign close_gap = close_late ? gap : now_gap || !word_valid;
+  assign need_next = word_valid ? now_need - 11'(now_need != '0) : record_words;
+  // With one post-trigger word the segment's last word was the one of the cycle before.
+  assign close_gap = close_late ? need != '0 : need_next != '0;
   assign open_event = now_opening && now_acquiring;
   assign next_in_segment = (now_address & ~mask) | ((now_address + 10'd1) & mask);
 
@@ -257,9 +275,8 @@ module segment_ctrl (
       pre_left <= '0;
       triggered <= 1'b0;
       post_left <= '0;
-      gap <= 1'b0;
+      need <= 11'd1;
       opening <= 1'b0;
-      wrapped <= 1'b0;
       accepted_last <= 1'b0;
       address_last <= '0;
     end else begin
@@ -272,18 +289,16 @@ module segment_ctrl (
         segment <= '0;
         pre_left <= cfg_pre;
         triggered <= 1'b0;
-        gap <= 1'b0;
+        need <= cfg_words[10:0];
         opening <= 1'b1;
-        wrapped <= 1'b0;
       end else if (close_now) begin
         acquiring <= !finishing && !stop_command;
         address <= following_base | {9'd0, !phase};
         segment <= following_segment;
         pre_left <= pre_count;
         triggered <= 1'b0;
-        gap <= 1'b0;
+        need <= record_words;
         opening <= !finishing;
-        wrapped <= now_wrapped || last_segment;
       end else begin
         acquiring <= now_acquiring && !stop_command;
         address <= next_in_segment;
@@ -291,9 +306,8 @@ module segment_ctrl (
         pre_left <= now_pre_left - 10'(now_pre_left != '0);
         triggered <= now_triggered;
         post_left <= now_post_left - 11'(now_triggered);
-        gap <= now_gap || !word_valid;
+        need <= need_next;
         opening <= 1'b0;
-        wrapped <= now_wrapped;
       end
     end
   end
@@ -309,6 +323,33 @@ module segment_ctrl (
     end
   end
 
+  // TRIGGER HOLDOFF
+
+  // A trigger accepted in this cycle (its port cycle was the one before) with a holdoff H of 3 or
+  // more holds trig_armed low from the cycle after next to port cycle H-1 after the trigger: the
+  // flag's register shows the hold from the cycle after this one, and holdoff_left counts the
+  // cycles after this one in which armed_next is still held low. A holdoff of 0, 1 or 2 needs no
+  // hold, since a trigger in the cycle after an accepted one is already ignored. ARM starts with no
+  // holdoff; after STOP or the last segment trig_armed is low until the next ARM anyway.
+  logic [15:0] holdoff_left;
+  logic        holdoff_long;
+  logic        holdoff_hold;
+
+  assign holdoff_long = cfg_holdoff > 16'd2;
+  assign holdoff_hold = holdoff_left != '0 || (accept && holdoff_long);
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      holdoff_left <= '0;
+    end else if (arm) begin
+      holdoff_left <= '0;
+    end else if (accept && holdoff_long) begin
+      holdoff_left <= cfg_holdoff - 16'd3;
+    end else if (holdoff_left != '0) begin
+      holdoff_left <= holdoff_left - 16'd1;
+    end
+  end
+
   // TRIGGER OUTPUTS
 
   logic armed_next;
@@ -317,7 +358,7 @@ module segment_ctrl (
   always_comb begin
     if (arm) begin
       armed_next = cfg_pre == '0;
-    end else if (stop_command || !now_acquiring) begin
+    end else if (stop_command || !now_acquiring || holdoff_hold) begin
       armed_next = 1'b0;
     end else if (close_now) begin
       armed_next = !finishing && pre_count == '0;
@@ -370,12 +411,14 @@ module segment_ctrl (
 
   // REOPEN PULSE
 
+  // Every opening of a segment is a reopen for a search or segment readout that reads it, the first
+  // opening after ARM included.
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       reopen <= 1'b0;
       reopen_index <= '0;
     end else begin
-      reopen <= open_event && now_wrapped;
+      reopen <= open_event;
       reopen_index <= now_segment;
     end
   end
@@ -529,6 +572,7 @@ module segment_ctrl (
                                      entry_first[record_select]};
         W1_ADDRESS:     read_data = hold_timestamp;
         W2_ADDRESS:     read_data = {3'd0, hold_generation, hold_post, hold_pre};
+        HOLDOFF_ADDRESS: read_data = {16'd0, cfg_holdoff};
         default:        read_data = '0;
       endcase
     end

@@ -176,6 +176,7 @@ module shelf_acq #(
   logic        write_enable;
   logic [9:0]  write_address;
   logic        write_hole;
+  logic        write_phase;
   logic [4:0]  search_record_index;
   logic [39:0] search_record;
   logic [4:0]  readout_record_index;
@@ -196,6 +197,7 @@ module shelf_acq #(
     .write_enable         (write_enable),
     .write_address        (write_address),
     .write_hole           (write_hole),
+    .write_phase          (write_phase),
     .search_record_index  (search_record_index),
     .search_record        (search_record),
     .readout_record_index (readout_record_index),
@@ -229,6 +231,7 @@ module shelf_acq #(
     .write_enable  (write_enable),
     .write_address (write_address),
     .write_hole    (write_hole),
+    .write_phase   (write_phase),
     .word          (word),
     .read_request  (read_request),
     .read_address  (read_address),

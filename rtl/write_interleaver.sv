@@ -8,6 +8,7 @@ module write_interleaver (
   input  wire          write_enable,
   input  wire  [9:0]   write_address,
   input  wire          write_hole,
+  input  wire          write_phase,
   input  wire  [127:0] word,
   input  wire          read_request,
   input  wire  [9:0]   read_address,
@@ -64,7 +65,10 @@ module write_interleaver (
   logic [1:0] group_write;
   logic [1:0] group_read;
 
-  assign read_grant = read_request && !(bus_write && bus_address[0] == read_address[0]);
+  // A write in the bus register has the parity of write_phase, the cycle's parity, so group g writes
+  // only in cycles of parity g. A read of group g is granted only in the other cycles, with or
+  // without a write: a read stream at one address a cycle, once granted, then never meets a write.
+  assign read_grant = read_request && read_address[0] != write_phase;
 
   for (genvar g = 0; g < 2; g++) begin : group
     logic access;
