@@ -59,13 +59,14 @@ holds ``reg_req``, ``reg_write``, ``reg_addr`` and ``reg_wdata`` from t through 
 the port is idle again, and a request then present is taken in that cycle, so back-to-back requests
 take five cycles each.
 
-A request presented while ``core_rst_n`` is low, or in the two cycles after it rises, is not taken.
-It is taken in the first cycle after that, if still held. An address that names no register reads
-as zero, and a write to it is acknowledged and has no effect.
+A request presented while ``core_rst_n`` is low, in the cycle in which it rises or in the next one,
+is not taken. It is taken in the first cycle after that, if still held. An address that names no
+register reads as zero, and a write to it is acknowledged and has no effect.
 
 Registers are word addressed. Bits not listed read as zero. "W1C" bits are sticky and are cleared
 by writing 1. Commands (CMD registers) are write-only and read as zero. A write takes effect two
-cycles after the request is taken, in cycle t+2. An ``ACQ_CMD`` write taken in cycle t acts from
+cycles after the request is taken, in cycle t+2, and a read returns the state of cycle t+2 (for
+example, ``ARMED`` is ``trig_armed`` of cycle t+2). An ``ACQ_CMD`` write taken in cycle t acts from
 the word on the deskew output in cycle t+3: after ``ARM`` that word is the first one stored, and
 after ``STOP`` the word of cycle t+2 is the last one stored.
 
@@ -136,7 +137,9 @@ flags overflow, ``MARKER_MISS`` when a frame position that should carry a marker
 does not, or a marker appears anywhere else, and ``HOLD_TIMEOUT`` when an attempt ends because a
 lane held its marker for ten cycles without the others. ``LANE_RESET[k]`` sets when lane k's reset
 is seen. ``ATTEMPTS`` counts started alignment attempts. With ``REALIGN_ON_ERROR`` set, an overflow
-or a marker miss starts a new attempt. ``ALIGN_CMD.REALIGN`` always starts one.
+or a marker miss starts a new attempt. ``ALIGN_CMD.REALIGN`` always starts one. ``ALIGNED`` is
+then high again within 768 cycles of the cycle in which the command acts or the error is flagged,
+when the lanes carry markers and lie within the skew.
 
 Status details
 ~~~~~~~~~~~~~~
@@ -146,7 +149,8 @@ Status details
 * The word that shows a marker miss is still output as valid. ``MARKER_MISS`` sets, and with
   ``REALIGN_ON_ERROR`` ``ALIGNED`` falls, one cycle later.
 * ``LANE_RESET[k]`` sets in every cycle in which lane k's reset status is active, also while the
-  core comes out of its own reset with the lane still in reset.
+  core comes out of its own reset with the lane still in reset. It stays clear when ``core_rst_n``
+  and ``lane_rst_n{k}`` rise in the same core cycle.
 * ``ATTEMPTS`` counts an attempt when it begins with every lane active. A set of a sticky bit wins
   over a W1C clear in the same cycle.
 
@@ -154,11 +158,13 @@ Lane reset and realignment time
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 While a lane's reset status is active the other lanes keep writing, every reader holds, ``ALIGNED``
-is low and no attempt starts. Acquisition goes on, and its cycles without a valid word are holes
-that set the gap flag. After the last ``lane_rst_n{k}`` rises, ``ALIGNED`` is high and the block is
-storing words again within 308 cycles, when the lanes carry markers and lie within the skew. Lane
-and core cycles count alike here, because the clocks share one period. The deskew output is valid
-from the cycle in which ``ALIGNED`` rises, so a stored word later than the bound is never a hole.
+is low and no attempt starts. Acquisition goes on, and its cycles without a valid word are holes,
+which set the gap flag of a record whose words include them. After the last ``lane_rst_n{k}`` rises,
+``ALIGNED`` is high and the block is storing words again within 308 cycles, when the lanes carry
+markers and lie within the skew. This bound holds whenever ``core_rst_n`` rose in the cycle of that
+release or earlier. Lane and core cycles count alike here, because the clocks share one period. The
+deskew output is valid from the cycle in which ``ALIGNED`` rises, so a stored word later than the
+bound is never a hole.
 
 We count the bound from the release as follows.
 
@@ -201,7 +207,8 @@ valid bit, clears ``DONE``, and starts acquisition into segment 0 with the next 
 size is ``S = 1024 >> NSEG_LOG2`` words. The configuration is legal when ``NSEG_LOG2 <= 5``,
 ``1 <= ACQ_POST`` and ``ACQ_PRE + ACQ_POST <= S``. An ``ARM`` with an illegal configuration, or
 while acquiring, is ignored and sets ``CFG_ERROR`` or ``CMD_IGNORED``. ``STOP`` ends acquisition at
-once, and the open segment's record stays not valid.
+once, and the open segment's record stays not valid. For a ``STOP`` taken in cycle t,
+``trig_armed`` is low from cycle t+3, also in the cycle after an accepted trigger.
 
 While acquiring, one word address is used every core cycle, so the stored words of a segment are
 consecutive samples, with a hole wherever the deskew output was not valid.
@@ -251,16 +258,26 @@ The timestamp is v - s, where s is the cycle of the acquisition's first word. Th
 the trigger address less ``ACQ_PRE``, wrapped inside the segment. A segment's words in time order
 are the ``ACQ_PRE + ACQ_POST`` words from the first address, wrapping inside the segment.
 
-The generation counts every opening of the segment since core reset, so its first opening gives
-1. The gap flag is set when a word that was not valid lies within the record's words. A segment that
-closes in the cycle of a ``STOP`` still closes valid, and the next segment does not open. In
-continuous mode with one segment, its closing and its reopening fall together and the opening wins,
-so its record is valid for one cycle at most. A search or a segment readout of it is then not
-scanned or refused, and a memory-range readout returns whatever the bank holds.
+The generation counts every opening of the segment since core reset, so its first opening gives 1.
+Every opening, in either mode and the first after an ``ARM`` included, is a reopen for a search or a
+segment readout that reads the segment. The gap flag is set when a word that was not valid lies
+within the record's words. A segment that closes in the cycle of a ``STOP`` still closes valid, and
+the next segment does not open. In continuous mode with one segment, its closing and its reopening
+fall together and the opening wins, so its record is valid for one cycle at most. A search or a
+segment readout of it is then not scanned or refused, or, if it starts in that cycle, flagged
+``OVERWRITTEN``. A memory-range readout returns whatever the bank holds.
 
-In single mode ``DONE`` sets and acquisition stops when the last segment closes. In continuous mode
-the next segment after the last is segment 0, which is reopened: its valid bit clears and its
-generation steps.
+With a segment's last word in cycle L, its valid bit is 1 from cycle L+1 (L+2 with ``ACQ_POST = 1``)
+and 0 again from cycle o+1 when the segment next opens in cycle o. A ``REC_W0`` read taken in cycle
+t finds the valid bit of cycle t+2, a search ``START`` that of cycle t+2 for the first segment of
+its range, and a segment readout ``START`` that of cycle t+1. While the valid bit is 0, the record's
+fields other than the generation are free.
+
+In single mode ``DONE`` sets and acquisition stops when the last segment closes, in cycle L+1 after
+its last word L (L+2 with ``ACQ_POST = 1``). From that cycle ``ACQUIRING`` is 0 and an ``ARM`` that
+takes effect there or later starts a new acquisition. One that takes effect earlier is ignored with
+``CMD_IGNORED``. In continuous mode the next segment after the last is segment 0, which is reopened:
+its valid bit clears and its generation steps.
 
 Search
 ------
@@ -273,8 +290,9 @@ its scan and its last read gets ``OVERWRITTEN = 1``, and its count and index des
 read. For each scanned segment, the count is the number of windows ``(word, offset)`` that match and
 lie wholly inside the segment's ``pre + post`` words, saturating at 65535, and the index is the
 sample position of the first matching window from the segment's first sample (0 with a count of 0).
-``BUSY`` falls and ``DONE`` rises after the last segment's result is written. For one segment of
-1024 words, ``DONE`` is set within 1048 cycles of the cycle in which the ``START`` request is taken.
+``BUSY`` falls and ``DONE`` rises after the last segment's result is written. ``DONE`` is set within
+24 + W + 3(N - 1) cycles of the cycle in which the ``START`` request is taken, for N segments in the
+range and W words in the records scanned (1048 cycles for one segment of 1024 words).
 
 The display banks then hold column c, for the c-th word of the pass: the minimum sample in display
 bank 0 and the maximum in display bank 1, byte c mod 4 of word c / 4. Columns beyond the pass's word
@@ -325,6 +343,9 @@ runs (release 1.3)                           value applies to triggers from cycl
 ``STOP`` or core reset while a holdoff       the holdoff ends; the next ``ARM`` starts with
 runs (release 1.3)                           none
 ``ARM`` while acquiring                      ignored, ``CMD_IGNORED``
+``ARM`` and ``STOP`` in one ``ACQ_CMD``      ``STOP`` acts if acquiring, and the ``ARM`` is
+write                                        ignored, ``CMD_IGNORED``
+``STOP`` while not acquiring                 no effect, no flag
 ``ACQ_CFG``, ``ACQ_PRE``, ``ACQ_POST``       written at once, used from the next ``ARM``
 written while acquiring
 search over an open or reopened segment      not scanned, or flagged ``OVERWRITTEN``
@@ -341,12 +362,12 @@ record read across a reopen                  ``REC_W1`` and ``REC_W2`` give the 
 a write and a read of one register in one    the port takes one request at a time, so the
 request sequence                             order of the requests is the order of effect
 search and readout at once                   free; each uses its own port
-register request in the first cycles after   not taken until two cycles after ``core_rst_n``
-``core_rst_n`` rises                         rises, then taken at once
+register request in the first cycles after   not taken in the cycle in which ``core_rst_n``
+``core_rst_n`` rises                         rises or in the next one, then taken at once
 lane words during the lane's reset           dropped
 trigger during core reset                    ignored
 ===========================================  ==================================================
 
 Core reset returns every register, table and flag to its reset value, stops every unit and drops
 ``ro_valid``. A lane reset alone drops ``ALIGNED`` until the block realigns and leaves the
-registers as they were, apart from ``LANE_RESET`` and ``ATTEMPTS``.
+registers as they were, apart from ``LANE_RESET``, ``ATTEMPTS`` and ``HOLD_TIMEOUT``.

@@ -57,7 +57,7 @@ reason = "Gray read pointer back into the lane over read_sync"
 [[crossing]]
 scheme = "synchroniser"
 from = ["lane*.overflow_flag"]
-reason = "overflow level, held until the lane is reset, into the core over overflow_sync"
+reason = "overflow level, held until the synchronized reader-running bit falls or the lane is reset, into the core over overflow_sync"
 
 [[crossing]]
 scheme = "synchroniser"
