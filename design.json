@@ -79,13 +79,13 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=align_skew0 +seed=2",
+      "+test=align_skew0,gap_record +seed=2,15",
       "+test=align_skew8 +seed=3",
       "+test=reset_core +seed=4 +verilator+rand+reset+2",
       "+test=reset_lane +seed=5 +verilator+rand+reset+2",
       "+test=reset_sweep +seed=6 +verilator+rand+reset+2",
-      "+test=continuous +seed=7",
-      "+test=readout +seed=8",
+      "+test=continuous,reopen_arm +seed=7,13",
+      "+test=readout,readout_steady +seed=8,14",
       "+test=registers +seed=9",
       "+test=seg32 +seed=10",
       "+test=trigger +seed=11",

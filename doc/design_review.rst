@@ -39,7 +39,7 @@ First review
        could change between the register reads of its words.
      - high
      - Generation count and reopen pulse, overwritten flags on search results and segment readout, a
-       holding register for record reads. Single mode never reopens.
+       holding register for record reads. Every opening raises the pulse, in either mode (row P1).
      - ``continuous``: flags at 1 and 32 segments, one consistent record across a reopen
    * - R4
      - The port-1 pins were drawn on one edge. The LEF puts them on three edges, and the 0.04 ns
@@ -551,3 +551,50 @@ fix or the reason for none, and the test or run that settles it.
        rule.
      - R43: ``slack`` (setup +0.294 ns at ss, hold +0.073 ns at ff) and ``electrical`` (no pin
        over at any corner) pass in its sign-off (run record, R43)
+
+Port rules review
+-----------------
+
+Three rules of the interface notes were worked through against the RTL of the trigger holdoff with
+legal inputs. Each failed, and each is mended in the RTL and held by a test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - A new ``ARM`` opened segment 0, and then each later segment, while a search or a segment
+       readout still read it, and nothing was flagged: ``segment_ctrl`` raised the reopen pulse only
+       once the acquisition had wrapped past its last segment. The result or the late beats mixed
+       two acquisitions with ``OVERWRITTEN`` 0.
+     - high
+     - The pulse is raised on every opening, the first after ``ARM`` included, in single and
+       continuous mode. ``search_fetch`` and ``readout`` read only the pulse, so nothing else
+       changes.
+     - ``reopen_arm`` (in the ``continuous`` run): searches and segment readouts under a single
+       and a continuous ``ARM``
+   * - P2
+     - The gap flag collected every hole since the segment opened, also holes before the first
+       address and words that the circular segment had since overwritten, so a record whose words
+       were all valid could read gap 1.
+     - medium
+     - ``need`` counts the valid words still wanted in a row, from the record's length (``ACQ_PRE +
+       ACQ_POST``, latched at ``ARM``) at the segment's first word and after every hole. The flag
+       is set at the close when it has not reached 0.
+     - ``gap_record`` (in the ``align_skew0`` run): holes before, at and after the record's first
+       and last words
+   * - P3
+     - With ``ro_ready`` held high, a readout whose read stream ran in step with the write parity
+       lost one port-0 grant when acquisition writes began or resumed, and ``ro_valid`` fell for a
+       cycle.
+     - medium
+     - A port-0 read of group g is granted only in cycles whose ``phase`` is not g, with or without
+       a write, so a stream at one address a cycle meets no write once granted. ``segment_ctrl``
+       gives ``phase`` to ``write_interleaver`` as ``write_phase``.
+     - ``readout_steady`` (in the ``readout`` run): a beat every cycle across the start and the
+       resumption of writes, at both parities

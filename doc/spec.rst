@@ -657,342 +657,23 @@ output's hold can therefore come out optimistic. With them, the top's hold budge
 counts from the mean arrival, 5% above the early arrival of the block's reference register, and
 that margin must cover it, which the model check verifies at every corner.
 
-Trigger holdoff ECO
--------------------
+Trigger holdoff
+---------------
 
-Release 1.3 adds a trigger holdoff (``ACQ_HOLDOFF``, whose rule the interface notes give) as a
-functional ECO on the routed database of release 1.2 (run R28). The RTL, testbench, model and flow
-of release 1.2 stay as they are, so ``make signoff`` still builds that release. The holdoff's
-changes are patches to a copy of them (RTL, testbench and model), which the ECO synthesizes and
-copies into the database.
+The trigger holdoff (``ACQ_HOLDOFF``, whose rule the interface notes give) lies in
+``segment_ctrl``. The register ``cfg_holdoff[15:0]`` is written at 0x29 and read back there. A
+trigger accepted with a holdoff H of 3 or more loads ``holdoff_left[15:0]`` with H - 3, which then
+counts down to zero. ``armed_next`` is forced low in the cycle of the accepted trigger and while
+``holdoff_left`` is not zero, so ``trig_armed`` is low from the second cycle after the trigger's
+port cycle to the last held-off one. The trigger decision itself is unchanged, since it already
+takes ``trig_armed`` of the trigger's cycle. ``ARM`` clears ``holdoff_left``. After ``STOP`` or the
+last segment ``trig_armed`` stays low until the next ``ARM`` anyway, so neither clears the count,
+and a core reset clears both registers.
 
-Logic
-~~~~~
-
-The change lies in ``segment_ctrl``. The new register ``cfg_holdoff[15:0]`` is written at 0x29 and
-read back there. A trigger accepted with a holdoff H of 3 or more loads ``holdoff_left[15:0]`` with
-H - 3, which then counts down to zero. ``armed_next`` is forced low in the cycle of the accepted
-trigger and while ``holdoff_left`` is not zero, so ``trig_armed`` is low from the second cycle after
-the trigger's port cycle to the last held-off one. The trigger decision itself is unchanged, since
-it already takes ``trig_armed`` of the trigger's cycle. ``ARM`` clears ``holdoff_left``. After
-``STOP`` or the last segment ``trig_armed`` stays low until the next ``ARM`` anyway, so neither
-clears the count, and a core reset clears both registers.
-
-Three groups of registers take a new next-state function, and nothing else in the block changes:
-
-* the 32 new flops (``cfg_holdoff``, ``holdoff_left``),
-* ``trig_armed``,
-* ``bus_read_data[15:0]`` of ``segment_ctrl``, whose read multiplexer gains the address 0x29.
-  Bits 31:16 read zero at 0x29 as at any unused address, so they keep their function.
-
-Size
-~~~~
-
-The ECO copies each changed register's whole fan-in cone, back to registers, from the patched
-netlist, and removes the old cone's gates that then drive nothing. The figures below come from the
-flow's synthesis of the patched RTL and of release 1.2's RTL, each read by ``eco/holdoff_cones.tcl``,
-and from release 1.2's database.
-
-==============================================  ==========  ==============================================
-part                                            cells       from
-==============================================  ==========  ==============================================
-new cones, patched netlist                      1,955       49 registers, 696 source registers
-synthesis buffers in them, not copied           381         the flow removes them at the floorplan too
-gates copied                                    1,574
-new scan flops                                  32          ``sdfrtp_1``, the scan twins of ``dfrtp_1``
-old cones of the 17 changed registers           1,759       release 1.2's netlist, 1,367 of them in the
-                                                            database (the rest were synthesis buffers)
-==============================================  ==========  ==============================================
-
-Most of each cone is the read multiplexer of the 32-entry record table behind
-``bus_read_data[15:0]``, which is copied whole. We therefore expect about 1,610 cells added (gates,
-flops and a few inverters), and a few tens of repair and hold buffers on top, about 1,200 to 1,400
-cells removed (the old cones less the gates that other registers still use, plus the repair
-buffers on them), and about 2,400 nets routed again: the new cones' own nets, the 696 source nets
-that gain loads, the clock, reset and scan nets of the new flops, and the nets that lose loads.
-The ECO's goals are 1,800 cells added and 3,000 nets routed again. Run R31 added 1,655 cells
-(1,574 gates, 32 flops and 49 repair buffers) and removed 892, fewer than expected, since more of
-the old cones' gates also serve registers that keep their function (61 antenna diodes on dead
-nets went with them), and 2,590 nets lost their wires.
-
-Cut cones
-^^^^^^^^^
-
-From trial R35 on, each copied cone ends where it meets logic that the database already has
-(``eco/holdoff_match.py``, review rows H12 and H17). Every net of both netlists gets a structural
-identity: a gate's truth table and its inputs' identities, up to buffers, inverter pairs, drive
-strength and interchangeable pins, back to register outputs, macro outputs and ports, which are
-named alike in both. A net of the patched netlist that shares its identity with a database net
-has the same function; the new gates read the database's net instead, the one nearest the
-changed registers. Of the patched netlist's 36,688 gate nets, 21,065 have such a twin. Both
-netlists are also simulated in function mode on 4,608 random patterns as a cross-check: every
-cut joins nets of one signature. A further 10,053 nets have a signature twin without a structural
-one; they are copied, since in trial R35b cuts on signatures alone left six registers with a
-wrong next state (sign-off ``equiv``).
-
-==============================================  ==========  ==============================================
-part                                            cells       from
-==============================================  ==========  ==============================================
-cut cones, patched netlist                      863         49 registers; they end on 496 of the
-                                                            database's nets and 200 register outputs
-synthesis buffers in them, not copied           30
-gates copied                                    833
-new scan flops                                  32
-clock buffers of the new flops                  4           one for each group of eight (review row H8)
-old cones' cells that drive nothing any more    415         354 gates and 61 antenna diodes
-==============================================  ==========  ==============================================
-
-We therefore expect about 870 cells added, with some tens of repair buffers on top, 354 removed
-(with 61 diodes), and about 1,700 nets routed again by the ECO's own list: the new cells' own nets,
-the 496 database nets and 200 register outputs that gain loads, the clock, reset and scan nets of
-the new flops, and the nets that lose loads. In trial R35b the router changed about as many kept
-nets' wires again as the ECO gave it (1,933 against 854), so up to 3,400 nets may change in all,
-over the goal of 3,000. The goals stay those of the first estimate (1,800 cells added, 1,400
-removed, 3,000 nets routed again).
-
-Placement
-^^^^^^^^^
-
-The old cones lie in ``segment_ctrl`` between x = 1,796 and 2,183 um and y = 1,365 and 1,801 um
-(10th to 90th percentile, 6,784 um2 of cells in release 1.2's database), beside the record table
-whose outputs they read. The new cones connect to the same registers, so they are placed there
-too, on the sites that the removed cells leave and in the 49% of the core that is free.
-
-Timing
-~~~~~~
-
-Release 1.2's timing at ss with its own extracted parasitics (run R28's views) gives the margins
-that the change can use:
-
-* ``trig_armed``'s D has 4.20 ns of setup slack. The holdoff adds a 16-input zero test of
-  ``holdoff_left`` and one AND-OR term to ``armed_next``, about four gates (1.5 ns at ss) from
-  registers that the same clock edge launches, in parallel with the present path of 7.7 ns. The
-  path from ``trig_armed`` to its pin, 1.55 ns of slack against the trigger budget, does not change.
-* ``bus_read_data[15:0]`` have 2.08 to 4.18 ns of setup slack. The read adds one term, the
-  address decode of 0x29 and a bit of ``cfg_holdoff``, to each bit's OR, one or two gates.
-* ``holdoff_left`` feeds itself through a 16-bit decrement, its zero test and a multiplexer, about
-  eight gates (3 ns) in a 12.8 ns cycle. ``cfg_holdoff`` loads from ``bus_write_data`` through a
-  multiplexer, as ``ACQ_PRE`` does.
-
-Hold is the only risk. The new flops' shift paths and the ``cfg_holdoff`` load are short, so they
-get hold buffers in the ECO's repair as the flow's own chains did.
-
-Method
-~~~~~~
-
-``make holdoff-eco`` runs the ECO as a stage of its own, into the flow variant ``holdoff``:
-
-#. The patched RTL is synthesized with release 1.2's flow settings (``make holdoff-synth``).
-#. ``eco/holdoff_dump.tcl`` writes release 1.2's routed database and the patched netlist as text,
-   and ``eco/holdoff_match.py`` lists each net of the patched netlist that has a twin of the same
-   structure in the database, with the twin's name (cut cones, above); the list's own check, that
-   every pair has one simulated signature, is seen to fail on a pair pointed at another net
-   (``make holdoff-match-bad``).
-#. ``eco/holdoff_cones.tcl`` reads the patched netlist and writes the cones of the 49 registers. A
-   cone ends at registers and at the listed nets; a register source is named by register and pin,
-   since register names match between the two netlists while gate and net names do not, and a
-   listed net by the database's name. The clock and reset of a new flop are named by the
-   registers that they reach.
-#. ``eco/holdoff_eco.tcl`` reads release 1.2's routed database (before its metal fill) with the
-   parasitics extracted for its views, creates the new flops as the scan twins that the flow chose
-   for such flops (``sdfrbp_1``) and the gates as they are, and connects them. A source net is the
-   database's net on the same register pin, or the listed net. A new flop takes its reset from the
-   nearest release 1.2 flop's reset net that the same reset reaches in the patched netlist. The
-   changed registers get their new D, and the gates of the old cones that drive nothing any more
-   are removed.
-#. The new flops get clock buffers of their own (review row H8): they are split into four groups of
-   eight by halving the set at its median along its longer side, and each group gets a copy of
-   the leaf buffer (``clkbuf_16``) of the release 1.2 flop nearest to the new flops that hangs on a
-   branch of the tree itself (not behind one of release 1.2's useful-skew buffers), on that
-   buffer's input net, placed at the group's centre. Until run R33 the new flops joined eight leaf
-   nets, four to a leaf, and 103 clock pins missed the clock slew limit at tt; one copy for all 32
-   read 0.27 ns of slew at ss on placement estimates (trial R35).
-#. Each new cell starts at the mean of the cells that it connects, the start cells at their places,
-   by 50 rounds of averaging with clock nets and nets of more than 40 pins left out, and the
-   legalizer puts it on the nearest free sites with two free sites on either side and every start
-   cell locked. From those starts the global placer then spreads the new cells to the flow's
-   density of 0.50, with every start cell locked, and the legalizer places them. The global placer
-   alone, from its own starts, spread the cut cones' logic over some 300 um square, and setup read
-   -26.7 ns at ss before repair (trial R35); the starts alone, legalized, left the patch packed
-   beside the record table, and the router reached it only by detours, with setup at -31.06 ns at
-   ss after the route (trial R35b, review row H18). With one free site the detailed router stalled
-   at 889 violations in the patch; with two it finished in 33 passes (trials R35 and R35b). The
-   clock buffers go to their groups' centres once the flops are placed. The new flops join the nearest core chain as one run, in
-   order of distance, with that link's scan enable.
-#. Slew, capacitance, setup (0.20 ns margin) and hold (0.05 ns margin) are repaired on the global
-   router's estimate of the patch's nets: they lose their wires and are routed on the routing
-   stage's resources, which count the kept wires as blockages, with every layer's capacitance
-   scaled by 1.2; the kept nets keep release 1.2's extracted parasitics, and the nets that the
-   repair changes are routed again incrementally. Placement estimates did not see the detours that
-   the crowded patch area forces: sign-off's extraction held 1.52 times their capacitance on the
-   patch's nets, and 1.13 times the global route's (1.22 on the nets of more than 20 fF; run
-   record, R39). Every net that the patch did not touch is dont_touch, so that only the patch's
-   nets are buffered, and the clock network is held whole: its nets and clock buffers are
-   dont_touch and flops and clock gates may not be sized. There are no pin swaps or gate clones,
-   which would disconnect a held net (ODB-0372, trial R35). Hold is repaired on the legalized
-   cells' global route, once more with the scan case analysis lifted, for the new chain links. A
-   start cell may not move, so one that the repair widened keeps its new size only where it fits
-   inside its row segment beside its neighbours; the others take their old size back and are held
-   at it while slew, capacitance and setup (by buffers alone) are repaired again. New cells are
-   legalized again with the start cells locked.
-#. Only the nets whose pins were added, removed, exchanged or moved lose their wires, including
-   every net that lost a pin to the sweep: each stage compares every net's pins before and after
-   its edits. The edited database is saved, and a second session
-   (``eco/holdoff_route.tcl``) routes those nets again by the held route below, and fails if
-   any net with pins is left without wires. A third session repairs after the route, a fourth
-   repairs antennas and places filler again, and the scan chain report is written again from the
-   chains as traced in the database.
-#. The routing and repair stages use the held route (``eco/holdoff_held.tcl``, review row H20). A
-   detailed route of the live database moves kept wires beside the nets that it routes: in run R40
-   it changed the wires of 1,197 kept nets whose pins the ECO had not changed, most of them routed
-   again from the start, against some 1,700 that the ECO routed itself, and the router's
-   ``FIXED`` wire type does not stop it. The held route writes the database as DEF with every
-   signal net that keeps its wires made special, its wires and the router's patches copied as
-   special wires (``eco/holdoff_hold.py``), and routes the nets without wires in scratch sessions
-   read from that DEF (``eco/holdoff_held_round.tcl``). The global router sees no special wire of a
-   signal net as a blockage (with them alone it put the new nets on met1 and met2, and the
-   detailed router's first pass found 15,608 violations), so each held wire is an obstruction for
-   the global route alone. Each round ends at a set pass of the detailed router
-   (``HOLDOFF_HELD_PASSES``); the held nets that its violations name are released, and the next
-   round, in a session of its own, routes them again from their old wires, which it puts back once
-   the global router has given them guides. A round that ends with no violation ends the route, and
-   the wires of every net that the rounds routed are copied into the live database net by net, with
-   a check that the copy has the source's shapes and patches (``make holdoff-held-bad`` shows it
-   refuse a copy whose points are moved by one database unit). The rounds stall where the held
-   wires leave the routed nets too little room: in run R41's first attempt some 400 violations
-   between routed nets stayed through rounds 5 and 6 (28 passes) while they named 27 held nets,
-   and a round after 82 more held nets near them were released (a wire on their layer within
-   0.5 um) still left 409; in the repair stage the violations grew from round to round (32, 53,
-   97) as each round's released nets, back on their old wires, met further held nets. A round
-   that leaves more than nine tenths of the last round's violations therefore ends the rounds: the
-   wires are copied as above, and the detailed router finishes the route on the live database with
-   every net free, working only where violations are. The ``core_clk`` trunk, like every
-   other kept net, is held whole. Routing from the database itself, with the kept nets made
-   special there, stopped on DRT-0300 when the router wrote its result back (run record, R39 and
-   R40), and a second route in one session stopped on DRT-0218 for released nets.
-#. The detailed router can stop on a pin without an access point (DRT-1231) on a net that the
-   patch did not touch. The routing stage is then run again from the edited database, with the
-   nets of the pins that the log names routed again too (two pins in trial R30 and a third in runs
-   R31 and R32, which the stage now routes again from the start). A second route in the same session started from the first
-   one's unfinished state and ended with 25,000 violations in trial R30, so each attempt is a
-   session of its own.
-#. The global route is of every net. It routes the nets without wires alone, and counts the kept
-   wires as blockages (as obstructions in the held route), so the flow's layer adjustments, which
-   stand for wires not yet made, are lowered to 0.20 on met1 (its pins and rails) and none above. Freeing kept nets at its overflow
-   until it had none cost 191 nets more and did not speed the detailed router (run R32, trial e). Run R31's incremental global
-   route, with each net marked by taking one of its pins off and on again, routed nothing: the
-   detailed router then routed the old nets along release 1.2's guides, across the display banks,
-   and left the new nets without wires (run record, R31).
-#. Slew, capacitance and setup are repaired once more after the route (``eco/holdoff_repair.tcl``,
-   review row H6), on OpenROAD's extraction of the routed database with the kit's rules for each
-   corner (max at ss, nom at tt, min at ff, as release 1.2's views), each in a session of its own
-   (``eco/holdoff_extract.tcl``, since the extractor leaves the wires unfit for the detailed
-   router). A net that the repair changes is estimated from placement with its capacitance scaled
-   by 1.5. The repair keeps to the ECO's routed nets as in the edit stage, with a setup margin of
-   0.20 ns; until trial R39 it read the flow's own extraction rules at every corner, which read a
-   kept path at +0.389 ns where sign-off read -0.088 ns. Release 1.2's cells that it widens keep
-   their size only where they fit in their row segment in place; the patch's own cells may be
-   widened and moved. The new buffers and moved cells are legalized with release 1.2's cells
-   locked, and the changed nets are routed again by the held route, with a DRT-1231 retry as in
-   the routing stage; a repair that changes nothing routes nothing.
-#. Antennas are repaired in a fourth session (``eco/holdoff_antennas.tcl``) by the ECO's own diodes:
-   one ``sky130_fd_sc_hd__diode_2`` beside each gate pin that ``check_antennas`` names, legalized
-   with every other cell locked, after which the nets that gained a diode lose their wires and are
-   routed again by a global route and the detailed router on the live database (the free route);
-   up to three rounds, and the nets of pins known to lose their access points there are routed
-   again only in a round that routes. In run R43 this free route changed some 60 kept nets' wires
-   that the earlier stages had left as release 1.2's (own count by wire length), and sign-off's
-   goal on nets routed again was missed by 37. The held route (``HOLDOFF_ANTENNA_ROUTE=held``) did
-   worse in run R44: the diodes sit under kept wires, so its first round for 34 nets released 366
-   held nets, and 73 nets that had kept release 1.2's wires changed in that round alone; in run
-   R41 its first round had named 202 held nets. The router's own antenna repair stopped on a
-   segmentation fault in ``setDiodeLoc`` on this database in every session that it ran (trial R30,
-   run R31).
-#. The antenna stage's route can detour a net that gains a diode: in run R42 its free route took
-   ``holdoff_net215`` from 108 um to 863 um, around the crowded patch, and sign-off found its
-   driver over the capacitance limit and setup missed through it (review row H21). The repair stage
-   therefore runs a second time, with the same script, on a fresh extraction of the antenna stage's
-   database, with the nets that the ECO has routed so far free; what it changes is routed again by
-   the held route. A second antenna stage, with the same script, then covers the nets that the
-   second repair routed, with its diodes numbered on from the first's and every earlier cell
-   locked, and adds the filler, the scan chain report and the ECO's figures. Nothing routes after
-   the second antenna stage, which routes at all only where its check finds a gate pin over the
-   rule.
-#. The flow's own finish then adds metal fill and writes the GDS of the ``holdoff`` variant.
-
-The ECO's sign-off configuration includes the same locked limits, takes the patched netlist as the
-reference for equivalence, and keeps release 1.2's ports, pins, pin order, outline, placement and
-clock tree, with the removed cells, the new flops and any new clock cell named as exceptions.
-
-Status
-~~~~~~
-
-Release 1.3 is not made. Run R31's incremental global route routed nothing. Run R33, with the method
-above, routes the patch with no violation, and passes routing, LVS, antennas, parasitics, the frozen
-layout (892 cells removed, 1,683 added, none moved or resized), equivalence with the patched
-netlist, the RTL check, power, IR drop, the bench and gate-level simulation. It fails on slew (228
-pins at ss, worst 4.684 ns), capacitance (36 pins, worst ``reg_block/bus_address[0]``, 466 fF),
-setup (-10.845 ns at ss on ``reg_block/bus_address[0]`` to ``bus_read_data[3]``), clock-pin slew
-(296.1 ps at tt on 103 pins, the new flops among them) and the goal on nets routed again (5,377
-against 3,000); DRC passes. The size derived above holds for cells (1,683 added against the
-estimate's 1,610 and a few tens), but not for nets: about as many kept nets changed their wires
-(2,747) as the ECO gave the router to route (2,630), which the estimate of 2,400 did not foresee;
-where they lie was not mapped.
-
-The repair before the route works on placement estimates, which read the copied multiplexer's long
-nets and the bus nets that gained loads far lighter than the extracted routes. A probe of the same
-repair on R33's extraction (run record, trial R34; no route) resized 67 cells and inserted 6
-buffers, after which setup read +0.115 ns, with 37 pins still over slew.
-
-Since R33 the cones are cut where they meet the database's own logic, the new flops have four clock
-buffers of their own, and the new cells start at the mean of their neighbours (run record, R35 and
-R36). Trial R35b, with cuts on simulation signatures alone and its patch packed at those starts,
-passed ``frozen``, ``antenna``, ``routing``, ``parasitics`` and ``clocks`` (the clock-pin slew of
-R33 mended) and routed 1,933 nets again, within the goal; it failed ``equiv`` on six registers
-whose cuts were wrong, and setup (-31.06 ns at ss) and slew (326 pins at ss) on nets that the
-router detoured around the packed patch. The closing attempt R36 repeated R35b and was stopped.
-The cuts now need the same structure (the patch grows to 833 copied gates), and the global placer
-spreads the new cells from their starts. Trial R37 then routed clean in 8 passes and passed
-``equiv``, ``frozen``, ``clocks``, ``routing`` and ``parasitics`` in a partial sign-off, and missed
-setup (-4.838 ns at ss), slew (157 pins at ss), the antenna rule on one net and the goal on nets
-routed again (3,015 against 3,000). Trial R38's repair after the route (method, above) took setup
-to -2.236 ns and the slew misses to 79 pins and mended the antenna, but left two nets open at a
-resized cell, one group of new flops over the clock slew limit (247 ps at tt) and 3,108 nets routed
-again (review row H19). The size derived above holds for cells (910 added against about 870 and
-some tens) and, as it foresaw, not for the goal on nets.
-
-Since trial R39 the repair before the route reads the global router's estimate, every repair holds
-the clock network, every stage routes again each net whose pins changed, and the repair after the
-route reads the kit's extraction rules for each corner (method, above; run record, R39 and R40).
-The closing run R40 (``286b82b``) passes every check of its sign-off but ``goals``, which misses
-nets routed again (3,180 against 3,000): setup +0.150 ns at ss, hold +0.039 ns at ff, no pin over
-slew or capacitance, and ``equiv``, ``frozen``, ``routing``, ``drc``, ``lvs``, ``antenna`` and
-``clocks`` pass, with 940 cells added (and 52 antenna diodes), 354 removed, 13 resized and none
-moved. The own checks pass but the clock tree, which misses the listed insertion (4.035 ns) and the
-core skew by 1 ps (0.701 ns against 0.70 ns). ``signoff run --release`` passes 30 checks and fails
-on ``goals``. Release 1.3 is therefore not released. The nets
-routed again are about 930 kept nets that the detailed router moves beside the ECO's own; the
-estimate above foresaw the ECO's own nets but not those, and holding the kept wires in the route is
-the next step (review row H20).
-
-The held route (method, above) is that step. Its closing run R42 (``00c9c4e``, from an empty build
-folder) ends in SIGNOFF FAIL on ``slack`` (setup -3.121 ns at ss to ``segment_ctrl/trig_armed``)
-and ``electrical`` (``holdoff_gate180/Y``, 188.4 fF against 50.36 fF at ss): the antenna stage
-gave ``holdoff_net215`` a diode and its free route took the net from 108 um to 863 um, and nothing
-timed the design after that stage (review row H21).
-
-Since run R43 the repair stage runs again after the antenna stage, and a second antenna stage
-follows it (method, above). The closing run R43 (``3dd610e``, over R42's build folder, with R42's
-stages up to the first repair reused) ends in SIGNOFF OPEN: 29 checks pass, among them ``slack``
-(setup +0.294 ns at ss, hold +0.073 ns at ff), ``electrical`` (no pin over), ``frozen`` (946
-cells added besides 47 antenna diodes, 354 removed, 12 resized, none moved), ``equiv``, ``rtl``,
-``routing``, ``drc``, ``lvs``, ``antenna`` and ``clocks``; ``goals`` is open on nets routed again,
-3,037 against the estimate's 3,000. The own checks pass but the clock tree's listed ``core_clk``
-insertion (3.976 ns, release 1.2's figure); the core skew is met again (0.641 ns). The nets
-routed again are the one target that the method above does not yet meet: by an own count by wire
-length, the routing stage's held route leaves 2,821 nets changed or new or removed, and the later
-stages add 80, most of them the first antenna stage's free route. Release 1.3 is therefore still
-not released.
+The holdoff adds a 16-input zero test of ``holdoff_left`` and one AND-OR term to ``armed_next``,
+about four gates (1.5 ns at ss) in parallel with the flag's present path. ``holdoff_left`` feeds
+itself through a 16-bit decrement, its zero test and a multiplexer, about eight gates (3 ns) in a
+12.8 ns cycle, and the read multiplexer gains one term for each of bits 15:0.
 
 Verification
 ------------
@@ -1024,8 +705,7 @@ Trigger holdoff tests
 ~~~~~~~~~~~~~~~~~~~~~
 
 The holdoff is tested in the ``trigger`` run, after release 1.2's trigger steps. The bench may have
-at most twelve runs and release 1.2 uses all of them, so the holdoff has no run of its own and the
-run list is the same as release 1.2's. The model keeps every write to ``ACQ_HOLDOFF`` with the cycle
+at most twelve runs and release 1.2 uses all of them, so the holdoff has no run of its own. The model keeps every write to ``ACQ_HOLDOFF`` with the cycle
 in which it was taken, and holds off a trigger accepted in cycle v by the last write taken in v-2 or
 earlier. A core reset clears that list. Every acquisition below is replayed through the model, so
 ``trig_armed`` and ``trig_seg_done`` are compared in every cycle, and every record and stored word
@@ -1074,31 +754,15 @@ acquisition, core reset        holdoff, then ``STOP``, a single acquisition     
 The register itself is checked by the ``registers`` run through the model's register map: its reset
 value, a random and an all-ones write (bits 15:0 read back, bits 31:16 read zero) and reads that
 carry write data. The ``reset_core`` run reads it after every core reset. Against release 1.2's RTL
-the patched bench fails in ``trigger`` at its first holdoff of 3 and in ``registers`` at the
-read-back, while the steps at H = 0, 1 and 2 pass.
-
-Results
-.......
-
-The figures below are those of the holdoff's sign-off run, ``signoff run signoff/shelf_acq_holdoff.toml``
-on the patched copy (run R31, whose bench checks were run beside its sign-off run).
-
-========  ===================================================================================
-check     result
-========  ===================================================================================
-bench     12 of 12 runs pass. The ``trigger`` run now simulates about 105,000 core cycles
-          (1.3 ms) against about 14,000 in release 1.2, and takes 2.8 s.
-coverage  lines 880 of 880 (100%), branches 353 of 353 (100%)
-mutants   27 of 30 caught (90%, bar 85%), control logic 20 of 20 (100%, bar 70%)
-========  ===================================================================================
-
-The three survivors are the ones described above under the mutants that no output shows.
+the bench fails in ``trigger`` at its first holdoff of 3 and in ``registers`` at the read-back,
+while the steps at H = 0, 1 and 2 pass.
 
 Weaknesses
 ..........
 
 * No mutant of the sign-off's draw lies in the holdoff logic, so the mutant figure says nothing
-  about it. Two further draws (``--seed 2`` and ``--seed 3``) placed none there either.
+  about it. Two further draws (``--seed 2`` and ``--seed 3``), made before the reopen, gap and
+  port-0 rules were met, placed none there either.
 * Those two draws left survivors in release 1.2's logic, which the release 1.2 bench does not
   kill either and which stay open: ``segment_ctrl.cfg_segments_log2[1]`` stuck at 0 in
   ``cfg_size``, ``segment_ctrl.entry[16].decide`` inverted (in ``entry[16].pre``), bit 7 of
@@ -1110,3 +774,48 @@ Weaknesses
 * A core reset during a holdoff is applied once, at a random point of a holdoff of 65535 cycles.
 * A failure in the holdoff steps fails the ``trigger`` run, which also carries release 1.2's trigger
   checks.
+
+Reopen, gap and port-0 tests
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Three tests hold the reopen, gap and port-0 rules of the interface notes. Each shares a run with an
+earlier test, since the bench has no run to spare: a run's ``+test`` and ``+seed`` take lists, and
+each later test starts from power-on with its own seed.
+
+====================  ===============  ==================================================================
+test                  run              steps and checks
+====================  ===============  ==================================================================
+``reopen_arm``        ``continuous``   A single ``ARM`` 95 cycles into the search of a 1024-word segment,
+                                       and a continuous two-segment ``ARM`` that opens segment 1 under
+                                       its scan: ``OVERWRITTEN`` 1 for the reopened segment, an exact
+                                       clean result for segment 0. A segment readout with random
+                                       ``ro_ready`` and an ``ARM`` 60 cycles after its first beat, single
+                                       and continuous: ``RO_STATUS.OVERWRITTEN`` set, all 1024 beats,
+                                       old words before the reopen. An 8-beat readout whose reads all
+                                       precede the ``ARM``: not flagged
+``gap_record``        ``align_skew0``  Holes made by ``ALIGN_CMD.REALIGN`` before, at and after the
+                                       record's first and last words (``ACQ_POST`` 1, 30 and 50), and
+                                       the case of 100 pre and 100 post words with every hole before
+                                       the first address: gap set exactly when a hole lies among the
+                                       record's words, found by reading the memory back
+``readout_steady``    ``readout``      A 600-beat memory readout with ``ro_ready`` high, an ``ARM``
+                                       about 20 beats in, and again with a realignment so that writes
+                                       resume during the transfer, at both start-address parities and
+                                       both command-cycle parities: a beat in every cycle after the
+                                       first, each the word of its address
+====================  ===============  ==================================================================
+
+Against the RTL before these rules were met, each of the three fails (``OVERWRITTEN`` 0 under all
+four reopens, gap 1 with no hole among the record's words, a beat two cycles after the one before),
+while the test that comes first in its run passes. Each also passed six further seeds on the
+present RTL and failed all six on the earlier one.
+
+* The bench may not reach inside the design, so the rule that a port-0 read never meets a write of
+  its group in one cycle is checked only through the ports (a beat every cycle). A checker bound to
+  ``write_interleaver`` outside the project never fired in the twelve runs and fired once the
+  schedule was removed.
+* Two hand mutants survive every run: ``need`` not reloaded at a close, and the ``ACQ_POST = 1``
+  close keeping the old ``need``. Neither shows at the ports, since ``need`` never exceeds the
+  record's length and a segment holds at least pre + post words before it closes.
+* The readout cases drive ``ro_ready`` at random, not one cycle in three, and the search checks
+  bound the scan window loosely (from ``START`` to ``DONE``).

@@ -199,6 +199,9 @@ package shelf_acq_model;
   // The model steps one core cycle at a time from the first word of an acquisition (cycle s),
   // with the trigger inputs that the bench drove, and gives trig_armed, trig_seg_done, the word
   // address of every cycle and the segment records. Word contents come later from the anchor.
+  // The gap flag follows the cycles that the bench marked as holes, and only those among the
+  // record's pre + post words count. Every opening of a segment, the first after ARM included,
+  // is a reopen for a search or segment readout that reads it.
 
   typedef struct {
     longint cycle;
@@ -245,6 +248,7 @@ package shelf_acq_model;
     longint open_cycles[32][$];
     longint close_cycles[32][$];
     int closed_total;
+    bit hole_cycles[longint];     // cycles without a valid deskew word
 
     function new();
       reset();
@@ -262,6 +266,7 @@ package shelf_acq_model;
       writes.delete();
       done_pulses.delete();
       holdoff_writes.delete();
+      hole_cycles.delete();
       acquiring = 0;
       finished = 0;
       closed_total = 0;
@@ -312,6 +317,24 @@ package shelf_acq_model;
 
     function void stop(longint cycle);
       stop_cycle = cycle;
+    endfunction
+
+    function void mark_hole(longint cycle);
+      hole_cycles[cycle] = 1;
+    endfunction
+
+    function bit record_gap(record_t r);
+      for (int p = 0; p < r.pre + r.post; p++)
+        if (hole_cycles.exists(word_cycle(r, p)))
+          return 1;
+      return 0;
+    endfunction
+
+    function bit opened_within(int index, longint first, longint last);
+      foreach (open_cycles[index][j])
+        if (open_cycles[index][j] >= first && open_cycles[index][j] <= last)
+          return 1;
+      return 0;
     endfunction
 
     function void write_holdoff(longint taken, bit [31:0] value);
@@ -383,6 +406,7 @@ package shelf_acq_model;
 
       if (triggered && cycle == last_cycle) begin
         records[segment].valid = 1;
+        records[segment].gap = record_gap(records[segment]);
         note(segment, cycle + 1);
         close_cycles[segment].push_back(cycle);
         closed_total++;
@@ -424,6 +448,7 @@ package shelf_acq_model;
       end
       m.closed_total = closed_total;
       m.holdoff_writes = holdoff_writes;
+      m.hole_cycles = hole_cycles;
       return m;
     endfunction
 

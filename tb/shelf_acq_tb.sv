@@ -353,6 +353,7 @@ module shelf_acq_tb;
   // BENCH STATE
 
   bit reg_lock;
+  bit holes_known;
 
   // IDLE REGISTER PORT
   // While no request is held, reg_write, reg_addr and reg_wdata carry junk.
@@ -528,6 +529,11 @@ module shelf_acq_tb;
 
     task arm(int log2, bit continuous, int pre, int post, output session_t session);
       configure(log2, continuous, pre, post);
+      arm_configured(log2, continuous, pre, post, session);
+    endtask
+
+    // ARM alone, with ACQ_CFG, ACQ_PRE and ACQ_POST already written.
+    task arm_configured(int log2, bit continuous, int pre, int post, output session_t session);
       session.nseg_log2 = log2;
       session.continuous = continuous;
       session.pre = pre;
@@ -736,7 +742,8 @@ module shelf_acq_tb;
 
     // Checks an acquisition against the model. With exact set, every word was valid on the deskew
     // output, so the records, the stored words and the gap flags are predicted exactly once one
-    // trigger word anchors the word index. Otherwise the caller judges the words.
+    // trigger word anchors the word index. Otherwise the caller judges the words, and the gap flags
+    // too unless holes_known says that every hole is marked in the model.
     task check_acquisition(ref session_t session, input bit exact, input string what,
                            output acquisition_model m);
       acquisition_model trial;
@@ -791,7 +798,7 @@ module shelf_acq_tb;
             replay(session, session.arm_taken + start_offset, parity_try, stop_offset, trial, mismatches, first);
             for (int i = 0; i < trial.segments; i++) begin
               r = trial.record_at(i, seen_when[i]);
-              if (!exact)
+              if (!exact && !holes_known)
                 r.gap = seen_w0[i][24];
               if (seen_w0[i] !== record_w0(r) || (r.valid && (seen_w1[i] !== record_w1(r) || seen_w2[i] !== record_w2(r)))) begin
                 mismatches++;
@@ -1614,17 +1621,20 @@ module shelf_acq_tb;
       int size;
       int address;
       longint t, n, previous, offset;
-      bit in_run, hole_seen, holes;
+      bit in_run, hole_seen, holes, old_known;
       r = m.records[index];
       size = m.size;
       previous = -1;
       in_run = 0;
       hole_seen = 0;
       holes = 0;
+      old_known = 1;
       for (int p = 0; p < beats.size(); p++) begin
         address = record_address(r, size, p);
         t = m.word_cycle(r, p);
         words_checked++;
+        if (old_words[address] == NO_WORD)
+          old_known = 0;
         if (old_words[address] != NO_WORD && beats[p] === core_word(old_words[address])) begin
           if (t >= lane_release_cycle + lane_align_limit)
             fail($sformatf("%s: segment %0d word %0d (cycle %0d) is a hole %0d cycles after the lane reset ended",
@@ -1660,6 +1670,9 @@ module shelf_acq_tb;
       end
       if (holes && !gap)
         fail($sformatf("%s: segment %0d holds unwritten words but its gap flag is clear", what, index));
+      // A hole shows only where the old word is known.
+      if (!holes && gap && old_known && beats.size() == r.pre + r.post)
+        fail($sformatf("%s: segment %0d sets its gap flag, but every word of its record was written", what, index));
 
       // A realignment may move the words a cycle against the core, so the last run is the anchor
       // for the words before the next reset.
@@ -2115,13 +2128,6 @@ module shelf_acq_tb;
       judge_cut_record(m, 0, beats, old_words, reset_cycle, aligned_cycle, w0[24], what);
     endtask
 
-    function bit reopened_within(acquisition_model m, int index, longint first, longint last);
-      foreach (m.open_cycles[index][j])
-        if (m.open_cycles[index][j] >= first && m.open_cycles[index][j] <= last)
-          return 1;
-      return 0;
-    endfunction
-
     task judge_search(acquisition_model m, search_seen_t seen, string what);
       bit [127:0] words[$];
       result_t r;
@@ -2131,12 +2137,12 @@ module shelf_acq_tb;
       if (!seen.result[31]) begin
         if (seen.result[30:0] != 0)
           fail($sformatf("%s: segment %0d not scanned but result %h", what, i, seen.result));
-        if (m.record_at(i, seen.begin_cycle).valid && !reopened_within(m, i, seen.begin_cycle, seen.end_cycle))
+        if (m.record_at(i, seen.begin_cycle).valid && !m.opened_within(i, seen.begin_cycle, seen.end_cycle))
           fail($sformatf("%s: segment %0d stayed closed during the search but shows SCANNED 0", what, i));
         return;
       end
       if (seen.result[30]) begin
-        if (!reopened_within(m, i, seen.begin_cycle, seen.end_cycle))
+        if (!m.opened_within(i, seen.begin_cycle, seen.end_cycle))
           fail($sformatf("%s: segment %0d flagged OVERWRITTEN with no reopen during the search", what, i));
         return;
       end
@@ -2169,7 +2175,7 @@ module shelf_acq_tb;
         return;
       end
       if (seen.overwritten) begin
-        if (!reopened_within(m, i, seen.begin_cycle, seen.end_cycle))
+        if (!m.opened_within(i, seen.begin_cycle, seen.end_cycle))
           fail($sformatf("%s: readout of segment %0d flagged OVERWRITTEN with no reopen", what, i));
         return;
       end
@@ -2290,7 +2296,7 @@ module shelf_acq_tb;
               if (w0 == record_w0(held) && w1 == record_w1(held) && w2 == record_w2(held))
                 matched = 1;
             end
-            reopened = reopened_within(m, target, readouts[k].begin_cycle + 3, readouts[k].end_cycle);
+            reopened = m.opened_within(target, readouts[k].begin_cycle + 3, readouts[k].end_cycle);
             if (!matched)
               fail($sformatf("continuous: record %0d read across a reopen gives {%s}, not the record of cycle %0d {%s}%s",
                              target, words_text(w0, w1, w2), readouts[k].begin_cycle,
@@ -3208,9 +3214,508 @@ module shelf_acq_tb;
       search_and_check(m, 12, 12, "last window of segment 12");
     endtask
 
+    // COMMON STEPS FOR PORT RULES
+
+    task wait_parity(int parity);
+      while (cycle % 2 != parity)
+        @(tick);
+    endtask
+
+    // Reads the whole memory and takes every word as the model's content.
+    task refresh_memory(string what);
+      bit [127:0] beats[$];
+      bit overwritten, refused;
+      longint taken, end_cycle, n;
+      readout(0, 0, 1024, 1024, beats, overwritten, refused, taken, end_cycle);
+      foreach (beats[a]) begin
+        n = core_decode(beats[a]);
+        if (n == NO_WORD)
+          fail($sformatf("%s: address %0d holds no word of the lanes", what, a));
+        memory.words[a] = n;
+      end
+    endtask
+
+    // NEW ARM UNDER A SEARCH OR A SEGMENT READOUT
+
+    task expect_overwritten(bit [31:0] result, int index, longint begin_cycle, longint opened,
+                            longint end_cycle, string what);
+      results_checked++;
+      if (opened <= begin_cycle || opened >= end_cycle)
+        fail($sformatf("%s: segment %0d opened in cycle %0d, outside the search from %0d to %0d", what, index,
+                       opened, begin_cycle, end_cycle));
+      if (result[31] !== 1'b1 || result[30] !== 1'b1)
+        fail($sformatf("%s: RESULT %0d reads %h (SCANNED %0d OVERWRITTEN %0d), expected SCANNED 1 OVERWRITTEN 1 for a segment opened in cycle %0d under its scan (START taken in %0d, DONE read in %0d)",
+                       what, index, result, result[31], result[30], opened, begin_cycle, end_cycle));
+    endtask
+
+    // Waits for trig_armed and triggers once. Returns the trigger cycle.
+    task trigger_when_armed(output longint when);
+      while (trig_armed !== 1'b1)
+        @(tick);
+      when = cycle;
+      pulse_trigger(when);
+    endtask
+
+    task test_reopen_arm();
+      session_t session;
+      session_t fresh;
+      acquisition_model m;
+      bit [31:0] results[32];
+      result_t expected[32];
+      bit [127:0] pass[$];
+      bit [127:0] beats[$];
+      longint words[$];
+      bit overwritten, refused;
+      longint taken, done_cycle, end_cycle, trigger_cycle, opened;
+      string where;
+
+      power_on();
+      ready_mode = 0;
+      write_pattern(wide_pattern());
+
+      // search of one segment, new single acquisition
+      trigger_mode = 1;
+      arm(0, 0, 0, 1024, session);
+      wait_acquisition(session, 3000);
+      check_acquisition(session, 1, "reopen setup with one segment", m);
+      configure(0, 0, 0, 1);
+      start_search(0, 0, taken);
+      wait_cycles(80);
+      arm_configured(0, 0, 0, 1, fresh);
+      wait_search(0, 3000, done_cycle);
+      read_results(0, 0, results);
+      expect_overwritten(results[0], 0, taken, fresh.arm_taken + 3, done_cycle, "single ARM under a search");
+      wait_acquisition(fresh, 100);
+      check_acquisition(fresh, 1, "one-word acquisition after a search", m);
+
+      // search of two segments, new continuous acquisition: segment 1 opens under its own scan
+      arm(1, 0, 0, 512, session);
+      wait_acquisition(session, 3000);
+      check_acquisition(session, 1, "reopen setup with two segments", m);
+      expected_pass(m, 512, 0, 1, pattern_now, expected, pass);
+      trigger_mode = 0;
+      configure(1, 1, 0, 1);
+      start_search(0, 1, taken);
+      wait_cycles(600);
+      arm_configured(1, 1, 0, 1, fresh);
+      trigger_when_armed(trigger_cycle);
+      wait_search(0, 3000, done_cycle);
+      read_results(0, 1, results);
+      compare_results(results, expected, 0, 0, "continuous ARM after the scan of segment 0");
+      expect_overwritten(results[1], 1, taken + 520, trigger_cycle + 1, done_cycle, "continuous ARM under a search");
+      stop_acquisition(fresh);
+      check_acquisition(fresh, 1, "continuous acquisition after a search", m);
+
+      // segment readout, new single acquisition
+      trigger_mode = 1;
+      arm(0, 0, 0, 1024, session);
+      wait_acquisition(session, 3000);
+      check_acquisition(session, 1, "reopen setup for a readout", m);
+      record_words(m.records[0], 1024, words);
+      configure(0, 0, 0, 1);
+      ready_mode = 1;
+      ro_beats.delete();
+      fork
+        readout(1, 0, 0, 1024, beats, overwritten, refused, taken, end_cycle);
+        begin
+          while (ro_beats.size() == 0)
+            @(tick);
+          wait_cycles(60);
+          arm_configured(0, 0, 0, 1, fresh);
+        end
+      join
+      ready_mode = 0;
+      if (!overwritten)
+        fail($sformatf("single ARM under a segment readout: first word in cycle %0d, readout from %0d to %0d, RO_STATUS.OVERWRITTEN clear",
+                       fresh.arm_taken + 3, taken, end_cycle));
+      if (beats.size() != 1024)
+        fail($sformatf("single ARM under a segment readout: %0d beats of 1024", beats.size()));
+      for (int i = 0; i < 16 && i < beats.size(); i++)
+        if (beats[i] !== core_word(words[i]))
+          fail($sformatf("single ARM under a segment readout: beat %0d holds word %0d, expected %0d", i,
+                         core_decode(beats[i]), words[i]));
+      wait_acquisition(fresh, 100);
+      check_acquisition(fresh, 1, "one-word acquisition after a readout", m);
+
+      // segment readout, new continuous acquisition: segment 1 opens under its readout
+      arm(1, 0, 0, 512, session);
+      wait_acquisition(session, 3000);
+      check_acquisition(session, 1, "reopen setup for a readout of segment 1", m);
+      configure(1, 1, 0, 1);
+      trigger_mode = 0;
+      ready_mode = 1;
+      ro_beats.delete();
+      opened = -1;
+      fork
+        readout(1, 1, 0, 512, beats, overwritten, refused, taken, end_cycle);
+        begin
+          while (ro_beats.size() == 0)
+            @(tick);
+          wait_cycles(60);
+          arm_configured(1, 1, 0, 1, fresh);
+          trigger_when_armed(trigger_cycle);
+          opened = trigger_cycle + 1;
+        end
+      join
+      ready_mode = 0;
+      if (!overwritten || beats.size() != 512)
+        fail($sformatf("continuous ARM under a readout of segment 1: segment opened in cycle %0d, readout from %0d to %0d, %0d beats, RO_STATUS.OVERWRITTEN %0d",
+                       opened, taken, end_cycle, beats.size(), overwritten));
+      stop_acquisition(fresh);
+      check_acquisition(fresh, 1, "continuous acquisition after a readout", m);
+
+      // segment readout whose last read left before the ARM
+      trigger_mode = 1;
+      arm(0, 0, 0, 8, session);
+      wait_acquisition(session, 3000);
+      check_acquisition(session, 1, "reopen setup for a short readout", m);
+      record_words(m.records[0], 1024, words);
+      configure(0, 0, 0, 1);
+      ready_mode = 3;
+      fork
+        readout(1, 0, 0, 8, beats, overwritten, refused, taken, end_cycle);
+        begin
+          while (ro_open == 0)
+            @(tick);
+          wait_cycles(40);
+          arm_configured(0, 0, 0, 1, fresh);
+          wait_cycles(10);
+          ready_mode = 0;
+        end
+      join
+      if (overwritten)
+        fail($sformatf("ARM after the last read of a segment readout (first word in cycle %0d, START taken in %0d): RO_STATUS.OVERWRITTEN set",
+                       fresh.arm_taken + 3, taken));
+      if (!beats_match(beats, words, where))
+        fail($sformatf("ARM after the last read of a segment readout: %s", where));
+      wait_acquisition(fresh, 100);
+      check_acquisition(fresh, 1, "one-word acquisition after a short readout", m);
+      expect_no_overflow("reopen by ARM");
+    endtask
+
+    // GAP FLAG AND THE RECORD'S WORDS
+    // Holes come from REALIGN in the middle of one single-mode acquisition of at most 1024 words,
+    // so every address is written once and a hole keeps the word that the model held before.
+
+    longint hole_delay;              // REALIGN taken to its first hole
+
+    function int cycle_address(session_t session, longint when);
+      longint first;
+      first = session.arm_taken + 3;
+      return int'((longint'(acq.parity_of(first)) + when - first) % 1024);
+    endfunction
+
+    // Reads the words of cycles first to last and tells the holes among them.
+    task hole_map(session_t session, longint first, longint last, string what, output bit holes[$],
+                  output longint found[$]);
+      bit [127:0] beats[$];
+      bit overwritten, refused;
+      longint taken, end_cycle, n, previous;
+      int start, address;
+      holes.delete();
+      found.delete();
+      start = cycle_address(session, first);
+      readout(0, start, int'(last - first + 1), int'(last - first + 1), beats, overwritten, refused, taken, end_cycle);
+      previous = -1;
+      foreach (beats[i]) begin
+        address = (start + i) % 1024;
+        if (beats[i] === core_word(memory.words[address])) begin
+          holes.push_back(1);
+          found.push_back(memory.words[address]);
+          continue;
+        end
+        n = core_decode(beats[i]);
+        if (n == NO_WORD || n <= previous)
+          fail($sformatf("%s: word of cycle %0d at address %0d is word %0d after word %0d", what, first + i,
+                         address, n, previous));
+        previous = n;
+        holes.push_back(0);
+        found.push_back(n);
+      end
+    endtask
+
+    // Judges the record against the holes of the whole acquisition, and takes its words into the
+    // memory model.
+    task judge_gap(ref session_t session, input longint last_word, input int expected_gap, input bit made_holes,
+                   input string what, output longint first_hole, output longint last_hole);
+      acquisition_model m;
+      bit holes[$];
+      longint found[$];
+      bit [31:0] w0, w1, w2;
+      longint when, first_cycle, word_cycle;
+      int in_record, ahead;
+      first_cycle = session.arm_taken + 3;
+      if (last_word - first_cycle + 1 > 1024)
+        fail($sformatf("%s: acquisition of %0d words wraps", what, last_word - first_cycle + 1));
+      hole_map(session, first_cycle, last_word, what, holes, found);
+      foreach (found[i])
+        memory.words[cycle_address(session, first_cycle + i)] = found[i];
+
+      read_record(0, w0, w1, w2, when);
+      in_record = 0;
+      ahead = 0;
+      first_hole = -1;
+      last_hole = -1;
+      foreach (holes[i]) begin
+        word_cycle = first_cycle + i;
+        if (!holes[i])
+          continue;
+        acq.mark_hole(word_cycle);
+        if (first_hole < 0)
+          first_hole = word_cycle;
+        last_hole = word_cycle;
+        if (word_cycle >= first_cycle + w1 - w2[9:0])
+          in_record++;
+        else
+          ahead++;
+      end
+      if (w0[25] !== 1'b1)
+        fail($sformatf("%s: record not valid", what));
+      if (w0[24] !== (in_record > 0))
+        fail($sformatf("%s: REC_W0 %h has gap %0d, with %0d holes among the record's %0d words from cycle %0d and %0d before them (holes from cycle %0d to %0d)",
+                       what, w0, w0[24], in_record, w2[9:0] + w2[20:10], first_cycle + w1 - w2[9:0], ahead,
+                       first_hole, last_hole));
+      if (expected_gap >= 0 && (in_record > 0) != expected_gap)
+        fail($sformatf("%s: the record's words hold %0d holes, the test meant %0d (holes from cycle %0d to %0d, record from cycle %0d)",
+                       what, in_record, expected_gap, first_hole, last_hole, first_cycle + w1 - w2[9:0]));
+      if (made_holes && first_hole < 0)
+        fail($sformatf("%s: REALIGN left no hole", what));
+      if (!made_holes && first_hole >= 0)
+        fail($sformatf("%s: hole in cycle %0d, before the REALIGN", what, first_hole));
+      holes_known = 1;
+      check_acquisition(session, 0, what, m);
+      holes_known = 0;
+    endtask
+
+    // The record's first word falls on the last hole (shift 0) or the word after it (shift 1).
+    task first_word_pass(int pre, int post, int shift, string what);
+      session_t session;
+      bit holes[$];
+      longint found[$];
+      longint realign_taken, seen, trigger_cycle, first_hole, resumed, last_hole;
+      wait_aligned(cycle, what, seen);
+      configure(0, 0, pre, post);
+      arm_configured(0, 0, pre, post, session);
+      wait_cycles(20);
+      write_register_at(ALIGN_CMD, 32'h1, realign_taken);
+      wait_aligned(realign_taken, what, seen);
+      hole_map(session, realign_taken, seen, what, holes, found);
+      first_hole = -1;
+      resumed = -1;
+      foreach (holes[i]) begin
+        if (holes[i] && first_hole < 0)
+          first_hole = realign_taken + i;
+        if (holes[i])
+          resumed = realign_taken + i + 1;
+      end
+      if (first_hole < 0) begin
+        fail($sformatf("%s: no hole between REALIGN in cycle %0d and ALIGNED in %0d", what, realign_taken, seen));
+        stop_acquisition(session);
+        return;
+      end
+      if (hole_delay >= 0 && first_hole - realign_taken != hole_delay)
+        $display("%s: first hole %0d cycles after REALIGN, %0d before", what, first_hole - realign_taken, hole_delay);
+      hole_delay = first_hole - realign_taken;
+      trigger_cycle = resumed - 1 + shift + pre;
+      pulse_trigger(trigger_cycle);
+      wait_acquisition(session, 3000);
+      judge_gap(session, trigger_cycle + post - 1, shift == 0, 1, what, first_hole, last_hole);
+      if (last_hole != trigger_cycle - pre - shift)
+        fail($sformatf("%s: last hole in cycle %0d, the record's first word in %0d", what, last_hole,
+                       trigger_cycle - pre));
+    endtask
+
+    // The record's last word falls on the first hole of a REALIGN (shift 0) or on the word before
+    // it (shift -1). The REALIGN is taken in a planned cycle, since the trigger may come first.
+    task last_word_pass(int pre, int post, int shift, string what);
+      session_t session;
+      longint realign_cycle, realign_taken, trigger_cycle, seen, first_hole, last_hole;
+      wait_aligned(cycle, what, seen);
+      configure(0, 0, pre, post);
+      arm_configured(0, 0, pre, post, session);
+      realign_cycle = session.arm_taken + 3 + pre + post + 20;
+      trigger_cycle = realign_cycle + hole_delay + shift - (post - 1);
+      fork
+        begin
+          while (cycle < realign_cycle)
+            @(tick);
+          write_register_at(ALIGN_CMD, 32'h1, realign_taken);
+          if (realign_taken != realign_cycle)
+            fail($sformatf("%s: REALIGN taken in cycle %0d, planned for %0d", what, realign_taken, realign_cycle));
+        end
+        pulse_trigger(trigger_cycle);
+      join
+      wait_acquisition(session, 3000);
+      judge_gap(session, trigger_cycle + post - 1, shift == 0, shift == 0, what, first_hole, last_hole);
+      if (shift == 0 && first_hole != trigger_cycle + post - 1)
+        fail($sformatf("%s: first hole in cycle %0d, the record's last word in %0d", what, first_hole,
+                       trigger_cycle + post - 1));
+    endtask
+
+    task test_gap_record();
+      session_t session;
+      acquisition_model m;
+      longint realign_taken, seen, trigger_cycle, first_hole, last_hole;
+      string what;
+      hole_delay = -1;
+      power_on();
+      steady_lanes("gap record setup");
+      trigger_mode = 0;
+
+      // holes before the record's words
+      configure(0, 0, 100, 100);
+      arm_configured(0, 0, 100, 100, session);
+      wait_cycles(20);
+      write_register_at(ALIGN_CMD, 32'h1, realign_taken);
+      wait_aligned(realign_taken, "holes before the record", seen);
+      trigger_cycle = seen + 100 + 20;
+      pulse_trigger(trigger_cycle);
+      wait_acquisition(session, 3000);
+      judge_gap(session, trigger_cycle + 99, 0, 1, "holes before the record", first_hole, last_hole);
+
+      // first word of the record on either side of the last hole
+      for (int shift = 0; shift < 2; shift++) begin
+        what = shift == 0 ? "record from the last hole" : "record from the word after the last hole";
+        first_word_pass(600, 50, shift, {what, ", post 50"});
+        first_word_pass(600, 1, shift, {what, ", post 1"});
+      end
+
+      // last word of the record on either side of the first hole
+      for (int shift = 0; shift > -2; shift--) begin
+        what = shift == 0 ? "record up to the first hole" : "record up to the word before the first hole";
+        last_word_pass(20, 1, shift, {what, ", post 1"});
+        last_word_pass(20, 30, shift, {what, ", post 30"});
+      end
+
+      // ARM just after a realignment: the holes before ARM are no word of the record
+      write_register_at(ALIGN_CMD, 32'h1, realign_taken);
+      configure(0, 0, 0, 4);
+      wait_aligned(realign_taken, "ARM after holes", seen);
+      arm_configured(0, 0, 0, 4, session);
+      trigger_mode = 1;
+      wait_acquisition(session, 3000);
+      trigger_mode = 0;
+      holes_known = 1;
+      check_acquisition(session, 0, "ARM just after a realignment", m);
+      holes_known = 0;
+      expect_no_overflow("gap record");
+    endtask
+
+    // READOUT WITH RO_READY HIGH WHILE WRITES START
+
+    // Every beat of a memory readout holds the word of its address before or after the acquisition.
+    task judge_stream(bit [127:0] beats[$], int start, longint earlier[MEMORY_WORDS], string what);
+      int address;
+      foreach (beats[i]) begin
+        address = (start + i) % 1024;
+        words_checked++;
+        if (beats[i] !== core_word(earlier[address]) && beats[i] !== core_word(memory.words[address]))
+          fail($sformatf("%s: beat %0d at address %0d holds word %0d, expected %0d or %0d", what, i, address,
+                         core_decode(beats[i]), earlier[address], memory.words[address]));
+      end
+    endtask
+
+    // The readout task keeps the cycle of every beat in ro_beats.
+    task judge_cadence(string writes, string what);
+      for (int i = 1; i < ro_beats.size(); i++)
+        if (ro_beats[i].cycle != ro_beats[i - 1].cycle + 1) begin
+          fail($sformatf("%s: beat %0d came in cycle %0d, %0d cycles after beat %0d (%s)", what, i,
+                         ro_beats[i].cycle, ro_beats[i].cycle - ro_beats[i - 1].cycle, i - 1, writes));
+          return;
+        end
+    endtask
+
+    task test_readout_steady();
+      session_t session;
+      acquisition_model m;
+      longint earlier[MEMORY_WORDS];
+      bit [127:0] beats[$];
+      bit overwritten, refused;
+      longint taken, end_cycle, realign_taken, seen, marker;
+      int start;
+      string what;
+
+      power_on();
+      trigger_mode = 1;
+      ready_mode = 0;
+      arm(0, 0, 300, 724, session);
+      wait_acquisition(session, 3000);
+      check_acquisition(session, 1, "steady readout setup", m);
+
+      // ARM under the stream, at both read parities against the writes
+      for (int k = 0; k < 4; k++) begin
+        start = 2 * random_range(0, 511) + k % 2;
+        what = $sformatf("ARM under a readout from %0d, command at cycle parity %0d", start, k / 2);
+        earlier = memory.words;
+        trigger_mode = 1;
+        configure(0, 0, 0, 1024);
+        wait_parity(k / 2);
+        ro_beats.delete();
+        fork
+          readout(0, start, 600, 600, beats, overwritten, refused, taken, end_cycle);
+          begin
+            while (ro_beats.size() < 20)
+              @(tick);
+            arm_configured(0, 0, 0, 1024, session);
+          end
+        join
+        if (session.arm_taken + 3 + 40 > end_cycle)
+          fail($sformatf("%s: first word in cycle %0d, last beat in %0d", what, session.arm_taken + 3, end_cycle));
+        judge_cadence($sformatf("first word stored in cycle %0d", session.arm_taken + 3), what);
+        wait_acquisition(session, 3000);
+        refresh_memory(what);
+        judge_stream(beats, start, earlier, what);
+      end
+
+      // writes resume after a realignment under the stream
+      for (int k = 0; k < 4; k++) begin
+        start = 2 * random_range(0, 511) + k % 2;
+        what = $sformatf("realignment under a readout from %0d, command at cycle parity %0d", start, k / 2);
+        earlier = memory.words;
+        trigger_mode = 0;
+        configure(0, 0, 0, 1024);
+        marker = next_marker_cycle(30);
+        while (cycle < marker - 6)
+          @(tick);
+        arm_configured(0, 0, 0, 1024, session);
+        write_register_at(ALIGN_CMD, 32'h1, realign_taken);
+        wait_parity(k / 2);
+        ro_beats.delete();
+        fork
+          readout(0, start, 600, 600, beats, overwritten, refused, taken, end_cycle);
+          wait_aligned(realign_taken, what, seen);
+        join
+        if (taken + 40 > seen || seen + 40 > end_cycle)
+          fail($sformatf("%s: stream from cycle %0d to %0d, ALIGNED again in %0d", what, taken, end_cycle, seen));
+        judge_cadence($sformatf("REALIGN taken in cycle %0d, ALIGNED read high in %0d", realign_taken, seen), what);
+        stop_acquisition(session);
+        refresh_memory(what);
+        judge_stream(beats, start, earlier, what);
+      end
+      expect_no_overflow("steady readout");
+    endtask
+
+    // Returns the bench's own drivers to their starting modes between two tests of one run.
+    task next_test();
+      trigger_mode = 0;
+      ready_mode = 0;
+      trig_in_drive = 0;
+      ->inputs_change;
+      ro_open = 0;
+      holes_known = 0;
+      lane_wander = 0.8;
+      lane_walk_step = 0.01;
+      lane_slew = 0.08;
+      lane_drift = 1;
+      for (int k = 0; k < 4; k++) begin
+        drop_marker[k] = -1;
+        lane_stopped[k] = 0;
+      end
+    endtask
+
     // SELECTION
-    task run_test();
-      case (test_name)
+    task run_test(string name);
+      case (name)
         "workload": test_workload();
         "align_skew0": test_align_skew0();
         "align_skew8": test_align_skew8();
@@ -3223,7 +3728,10 @@ module shelf_acq_tb;
         "seg32": test_seg32();
         "trigger": test_trigger();
         "search": test_search();
-        default: fail($sformatf("unknown test %s", test_name));
+        "reopen_arm": test_reopen_arm();
+        "gap_record": test_gap_record();
+        "readout_steady": test_readout_steady();
+        default: fail($sformatf("unknown test %s", name));
       endcase
     endtask
 
@@ -3232,8 +3740,23 @@ module shelf_acq_tb;
   // START
 
   bench_c bench;
+  string test_list;
+  string seed_list;
+
+  function automatic void split_list(string text, output string items[$]);
+    int from;
+    items.delete();
+    from = 0;
+    for (int i = 0; i <= text.len(); i++)
+      if (i == text.len() || text[i] == ",") begin
+        items.push_back(text.substr(from, i - 1));
+        from = i + 1;
+      end
+  endfunction
 
   initial begin
+    string names[$];
+    string seeds[$];
     errors = 0;
     words_checked = 0;
     records_checked = 0;
@@ -3286,11 +3809,15 @@ module shelf_acq_tb;
       lane_data[k] = 0;
       lane_frame[k] = 0;
     end
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "workload";
+    if (!$value$plusargs("test=%s", test_list))
+      test_list = "workload";
+    test_name = test_list;
     debug_port = $value$plusargs("debug=%d", debug_until);
-    if (!$value$plusargs("seed=%d", seed))
-      seed = 1;
+    if (!$value$plusargs("seed=%s", seed_list))
+      seed_list = "1";
+    split_list(test_list, names);
+    split_list(seed_list, seeds);
+    seed = seeds[0].atoi();
     if (!$value$plusargs("lane_align_limit=%d", lane_align_limit))
       lane_align_limit = LANE_ALIGN_LIMIT;
     random_seed(seed);
@@ -3300,9 +3827,17 @@ module shelf_acq_tb;
     end
     acq = new();
     memory = new();
-    $display("shelf_acq_tb: test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
+    $display("shelf_acq_tb: test %s seed %s period %0.3f ns", test_list, seed_list, period_ns);
     bench = new();
-    bench.run_test();
+    // Each further test of the list starts from power-on with its own seed.
+    foreach (names[i]) begin
+      if (i > 0) begin
+        seed = i < seeds.size() ? seeds[i].atoi() : seed + 1;
+        random_seed(seed);
+        bench.next_test();
+      end
+      bench.run_test(names[i]);
+    end
     finish_run();
   end
 
