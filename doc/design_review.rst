@@ -521,16 +521,17 @@ fix or the reason for none, and the test or run that settles it.
        the ECO gives it to route (R39: 931 kept nets moved beside 1,654 routed), and the goal on
        nets routed again (3,000) is missed (R39: 3,159).
      - medium
-     - Open. The repair and antenna stages now route only when they change something and keep
+     - Not fixed in the ECO, which left the build: release 1.3 lays the holdoff out afresh with
+       the rest of the design, so no goal on nets routed again applies. The ECO's stages, as they
+       stood at commit ``e8843b8``: the repair and antenna stages route only when they change something and keep
        their known access-pin nets for a round that routes (R39: 33 nets more after the routing
        stage, R38: 142). A route with every kept net held as special wires did not converge
        (1,176 violations after 9 passes), and shorter ones stopped on DRT-0300 when the router
-       wrote its result back. The held route (specification, trigger holdoff ECO, method; run
-       record, R41) now holds them from the DEF in scratch sessions, releases only the held nets
+       wrote its result back. The held route (run record, R41) holds them from the DEF in scratch sessions, releases only the held nets
        that the router's violations name, and finishes on the live database where the rounds
        stall. Own count of nets routed again in R41 (new nets and kept nets whose wires differ
        from release 1.2's): 2,622 after the routing stage, 2,719 after the antenna stage.
-     - Open: ``goals`` in the closing run R43's sign-off, 3,037 nets against 3,000 (R40: 3,180).
+     - ``goals`` missed in the ECO's closing run R43, 3,037 nets against 3,000 (R40: 3,180).
        The own clock-tree check's core skew, which R40 missed by 1 ps after the router moved 63
        kept clock nets' wires, is met in R43 (0.641 ns). Own count by wire length in R43: 2,821
        after the routing stage, 2,901 at the end, 60 of the difference from the first antenna
@@ -545,7 +546,7 @@ fix or the reason for none, and the test or run that settles it.
      - high
      - Resolved. The repair stage runs a second time, with the same script, on a fresh
        extraction of the antenna stage's database, and a second antenna stage follows it
-       (specification, trigger holdoff ECO, method). In run R43 the second repair read the same
+       (run record, R43). In run R43 the second repair read the same
        misses as R42's sign-off (setup -3.115 ns at ss, ``holdoff_gate180/Y`` at 0.188 pF),
        resized 3 cells and added 1 buffer, and the second antenna stage found no pin over the
        rule.

@@ -136,4 +136,11 @@ R20  closing run, release      +0.225    0       +0.066     0         0     734,
   the new diodes and changed 73 nets that had kept release 1.2's wires (own count by wire length),
   more than R43's whole free first antenna stage (some 60). ``r43.rst``.
 
+* R45: the closing run of release 1.3 laid out afresh (the trigger holdoff and the reopen, gap and
+  port-0 rules in the RTL, review rows P1 to P3): ``make eco NUM_CORES=12`` in a clean clone of
+  ``bf72836`` with an empty build folder, then ``make signoff SIGNOFF_FLAGS=--record NUM_CORES=12``
+  at ``1d7f52c``: SIGNOFF FAIL on ``electrical`` (``wire18763/X`` 81.73 fF against 81.49 fF at ss)
+  and ``clocks`` (clock-pin slew 155.8 ps at tt on 10 pins); own checks pass but the clock tree
+  (listed ``core_clk`` insertion 3.902 ns, and the same clock-pin slew). ``r45.rst``.
+
 The RTL freeze is recorded in ``rtl_freeze.rst``.
