@@ -263,7 +263,9 @@ FF_VIEW = VIEW_CORNER=ff_n40C_1v95 VIEW_RCX=$(RCX_DIR)/rules.openrcx.sky130A.min
 
 # ECO
 # Slew, capacitance, setup and hold repair on the routed database with both corners' extracted
-# parasitics, then the flow's own fill, final report and GDS in the eco variant.
+# parasitics (5_1_repair.odb), then the touch-up stage below (5_route.odb), then the flow's own
+# fill, final report and GDS in the eco variant. Each is a file target, so that a change to the
+# touch-up redoes only the touch-up and what follows it.
 # The ECO's GDS is a file target, so that the views and own checks that a make signoff runs after
 # sign-off read the database that was signed off and do not run the ECO again.
 ECO_START := $(WORK)/eco_start
@@ -276,7 +278,8 @@ ECO_MAX_WIRE_LENGTH ?= 400
 eco: gds
 	$(MAKE) --no-print-directory $(ECO_GDS)
 
-$(ECO_GDS): $(RESULTS)/6_final.odb $(RESULTS)/5_route.odb scripts/eco.tcl scripts/eco_clock_orphans.tcl flow/antenna_repair.tcl flow/clock_guides.tcl \
+ECO_REPAIRED := $(ECO_RESULTS)/5_1_repair.odb
+$(ECO_REPAIRED): $(RESULTS)/6_final.odb $(RESULTS)/5_route.odb scripts/eco.tcl scripts/eco_clock_orphans.tcl flow/antenna_repair.tcl flow/clock_guides.tcl \
 		scripts/views.tcl flow/config.mk constraints/func.sdc
 	mkdir -p $(ECO_RESULTS)
 	# The three corners' extractions write a file each and run side by side (about 12 minutes
@@ -288,13 +291,60 @@ $(ECO_GDS): $(RESULTS)/6_final.odb $(RESULTS)/5_route.odb scripts/eco.tcl script
 	VIEW_DIR=$(ECO_START) VIEW_DB=$(RESULTS)/6_final.odb PROJECT_DIR=$(CURDIR) $(TT_VIEW) \
 		$(call CHECK,scripts/views.tcl,eco_start_tt) & tt=$$!; \
 	status=0; wait $$ss || status=1; wait $$ff || status=1; wait $$tt || status=1; exit $$status
-	ECO_IN=$(RESULTS)/5_route.odb ECO_OUT=$(ECO_RESULTS)/5_route.odb PROJECT_DIR=$(CURDIR) \
+	ECO_IN=$(RESULTS)/5_route.odb ECO_OUT=$(ECO_REPAIRED) PROJECT_DIR=$(CURDIR) \
 		ECO_MAX_WIRE_LENGTH=$(ECO_MAX_WIRE_LENGTH) ECO_DIODE_CELL=sky130_fd_sc_hd__diode_2 \
 		ECO_RCX_RULES=$(RCX_DIR)/rules.openrcx.sky130A.max.calibre \
 		ECO_SPEF_SLOW=$(ECO_START)/shelf_acq_ss_100C_1v60.spef ECO_SPEF_FAST=$(ECO_START)/shelf_acq_ff_n40C_1v95.spef \
 		ECO_SPEF_TYP=$(ECO_START)/shelf_acq_tt_025C_1v80.spef \
 		$(call CHECK,scripts/eco.tcl,eco)
-	ECO_OUT=$(ECO_RESULTS)/5_route.odb PROJECT_DIR=$(CURDIR) $(call CHECK,scripts/eco_clock_orphans.tcl,eco_clock_orphans)
+	ECO_OUT=$(ECO_REPAIRED) PROJECT_DIR=$(CURDIR) $(call CHECK,scripts/eco_clock_orphans.tcl,eco_clock_orphans)
+
+# TOUCH-UP
+# The ECO repairs on its own estimates, and sign-off's extraction can still find a driver just over
+# its capacitance limit or a clock gate's pins just over the clock-pin slew limit (run R45: one
+# buf_1 at 81.73 fF against 81.49 fF, and ten clock pins at 155.8 ps behind one gate copy). The
+# repaired database is extracted at the slow and typical corners, the findings are listed from
+# those parasitics within these margins (percent), and the touch-up stage mends them by name.
+TOUCHUP_CAP_MARGIN ?= 5
+TOUCHUP_SLEW_MARGIN ?= 10
+TOUCHUP_START := $(WORK)/touchup_start
+TOUCHUP_FINDINGS := $(TOUCHUP_START)/findings_slow.txt $(TOUCHUP_START)/findings_typical.txt
+TOUCHUP_ACCESS_PINS := $(TOUCHUP_START)/access_pins.txt
+# Both findings files come from this one recipe.
+$(TOUCHUP_START)/findings_typical.txt: $(ECO_REPAIRED) scripts/eco_touchup_find.tcl scripts/measure_session.tcl scripts/views.tcl
+	VIEW_DIR=$(TOUCHUP_START) VIEW_DB=$(ECO_REPAIRED) PROJECT_DIR=$(CURDIR) $(SS_VIEW) \
+		$(call CHECK,scripts/views.tcl,touchup_start_ss) & ss=$$!; \
+	VIEW_DIR=$(TOUCHUP_START) VIEW_DB=$(ECO_REPAIRED) PROJECT_DIR=$(CURDIR) $(TT_VIEW) \
+		$(call CHECK,scripts/views.tcl,touchup_start_tt) & tt=$$!; \
+	status=0; wait $$ss || status=1; wait $$tt || status=1; exit $$status
+	rm -f $(TOUCHUP_FINDINGS)
+	for corner in slow typical; do \
+		$(MEASURE) MEASURE_DB=$(ECO_REPAIRED) MEASURE_CORNER=$$corner \
+			MEASURE_PARASITICS=$(TOUCHUP_START)/shelf_acq_%CORNER%.spef \
+			TOUCHUP_CAP_MARGIN=$(TOUCHUP_CAP_MARGIN) TOUCHUP_SLEW_MARGIN=$(TOUCHUP_SLEW_MARGIN) \
+			TOUCHUP_FINDINGS=$(TOUCHUP_START)/findings_$$corner.txt \
+			$(OPENROAD) scripts/eco_touchup_find.tcl > $(TOUCHUP_START)/findings_$$corner.log 2>&1 & \
+		pids="$$pids $$!"; \
+	done; status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	grep -h "^eco_touchup_find:" $(TOUCHUP_START)/findings_*.log; exit $$status
+
+# The detailed router can stop on a pin without an access point (DRT-1231) on a net that was not
+# touched. The stage then adds the pins that it names to TOUCHUP_ACCESS_PINS and stops, and is run
+# again in a fresh session with those pins' nets routed again as well, at most five times (run R46
+# took three: two reset pins of segment_ctrl, each far from every changed cell).
+$(ECO_RESULTS)/5_route.odb: $(TOUCHUP_START)/findings_typical.txt scripts/eco_touchup.tcl flow/antenna_repair.tcl flow/clock_guides.tcl \
+		flow/global_route.tcl
+	rm -f $(TOUCHUP_ACCESS_PINS); touch $(TOUCHUP_ACCESS_PINS)
+	for attempt in 1 2 3 4 5; do \
+		known=$$(wc -l < $(TOUCHUP_ACCESS_PINS)); \
+		ECO_IN=$(ECO_REPAIRED) ECO_OUT=$@ PROJECT_DIR=$(CURDIR) TOUCHUP_FINDINGS="$(TOUCHUP_FINDINGS)" \
+			TOUCHUP_ACCESS_PINS=$(TOUCHUP_ACCESS_PINS) \
+			$(call CHECK,scripts/eco_touchup.tcl,eco_touchup_$$attempt) && exit 0; \
+		if [ $$(wc -l < $(TOUCHUP_ACCESS_PINS)) -le $$known ]; then exit 1; fi; \
+		echo "touch-up attempt $$attempt stopped on pins without an access point; they are routed again"; \
+	done; exit 1
+
+$(ECO_GDS): $(ECO_RESULTS)/5_route.odb
 	$(ORFS) FLOW_VARIANT=eco KLAYOUT_TECH_FILE=$(KLAYOUT_TECH) do-finish do-gds
 
 views: $(VARIANT_STAGE)
