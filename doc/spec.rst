@@ -142,6 +142,13 @@ We build the tree in four parts, all as flow hooks that find the root, gates and
   ``clkbuf_16`` stages at the feed buffer (0.21 ns each, rounded down), and every leaf driver whose
   registers come in more than 0.15 ns early gets clock delay cells ahead of it (0.2 to 0.85 ns at
   ss), never more than the gap.
+* A gate copy's ten registers within 100 um can still load its ``sdlclkp_4`` with 50 fF, which
+  takes its output to 150 ps at tt, the clock-pin slew limit: run R45's copy
+  ``search_fetch/pattern_match/compare_gate/cell_25`` reached 155.8 ps on its ten pins (sign-off,
+  tt). The touch-up stage after the routed ECO (Makefile, touch-up) therefore splits every gate
+  whose pins come within 10% of that limit at tt on the routed database's own extraction: a second
+  copy of the gate takes the half of its registers farther from it, and each copy moves to the
+  centre of its half. Run R46 split four copies so (worst 155.8, 143.7, 143.2 and 135.5 ps before).
 
 The sink counts by tile column come from the database of run R11 after the tree.
 
