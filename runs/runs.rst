@@ -142,5 +142,12 @@ R20  closing run, release      +0.225    0       +0.066     0         0     734,
   at ``1d7f52c``: SIGNOFF FAIL on ``electrical`` (``wire18763/X`` 81.73 fF against 81.49 fF at ss)
   and ``clocks`` (clock-pin slew 155.8 ps at tt on 10 pins); own checks pass but the clock tree
   (listed ``core_clk`` insertion 3.902 ns, and the same clock-pin slew). ``r45.rst``.
+* R46: the closing run of release 1.3: the touch-up stage (``make eco`` at ``70cbf78``) on R45's
+  repaired database in R45's build folder resized two drivers (``wire18763`` to ``buf_2``) and
+  split four clock gate copies (``compare_gate/cell_25`` among them), in three attempts, two of them
+  stopped on reset pins without an access point; then ``make signoff SIGNOFF_FLAGS=--record
+  NUM_CORES=12``: SIGNOFF PASS (29 checks), setup +0.271 ns at ss, hold +0.095 ns at ff, clock-pin
+  slew 131.5 ps at tt, no pin over capacitance; ``signoff run --release -j 12`` on the same database: SIGNOFF PASS (30 checks); own checks pass but the
+  listed ``core_clk`` insertion (3.902 ns). ``r46.rst``.
 
 The RTL freeze is recorded in ``rtl_freeze.rst``.

@@ -10,56 +10,59 @@ sky130 SRAM macros, taken through OpenROAD-flow-scripts to GDS.
 
 ![Routed design](doc/images/routed.png)
 
-The picture is the routed design of release 1.3 (run R45, `make picture`; metals and macro outlines): the eight
+The picture is the routed design of release 1.3 (run R46, `make picture`; metals and macro outlines): the eight
 banks in two columns by four rows with their facing channels, the lane buffers on the west edge,
 the pattern-match array and the two display banks in the east region, readout and registers by the
 east pins.
 
 ## Status
 
-**The design is not signed off against all of its targets, in release 1.2 or in release 1.3.** By
-the project's own rule a release is signed off only when `signoff run` ends in SIGNOFF PASS and every
-own check passes. Release 1.3 is not released and has no tag: its closing run R45 ends in SIGNOFF
-FAIL on two checks, `electrical` (one pin over its capacitance limit at ss, `wire18763/X` at
-81.73 fF against 81.49 fF, in both modes) and `clocks` (clock-pin slew at tt 155.8 ps against
-150 ps on 10 of 10,371 pins, in both modes). Its own clock-tree check misses the same clock-pin slew
-and the listed `core_clk` insertion (3.902 ns at ss against the specification's 3.5 ns). Release
-1.2's own clock-tree check fails on that insertion alone (3.976 ns, run R28).
+**Release 1.3 is tag `v1.3` and passes sign-off; in both releases the design misses one target of its own, the
+`core_clk` insertion.** By the project's own rule a release is signed off only when `signoff run`
+ends in SIGNOFF PASS and every own check passes. Release 1.3's closing run R46 ends in SIGNOFF PASS
+(29 checks passed), and `signoff run signoff/shelf_acq.toml --release` on the same database ends in
+SIGNOFF PASS too (30 checks passed, the record's 18 figures among them). Its own clock-tree check fails on the listed `core_clk` insertion alone: 3.902 ns
+at ss against the specification's 3.5 ns (release 1.2: 3.976 ns, run R28), with the skew met
+(0.529 ns at ss against 0.7 ns). Every other own check passes. By that rule neither release is
+signed off against all of its targets; the insertion stays listed in `signoff/pending` as unmet.
 
 **Release 1.3** is release 1.2's design with the trigger holdoff (`ACQ_HOLDOFF`; interface notes and
 the specification's trigger holdoff section), and with the reopen, gap and port-0 rules of the
 interface notes met (design review, rows P1 to P3). It is laid out afresh by the full flow from its
-RTL. Its closing run R45 (record *R45* in `runs/`) built the flow and its ECO with `make eco
-NUM_CORES=12` in a clean checkout of `bf72836` with an empty build folder, and then ran `make
-signoff SIGNOFF_FLAGS=--record NUM_CORES=12` in the same checkout fast-forwarded to `1d7f52c`,
-whose changes reach only the testbench, documents and a written reason of the sign-off configuration, so that make reused every stage of the flow.
-Its sign-off passes 27 checks and fails `electrical` and `clocks` (SIGNOFF FAIL): setup and hold
-are met in both modes at ss, tt and ff, and routing, antennas, DRC, LVS, IR drop, equivalence, the
-RTL check, the bench, coverage, mutants and gate-level simulation pass. `signoff run --release`
-was not run. The own checks pass but the clock tree. The hand-off views (`make views`) and the three
-generated reports in `doc/` come from R45's database, which is not signed off.
+RTL. Run R45 (record *R45* in `runs/`) built the flow and its ECO with `make eco NUM_CORES=12` in a
+clean checkout of `bf72836` with an empty build folder; its sign-off failed on one pin over its
+capacitance limit and ten clock pins over the clock-pin slew limit, each a near miss. Its closing
+run R46 (record *R46*) added the touch-up stage (`make eco`, below) on R45's repaired database in
+the same build folder at `70cbf78`, whose other changes reach only the testbench, documents and a
+written reason of the sign-off configuration, so that make kept every earlier stage; R45's ECO
+output was renamed by hand to the name that the ECO now writes. It then ran `make signoff
+SIGNOFF_FLAGS=--record NUM_CORES=12`. Setup and hold are met in both modes at ss, tt and ff, no pin
+is over slew or capacitance at any corner, and routing, antennas, DRC, LVS, IR drop, equivalence,
+the RTL check, the bench, coverage, mutants and gate-level simulation pass. The whole flow has not
+been run in one piece from an empty build folder at `70cbf78`. The hand-off views (`make views`)
+and the three generated reports in `doc/` come from R46's database.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| period, both modes | 12.8 ns at ss_100C_1v60 with 5% OCV | setup slack +0.271 ns at ss (func), +0.625 ns (shift) | R45 sign-off |
-| hold | no violation | +0.095 ns at ff, +0.185 ns at tt | R45 sign-off |
-| slew and capacitance | Liberty's and the SDC's limits | **miss**: `wire18763/X` 81.73 fF against 81.49 fF at ss, both modes; no other pin over | R45 sign-off |
-| clock pins | 150 ps at tt | **miss**: 155.8 ps on 10 of 10,371 pins (`search_fetch/pattern_match/stage1_range[93]`) | R45 sign-off and `make clock-tree` |
-| clock tree, lanes | insertion 3.0 ns, skew 0.5 ns | at most 2.150 and 0.200 ns at ss | R45, `make clock-tree` |
-| clock tree, core | insertion 3.5 ns, skew 0.7 ns | 3.902 ns (**miss**, listed) and 0.529 ns at ss, 1.415 and 0.169 ns at ff | R45, `make clock-tree` |
-| Gray bus delay and spread | 6.4 ns and 1.0 ns | at most 1.133 and 0.831 ns at ss | R45, `make gray-bus` |
-| SRAM input slew | 0.25 ns at both corners (estimate) | 0.121 ns at ss, 0.053 ns at ff | R45, `make sram-pins` |
-| static IR drop | 3% per rail | 0.21% (3.80 mV), at 135.6 mW | R45 sign-off |
-| routing, antennas, DRC, LVS | clean | clean | R45 sign-off |
-| utilization | no limit in the specification | 50.84% (the project's check allows 70%) | R45, `make utilization` |
-| instances | about 37,000 (PATTERN_LENGTH 8 to 16) | 47,379 cells after synthesis at 8 | R45 sign-off |
-| testbench | 90% lines and branches; mutants 85% and 70% | 100% and 100%; 27 of 30 (90%) and 20 of 20 | R45 sign-off |
-| timing models | pessimistic or within 50 ps of the block (read with the SDC's derates) | every port group, both modes, ss, tt and ff | R45, `make model-check` |
-| scan shift, four-state reset, fixed latencies | pass | pass (scan shift, four-state reset, fixed latencies, views and model checks); every -bad twin refused its damaged input | R45, own checks |
+| period, both modes | 12.8 ns at ss_100C_1v60 with 5% OCV | setup slack +0.271 ns at ss (func), +0.625 ns (shift) | R46 sign-off |
+| hold | no violation | +0.095 ns at ff, +0.185 ns at tt | R46 sign-off |
+| slew and capacitance | Liberty's and the SDC's limits | no pin over at ss, tt or ff in either mode (R45: `wire18763/X` 81.73 fF against 81.49 fF at ss, mended by the touch-up) | R46 sign-off |
+| clock pins | 150 ps at tt | 131.5 ps (`readout/slot[6].word[120]`), 0 of 10,371 pins over (R45: 155.8 ps on 10, mended by the touch-up) | R46 sign-off and `make clock-tree` |
+| clock tree, lanes | insertion 3.0 ns, skew 0.5 ns | at most 2.150 and 0.200 ns at ss | R46, `make clock-tree` |
+| clock tree, core | insertion 3.5 ns, skew 0.7 ns | 3.902 ns (**miss**, listed) and 0.529 ns at ss, 1.415 and 0.180 ns at ff | R46, `make clock-tree` |
+| Gray bus delay and spread | 6.4 ns and 1.0 ns | at most 1.133 and 0.831 ns at ss | R46, `make gray-bus` |
+| SRAM input slew | 0.25 ns at both corners (estimate) | 0.121 ns at ss, 0.053 ns at ff | R46, `make sram-pins` |
+| static IR drop | 3% per rail | 0.21% (3.80 mV), at 135.6 mW | R46 sign-off |
+| routing, antennas, DRC, LVS | clean | clean | R46 sign-off |
+| utilization | no limit in the specification | 50.84% (the project's check allows 70%) | R46, `make utilization` |
+| instances | about 37,000 (PATTERN_LENGTH 8 to 16) | 47,379 cells after synthesis at 8 | R46 sign-off |
+| testbench | 90% lines and branches; mutants 85% and 70% | 100% and 100%; 27 of 30 (90%) and 20 of 20 | R46 sign-off |
+| timing models | pessimistic or within 50 ps of the block (read with the SDC's derates) | every port group, both modes, ss, tt and ff | R46, `make model-check` |
+| scan shift, four-state reset, fixed latencies | pass | pass (scan shift, four-state reset, fixed latencies, views and model checks); every -bad twin refused its damaged input | R46, own checks |
 
 ![Core clock tree](doc/images/core_clk_tree.png)
 
-The picture is R45's `core_clk` tree (`make clock-picture`).
+The picture is R46's `core_clk` tree (`make clock-picture`).
 
 The earlier attempt at release 1.3, the trigger holdoff made as a functional ECO on release 1.2's
 routed database, is not part of the build or of CI. Its scripts, patches and sign-off
@@ -82,7 +85,7 @@ of runs R21 to R29, whose budget and trials are in the specification's clock sec
 after the port at 0.65 to 0.94 ns each set it. The port budgets count from the mean arrival, so the
 top must allow for that insertion. Release 1.2 stays buildable from its tag.
 
-The figures come from the runs recorded in `runs/` (R45 for release 1.3; R28 at `8d57e6e` for
+The figures come from the runs recorded in `runs/` (R46, over R45's stages, for release 1.3; R28 at `8d57e6e` for
 release 1.2; R20 at `bba6940`; R17 at `3ad9ccb`; R14 at `cfee43b` and `45e84ef`, R12 at `a107790`,
 R08 at `a480b56`); the table of runs is `runs/runs.rst`. The clock tree and Gray bus figures are
 also in `doc/clock_and_gray_figures.rst` (`make backend-report`), the timing model's check in
@@ -141,7 +144,7 @@ are:
 | release | from a clean checkout of | command |
 |---|---|---|
 | 1.2 | `v1.2` (`8d57e6e`), empty build folder | `make signoff SIGNOFF_FLAGS=--record NUM_CORES=12` |
-| 1.3 (not released: SIGNOFF FAIL; closing run R45) | `1d7f52c`, empty build folder | `make signoff SIGNOFF_FLAGS=--record NUM_CORES=12` |
+| 1.3 | `v1.3`, empty build folder | `make signoff SIGNOFF_FLAGS=--record NUM_CORES=12`, then `signoff run signoff/shelf_acq.toml --release -j 12 --out build/signoff-release` (R46 ran these over R45's build folder; not yet run in one piece from an empty folder) |
 
 The full flow, the ECO, the whole sign-off run, the views and the own checks are run with `make signoff`, which took
 2 h 41 min on 12 threads in run R28 from an empty build folder (detailed routing 44 minutes, the ECO
