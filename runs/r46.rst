@@ -112,6 +112,11 @@ end of the own checks:
 ``record`` compared the run's 18 figures with ``runs/signoff.csv`` and passed. Release 1.3 is
 tagged ``v1.3``.
 
+The touch-up's findings script, run by hand afterwards (an openroad session a corner, not a make
+target) on R46's final database with the views' extractions, finds nothing left within its
+margins: none of 60,324 output pins within 5% of its capacitance limit at ss, and none of 10,391
+clock pins within 10% of the clock-pin slew limit at tt.
+
 Own checks
 ----------
 
@@ -129,4 +134,3 @@ What was not run
   stages (built at ``bf72836``, whose flow inputs are the same) and renamed R45's ECO output by
   hand. The touch-up's two stops on reset pins without an access point are expected to repeat at
   12 threads, but that was not shown.
-* The touch-up's own findings were not made again on its output; the sign-off's extraction judged it.
