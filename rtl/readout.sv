@@ -125,7 +125,6 @@ module readout (
 
   logic        display_mode;
   logic        segment_mode;
-  logic [4:0]  segment_index;
   logic [9:0]  mask;
   logic [9:0]  next_address;
   logic [10:0] reads_left;         // reads not yet started
@@ -146,7 +145,6 @@ module readout (
       busy <= 1'b0;
       display_mode <= 1'b0;
       segment_mode <= 1'b0;
-      segment_index <= '0;
       mask <= '0;
       next_address <= '0;
       reads_left <= '0;
@@ -155,7 +153,6 @@ module readout (
       busy <= 1'b1;
       display_mode <= source_setting == SOURCE_DISPLAY;
       segment_mode <= source_setting == SOURCE_SEGMENT;
-      segment_index <= start_setting[4:0];
       mask <= transfer_mask;
       next_address <= transfer_address;
       reads_left <= transfer_length;
@@ -184,19 +181,34 @@ module readout (
 
   // OVERWRITE WATCH
 
-  // The watch runs until the last read has left for its bank.
-  logic watching;
+  // A reopen pulse names the opened segment by its index in the layout of its acquisition, which is
+  // the layout of the cycle of the pulse. It overwrites a segment transfer when the opened
+  // segment's words and the transfer's segment's words overlap, whatever the two layouts: the
+  // transfer's base and mask are kept from START (the segment's base is next_address outside the
+  // mask, since reads wrap inside it). Aligned power-of-two ranges overlap when their bases agree
+  // outside both masks. The watch runs until the last read has left for its bank.
+  logic       watching;
+  logic [9:0] reopen_mask;
+  logic [9:0] reopen_base;
+  logic [9:0] start_base;
+  logic       reopen_hits_start;
+  logic       reopen_hits_transfer;
 
   assign watching = busy && segment_mode && (reads_left != '0 || read_request);
+  assign reopen_mask = 10'h3FF >> segment_size_log2;
+  assign reopen_base = 10'({reopen_index, 5'd0} << (3'd5 - segment_size_log2));
+  assign start_base = 10'({start_setting[4:0], 5'd0} << (3'd5 - segment_size_log2));
+  assign reopen_hits_start = reopen && ((start_base ^ reopen_base) & ~(transfer_mask | reopen_mask)) == '0;
+  assign reopen_hits_transfer = reopen && ((next_address ^ reopen_base) & ~(mask | reopen_mask)) == '0;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       overwritten <= 1'b0;
     end else if (start && !refuse) begin
-      overwritten <= source_setting == SOURCE_SEGMENT && reopen && reopen_index == start_setting[4:0];
+      overwritten <= source_setting == SOURCE_SEGMENT && reopen_hits_start;
     end else if (start) begin
       overwritten <= 1'b0;
-    end else if (watching && reopen && reopen_index == segment_index) begin
+    end else if (watching && reopen_hits_transfer) begin
       overwritten <= 1'b1;
     end
   end

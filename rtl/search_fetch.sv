@@ -210,9 +210,17 @@ module search_fetch #(
     wire [9:0] following_address = segment_base | (address_step & candidate_mask);
     wire [1:0] read_enable_next = {dispatch & candidate_group, dispatch & ~candidate_group};
 
-    // A reopen counts from the cycle in which the record was asked for until the last read.
-    wire hit_next = reopen & (reopen_index == next_segment);
-    wire hit_scan = reopen & (reopen_index == scan_segment);
+    // A reopen counts from the cycle in which the record was asked for until the last read. The
+    // pulse names the opened segment by its index in the layout of the cycle of the pulse, and it
+    // overwrites a segment whose words overlap the opened segment's words, whatever the two layouts.
+    // Aligned power-of-two ranges overlap when their bases agree outside both masks. The next
+    // segment is named in the layout of this cycle; the scanned segment keeps its base and mask from
+    // its first read, since scan_address wraps inside scan_mask.
+    wire [9:0] reopen_mask = 10'h3FF >> segment_size_log2;
+    wire [9:0] reopen_base = 10'({reopen_index, 5'd0} << (3'd5 - segment_size_log2));
+    wire [9:0] next_base = 10'({next_segment, 5'd0} << (3'd5 - segment_size_log2));
+    wire hit_next = reopen & (((next_base ^ reopen_base) & ~(record_mask | reopen_mask)) == 10'd0);
+    wire hit_scan = reopen & (((scan_address ^ reopen_base) & ~(scan_mask | reopen_mask)) == 10'd0);
     wire overwritten_next = segment_start ? hit_next_previous | hit_next : scan_overwritten | hit_scan;
 
     always_ff @(posedge clk or negedge reset_n)
@@ -328,7 +336,9 @@ module search_fetch #(
         access_first <= read_first;
         access_last <= read_last;
         access_segment <= read_segment;
-        access_overwritten <= read_overwritten | (reopen & (reopen_index == read_segment));
+        // In the cycle of a read, the scan registers already hold the read's segment (they load at
+        // its dispatch), so hit_scan is the reopen check of the read's own segment.
+        access_overwritten <= read_overwritten | hit_scan;
         capture_group <= access_group;
         capture_first <= access_first;
         capture_last <= access_last;
