@@ -168,7 +168,16 @@ module segment_ctrl (
   end
 
   assign mask = 10'h3FF >> segments_log2;
-  assign segment_size_log2 = segments_log2;
+
+  // The size code goes out registered, as the records do, so that a record read in the cycle after
+  // an ARM still arrives with its own layout.
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      segment_size_log2 <= '0;
+    end else begin
+      segment_size_log2 <= segments_log2;
+    end
+  end
 
   // ACQUISITION STATE
 
