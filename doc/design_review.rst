@@ -556,8 +556,9 @@ fix or the reason for none, and the test or run that settles it.
 Port rules review
 -----------------
 
-Three rules of the interface notes were worked through against the RTL of the trigger holdoff with
-legal inputs. Each failed, and each is mended in the RTL and held by a test.
+Rules of the interface notes were worked through against the RTL with legal inputs: P1 to P3
+against the RTL of the trigger holdoff, P4 and P5 against release 1.3. Each failed, and each is mended in
+the RTL and held by a test.
 
 .. list-table::
    :header-rows: 1
@@ -575,8 +576,7 @@ legal inputs. Each failed, and each is mended in the RTL and held by a test.
        two acquisitions with ``OVERWRITTEN`` 0.
      - high
      - The pulse is raised on every opening, the first after ``ARM`` included, in single and
-       continuous mode. ``search_fetch`` and ``readout`` read only the pulse, so nothing else
-       changes.
+       continuous mode. ``search_fetch`` and ``readout`` match it by memory range (row P4).
      - ``reopen_arm`` (in the ``continuous`` run): searches and segment readouts under a single
        and a continuous ``ARM``
    * - P2
@@ -599,3 +599,29 @@ legal inputs. Each failed, and each is mended in the RTL and held by a test.
        gives ``phase`` to ``write_interleaver`` as ``write_phase``.
      - ``readout_steady`` (in the ``readout`` run): a beat every cycle across the start and the
        resumption of writes, at both parities
+   * - P4
+     - An ``ARM`` with fewer, larger segments opened a segment 0 that covered the words of several
+       earlier segments. A segment readout or a search of any of them but segment 0 was never
+       flagged, since the reopen pulse named the opened segment by its index in the new layout and
+       ``readout`` and ``search_fetch`` compared indices. Late beats carried the new acquisition's
+       words with ``OVERWRITTEN`` 0.
+     - high
+     - The opened segment's base and mask follow from the pulse's index and the segment-size code
+       of its cycle. ``readout`` compares them with the transfer's base and mask from ``START``, and
+       ``search_fetch`` with those of the next and the scanned segment, and a reopen counts where
+       the ranges overlap.
+     - ``reopen_arm`` (in the ``continuous`` run), steps ``reopen_fewer`` (segment readouts of a
+       segment other than 0 and a search under an ``ARM`` into a layout whose segment 0 covers it,
+       and one it does not cover) and ``reopen_more`` (an ``ARM`` into more segments, with and
+       without a new segment over the transfer's words)
+   * - P5
+     - Found while testing P4: the record ports are registered but the segment-size code was not,
+       so in the first cycle after an ``ARM`` the search engine could take an old segment's
+       still-valid record with the new layout's mask. Its scan then wrapped inside a smaller
+       segment and gave a wrong result with ``OVERWRITTEN`` 0 (two segments of 512, an ``ARM`` into
+       32 taken 512 cycles after the search's ``START``).
+     - high
+     - ``segment_ctrl`` registers the size code with the records. The first reopen pulse after an
+       ``ARM`` leaves a cycle later, so it meets the new code.
+     - ``reopen_arm``, step ``arm_edge``: a search under an ``ARM`` swept over the cycles around that
+       point, each result exact, not scanned, or flagged

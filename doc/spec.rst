@@ -432,13 +432,19 @@ The record length is pre + post words, so a later change of the configuration ne
 search or a segment readout covers. Arming clears every valid bit. Every opening of a segment, in
 either mode and the first after an ``ARM`` included, reopens it whatever is reading it: its valid
 bit clears, its generation steps, and ``segment_ctrl`` broadcasts a reopen pulse with the segment's
-index. A search or a segment readout whose segment is reopened while it runs is flagged
-overwritten. The gap flag is set at the close when fewer than pre + post valid words stand in a row
+index. The index counts in the layout of the pulse's cycle, which an ``ARM`` has already changed
+when its first opening is broadcast, so with the segment-size code of that cycle it names the
+opened segment's words (a base and a mask). ``readout`` keeps the base and mask of a segment
+transfer from its ``START``, and the search engine those of the scanned segment from its first
+read. Either is flagged overwritten when an opened segment's words overlap its own while it runs,
+so an ``ARM`` with fewer, larger segments flags every earlier segment that its new segment covers.
+Two aligned ranges overlap when their bases agree outside both masks. The gap flag is set at the close when fewer than pre + post valid words stand in a row
 up to the segment's last word.
 
 Record read port
   ``segment_ctrl`` gives the search engine and readout a registered read port each: index in, the
-  record's fields out one cycle later, plus the latched segment-size code. It also drives
+  record's fields out one cycle later, plus the segment-size code, registered as the records are
+  so that a record read in the cycle after an ``ARM`` arrives with its own layout. It also drives
   ``reopen`` and ``reopen_index[4:0]``.
 
 Write path
@@ -799,7 +805,16 @@ test                  run              steps and checks
                                        ``ro_ready`` and an ``ARM`` 60 cycles after its first beat, single
                                        and continuous: ``RO_STATUS.OVERWRITTEN`` set, all 1024 beats,
                                        old words before the reopen. An 8-beat readout whose reads all
-                                       precede the ``ARM``: not flagged
+                                       precede the ``ARM``: not flagged. Steps ``reopen_fewer`` and
+                                       ``reopen_more``: a readout of segment j of 2 to 8 with
+                                       ``ro_ready`` high one cycle in four, under an ``ARM`` with
+                                       fewer or more segments at a random beat, and a search under
+                                       an ``ARM`` with fewer: ``OVERWRITTEN`` exactly where a new
+                                       segment over the segment's words opens in time, each beat
+                                       the record's word until its address is written again.
+                                       Step ``arm_edge``: a search of two segments under an ``ARM``
+                                       into more segments at four cycles around the take of the
+                                       second record: each result exact or not scanned
 ``gap_record``        ``align_skew0``  Holes made by ``ALIGN_CMD.REALIGN`` before, at and after the
                                        record's first and last words (``ACQ_POST`` 1, 30 and 50), and
                                        the case of 100 pre and 100 post words with every hole before
@@ -816,6 +831,10 @@ Against the RTL before these rules were met, each of the three fails (``OVERWRIT
 four reopens, gap 1 with no hole among the record's words, a beat two cycles after the one before),
 while the test that comes first in its run passes. Each also passed six further seeds on the
 present RTL and failed all six on the earlier one.
+Against release 1.3's RTL, ``reopen_fewer`` and ``reopen_more`` fail (``OVERWRITTEN`` 0 where a new
+segment covered the transfer or the searched segment, and 1 where only the index matched), and
+``arm_edge`` fails with a wrong clean result in the cycle of the record take. Four further seed pairs of
+the run pass on the present RTL and fail on the earlier one.
 
 * The bench may not reach inside the design, so the rule that a port-0 read never meets a write of
   its group in one cycle is checked only through the ports (a beat every cycle). A checker bound to

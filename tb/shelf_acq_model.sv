@@ -201,12 +201,24 @@ package shelf_acq_model;
   // address of every cycle and the segment records. Word contents come later from the anchor.
   // The gap flag follows the cycles that the bench marked as holes, and only those among the
   // record's pre + post words count. Every opening of a segment, the first after ARM included,
-  // is a reopen for a search or segment readout that reads it.
+  // is a reopen for a search or segment readout whose segment shares a word address with it. The
+  // two segments are taken in the layouts of their own acquisitions, so after an ARM with another
+  // segment count one opening can overwrite several earlier segments, or none.
 
   typedef struct {
     longint cycle;
     int address;
   } write_t;
+
+  typedef struct {
+    longint cycle;
+    int base;                     // first word address of the opened segment
+    int words;
+  } opening_t;
+
+  function automatic bit ranges_overlap(int base, int words, int other_base, int other_words);
+    return base < other_base + other_words && other_base < base + words;
+  endfunction
 
   typedef struct {
     longint cycle;
@@ -247,6 +259,7 @@ package shelf_acq_model;
     write_t writes[$];
     longint open_cycles[32][$];
     longint close_cycles[32][$];
+    opening_t openings[$];        // every opening since core reset, in its own layout
     int closed_total;
     bit hole_cycles[longint];     // cycles without a valid deskew word
 
@@ -263,6 +276,7 @@ package shelf_acq_model;
         open_cycles[i].delete();
         close_cycles[i].delete();
       end
+      openings.delete();
       writes.delete();
       done_pulses.delete();
       holdoff_writes.delete();
@@ -337,6 +351,27 @@ package shelf_acq_model;
       return 0;
     endfunction
 
+    // An opening in cycles first to last of a segment that shares a word with base to
+    // base + words - 1, whatever its layout.
+    function bit opened_over(int base, int words, longint first, longint last);
+      foreach (openings[j])
+        if (openings[j].cycle >= first && openings[j].cycle <= last &&
+            ranges_overlap(base, words, openings[j].base, openings[j].words))
+          return 1;
+      return 0;
+    endfunction
+
+    // First such opening after the given cycle, or -1.
+    function longint first_opened_over(int base, int words, longint after);
+      longint found;
+      found = -1;
+      foreach (openings[j])
+        if (openings[j].cycle > after && (found < 0 || openings[j].cycle < found) &&
+            ranges_overlap(base, words, openings[j].base, openings[j].words))
+          found = openings[j].cycle;
+      return found;
+    endfunction
+
     function void write_holdoff(longint taken, bit [31:0] value);
       holdoff_write_t entry;
       entry.taken = taken;
@@ -378,6 +413,7 @@ package shelf_acq_model;
         records[segment].gap = 0;
         note(segment, cycle);
         open_cycles[segment].push_back(cycle);
+        openings.push_back('{cycle: cycle, base: segment * size, words: size});
       end
 
       entry.cycle = cycle;
@@ -446,6 +482,7 @@ package shelf_acq_model;
         m.open_cycles[i] = open_cycles[i];
         m.close_cycles[i] = close_cycles[i];
       end
+      m.openings = openings;
       m.closed_total = closed_total;
       m.holdoff_writes = holdoff_writes;
       m.hole_cycles = hole_cycles;

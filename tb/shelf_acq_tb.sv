@@ -301,7 +301,7 @@ module shelf_acq_tb;
 
   int trigger_mode;     // 0 driven by the test, 1 as soon as armed, 2 random
   int trigger_percent;
-  int ready_mode;       // 0 high, 1 half, 2 mostly high, 3 low
+  int ready_mode;       // 0 high, 1 half, 2 mostly high, 3 low, 4 one cycle in four
 
   always @(tick) begin
     if (trigger_mode != 0) begin
@@ -318,6 +318,7 @@ module shelf_acq_tb;
       0: ro_ready = 1;
       1: ro_ready = random_range(0, 1);
       2: ro_ready = random_range(0, 99) < 85;
+      4: ro_ready = random_range(0, 3) == 0;
       default: ro_ready = 0;
     endcase
   end
@@ -713,10 +714,7 @@ module shelf_acq_tb;
           g = new();
           g.record = m.record_at(index, m.writes[w].cycle + 1);
           g.closed = m.writes[w].cycle;
-          g.reopened = -1;
-          foreach (m.open_cycles[index][j])
-            if (m.open_cycles[index][j] > g.closed && g.reopened < 0)
-              g.reopened = m.open_cycles[index][j];
+          g.reopened = m.first_opened_over(index * size, size, g.closed);
           record_words(g.record, size, g.words);
           generation_store[index].push_back(g);
         end
@@ -2142,7 +2140,7 @@ module shelf_acq_tb;
         return;
       end
       if (seen.result[30]) begin
-        if (!m.opened_within(i, seen.begin_cycle, seen.end_cycle))
+        if (!m.opened_over(i * m.size, m.size, seen.begin_cycle, seen.end_cycle))
           fail($sformatf("%s: segment %0d flagged OVERWRITTEN with no reopen during the search", what, i));
         return;
       end
@@ -2175,7 +2173,7 @@ module shelf_acq_tb;
         return;
       end
       if (seen.overwritten) begin
-        if (!m.opened_within(i, seen.begin_cycle, seen.end_cycle))
+        if (!m.opened_over(i * m.size, m.size, seen.begin_cycle, seen.end_cycle))
           fail($sformatf("%s: readout of segment %0d flagged OVERWRITTEN with no reopen", what, i));
         return;
       end
@@ -3256,6 +3254,232 @@ module shelf_acq_tb;
       pulse_trigger(when);
     endtask
 
+    // ARM WITH ANOTHER SEGMENT COUNT
+
+    // Segment readout of a full segment with ro_ready high one cycle in four, and an ARM into
+    // new_log2 at a random beat, followed by the given number of triggers. OVERWRITTEN follows the
+    // model's openings over the segment's words, and covered says whether the new acquisition must
+    // open one before the last read or none at all. A beat that moved before the new acquisition's
+    // first write to its address must be the record's word, and a later one is either that word or
+    // one that the new acquisition stored there.
+    task arm_under_readout(int old_log2, int index, int new_log2, int triggers, bit covered, string what);
+      session_t session;
+      session_t fresh;
+      acquisition_model earlier;
+      acquisition_model later;
+      acquisition_model m;
+      bit [127:0] beats[$];
+      beat_t moved[$];
+      longint words[$];
+      bit overwritten, refused, must, may, known;
+      longint taken, end_cycle, trigger_cycle, first_word, last_read, reached, opened;
+      int size, pre, arm_beat, mismatches, address, fresh_beats;
+      string text;
+
+      size = MEMORY_WORDS >> old_log2;
+      pre = random_range(0, size / 2);
+      trigger_mode = 1;
+      arm(old_log2, 0, pre, size - pre, session);
+      wait_acquisition(session, 3000);
+      check_acquisition(session, 1, {what, ", setup"}, earlier);
+      record_words(earlier.records[index], size, words);
+
+      configure(new_log2, 0, 0, 1);
+      trigger_mode = 0;
+      ready_mode = 4;
+      arm_beat = random_range(1, size - 24 - 2 * triggers);
+      ro_beats.delete();
+      fork
+        readout(1, index, 0, size, beats, overwritten, refused, taken, end_cycle);
+        begin
+          while (ro_beats.size() < arm_beat)
+            @(tick);
+          arm_configured(new_log2, 0, 0, 1, fresh);
+          repeat (triggers) begin
+            trigger_when_armed(trigger_cycle);
+            wait_cycles(2);
+          end
+        end
+      join
+      moved = ro_beats;
+      ready_mode = 0;
+      stop_acquisition(fresh);
+
+      // Bank parity is known from the setup's records, while the new acquisition may close none.
+      first_word = fresh.arm_taken + 3;
+      replay(fresh, first_word, earlier.parity_of(first_word), 3, later, mismatches, text);
+      check_acquisition(fresh, 1, {what, ", new acquisition"}, m);
+
+      if (beats.size() != size || moved.size() != size) begin
+        fail($sformatf("%s: %0d beats of %0d", what, beats.size(), size));
+        return;
+      end
+
+      // The output queue holds eight beats, so the last read cannot leave before beat size - 10
+      // has moved. Beat size - 17 leaves a margin.
+      last_read = moved[size - 17].cycle;
+      must = later.opened_over(index * size, size, taken + 3, last_read - 1);
+      may = later.opened_over(index * size, size, taken, end_cycle);
+      opened = later.first_opened_over(index * size, size, taken - 1);
+      if (covered && !must)
+        fail($sformatf("%s: no new segment over the transfer's words opened before its last read (ARM taken in %0d, START in %0d, beat %0d moved in %0d)",
+                       what, fresh.arm_taken, taken, size - 17, last_read));
+      if (!covered && may)
+        fail($sformatf("%s: a new segment over the transfer's words opened in cycle %0d, which the step should avoid",
+                       what, opened));
+      if (must && !overwritten)
+        fail($sformatf("%s: segment %0d (words %0d to %0d) overwritten from cycle %0d, readout from %0d to %0d, RO_STATUS.OVERWRITTEN clear",
+                       what, index, index * size, index * size + size - 1, opened, taken, end_cycle));
+      if (!may && overwritten)
+        fail($sformatf("%s: RO_STATUS.OVERWRITTEN set, but no new segment over words %0d to %0d opened during the readout from %0d to %0d",
+                       what, index * size, index * size + size - 1, taken, end_cycle));
+
+      fresh_beats = 0;
+      for (int n = 0; n < size; n++) begin
+        address = record_address(earlier.records[index], size, n);
+        reached = -1;
+        foreach (later.writes[w])
+          if (reached < 0 && later.writes[w].address == address)
+            reached = later.writes[w].cycle;
+        if (beats[n] === core_word(words[n])) begin
+          words_checked++;
+          continue;
+        end
+        known = 0;
+        if (reached >= 0 && moved[n].cycle > reached)
+          foreach (later.writes[w])
+            if (later.writes[w].address == address && later.writes[w].cycle < moved[n].cycle &&
+                beats[n] === core_word(later.writes[w].cycle - anchor_offset))
+              known = 1;
+        if (known)
+          fresh_beats++;
+        else
+          fail($sformatf("%s: beat %0d (address %0d) moved in cycle %0d holds word %0d, expected the record's word %0d%s",
+                         what, n, address, moved[n].cycle, core_decode(beats[n]), words[n],
+                         reached >= 0 ? $sformatf(" or, from cycle %0d, the new acquisition's", reached) : ""));
+      end
+      $display("%s: ARM taken in cycle %0d at beat %0d, %0d of %0d beats from the new acquisition, OVERWRITTEN %0d",
+               what, fresh.arm_taken, arm_beat, fresh_beats, size, overwritten);
+    endtask
+
+    // Search from a random segment up to the last, and an ARM into new_log2 in the middle of the
+    // scan of the given segment, which the new segment 0 covers. Earlier segments are exact and
+    // later ones are not scanned, since the ARM cleared their records.
+    task arm_under_search(int old_log2, int index, int new_log2, string what);
+      session_t session;
+      session_t fresh;
+      acquisition_model m;
+      bit [31:0] results[32];
+      result_t expected[32];
+      bit [127:0] pass[$];
+      longint taken, done_cycle, due;
+      int size, pre, first, ahead;
+
+      size = MEMORY_WORDS >> old_log2;
+      pre = random_range(0, size / 2);
+      trigger_mode = 1;
+      arm(old_log2, 0, pre, size - pre, session);
+      wait_acquisition(session, 3000);
+      check_acquisition(session, 1, {what, ", setup"}, m);
+      first = random_range(0, index);
+      expected_pass(m, size, first, (1 << old_log2) - 1, pattern_now, expected, pass);
+      for (int i = index; i < 32; i++)
+        expected[i] = '{count: 0, index: 0, overwritten: 0, scanned: 0};
+
+      // The scan of segment index starts within 25 + 3k cycles of the k full segments before it
+      // (from the DONE bound), and its last read is at least size cycles later.
+      configure(new_log2, 0, 0, 1);
+      trigger_mode = 0;
+      start_search(first, (1 << old_log2) - 1, taken);
+      ahead = index - first;
+      due = taken + ahead * (size + 3) + 30 + random_range(0, size - 90);
+      while (cycle < due)
+        @(tick);
+      arm_configured(new_log2, 0, 0, 1, fresh);
+      wait_search(0, 4000, done_cycle);
+      read_results(0, 31, results);
+      compare_results(results, expected, 0, index - 1, {what, ", segments scanned before the ARM"});
+      compare_results(results, expected, index + 1, 31, {what, ", segments after the ARM"});
+      expect_overwritten(results[index], index, taken + 25 + ahead * (size + 3), fresh.arm_taken + 3, done_cycle, what);
+      stop_acquisition(fresh);
+      check_acquisition(fresh, 1, {what, ", new acquisition"}, m);
+    endtask
+
+    // Search over segments first and first + 1 of a full acquisition, with an ARM into new_log2
+    // taken in each cycle from START + size - 2 to START + size + 1. The scan of segment first
+    // reads a word a cycle, so an ARM taken at START + size acts in the cycle in which the search
+    // takes the record of segment first + 1. That record still belongs to the old layout, while the
+    // size code already belongs to the new one.
+    task arm_edge(int old_log2, int first, int new_log2, string what);
+      session_t session;
+      session_t fresh;
+      acquisition_model earlier;
+      acquisition_model later;
+      bit [31:0] results[32];
+      result_t expected[32];
+      bit [127:0] pass[$];
+      longint taken, done_cycle;
+      int size, last, delay, scanned_points;
+      bit may_skip, may_overwrite;
+      string allowed, seen;
+
+      size = MEMORY_WORDS >> old_log2;
+      last = first + 1;
+      scanned_points = 0;
+      seen = "";
+      for (int offset = -2; offset <= 1; offset++) begin
+        trigger_mode = 1;
+        arm(old_log2, 0, 0, size, session);
+        wait_acquisition(session, 3000);
+        check_acquisition(session, 1, {what, ", setup"}, earlier);
+        expected_pass(earlier, size, first, last, pattern_now, expected, pass);
+
+        configure(new_log2, 0, 0, 1);
+        trigger_mode = 0;
+        start_search(first, last, taken);
+        while (cycle < taken + size + offset)
+          @(tick);
+        arm_configured(new_log2, 0, 0, 1, fresh);
+        wait_search(0, 4000, done_cycle);
+        read_results(first, last, results);
+        stop_acquisition(fresh);
+        check_acquisition(fresh, 1, {what, ", new acquisition"}, later);
+
+        delay = int'(fresh.arm_taken - taken);
+        if (delay != size + offset)
+          fail($sformatf("%s: ARM taken %0d cycles after START, the step needs %0d", what, delay, size + offset));
+
+        // The first segment's record is taken from the START, long before the ARM.
+        results_checked += last - first + 1;
+        for (int i = first; i <= last; i++) begin
+          may_skip = i != first && !later.record_at(i, done_cycle).valid;
+          may_overwrite = later.opened_over(i * size, size, taken, done_cycle);
+          if (results[i] === result_word(expected[i]))
+            continue;
+          if (may_skip && results[i] === 32'd0)
+            continue;
+          if (may_overwrite && results[i][31:30] === 2'b11)
+            continue;
+          allowed = $sformatf("%h", result_word(expected[i]));
+          if (may_skip)
+            allowed = {allowed, " or not scanned"};
+          if (may_overwrite)
+            allowed = {allowed, " or OVERWRITTEN"};
+          fail($sformatf("%s: ARM taken %0d cycles after START (DONE read %0d after), RESULT %0d reads %h (SCANNED %0d OVERWRITTEN %0d), expected %s",
+                         what, delay, done_cycle - taken, i, results[i], results[i][31], results[i][30], allowed));
+        end
+        if (results[last][31])
+          scanned_points++;
+        seen = {seen, $sformatf(" %0d:%h", delay, results[last])};
+      end
+
+      // A window that never meets the record take would test nothing.
+      if (scanned_points == 0 || scanned_points == 4)
+        fail($sformatf("%s: RESULT %0d shows SCANNED %0d for every ARM from %0d to %0d cycles after START, so none met the take of its record",
+                       what, last, scanned_points > 0, size - 2, size + 1));
+      $display("%s: RESULT %0d by ARM delay%s", what, last, seen);
+    endtask
+
     task test_reopen_arm();
       session_t session;
       session_t fresh;
@@ -3268,6 +3492,7 @@ module shelf_acq_tb;
       bit overwritten, refused;
       longint taken, done_cycle, end_cycle, trigger_cycle, opened;
       string where;
+      int old_log2, index, new_log2;
 
       power_on();
       ready_mode = 0;
@@ -3390,6 +3615,48 @@ module shelf_acq_tb;
         fail($sformatf("ARM after the last read of a segment readout: %s", where));
       wait_acquisition(fresh, 100);
       check_acquisition(fresh, 1, "one-word acquisition after a short readout", m);
+
+      // fewer, larger segments over a readout and a search
+      arm_under_readout(1, 1, 0, 0, 1, "reopen_fewer: readout of segment 1 of 2, ARM into one segment");
+      old_log2 = random_range(2, 3);
+      index = random_range(1, (1 << (old_log2 - 1)) - 1);
+      new_log2 = old_log2 - $clog2(index + 1);
+      arm_under_readout(old_log2, index, new_log2, 0, 1,
+                        $sformatf("reopen_fewer: readout of segment %0d of %0d, ARM into %0d", index,
+                                  1 << old_log2, 1 << new_log2));
+      old_log2 = random_range(2, 3);
+      index = random_range(1 << (old_log2 - 1), (1 << old_log2) - 1);
+      arm_under_readout(old_log2, index, 1, 0, 0,
+                        $sformatf("reopen_fewer: readout of segment %0d of %0d, ARM into 2 below it", index,
+                                  1 << old_log2));
+      old_log2 = random_range(2, 3);
+      index = random_range(1, (1 << (old_log2 - 1)) - 1);
+      new_log2 = old_log2 - $clog2(index + 1);
+      arm_under_search(old_log2, index, new_log2,
+                       $sformatf("reopen_fewer: search of segment %0d of %0d, ARM into %0d", index,
+                                 1 << old_log2, 1 << new_log2));
+
+      // more, smaller segments below the readout's words, then up to its first word
+      old_log2 = random_range(1, 3);
+      index = random_range(1, (1 << old_log2) - 1);
+      new_log2 = random_range(old_log2 + 1, 5);
+      arm_under_readout(old_log2, index, new_log2, index, 0,
+                        $sformatf("reopen_more: readout of segment %0d of %0d, ARM into %0d and %0d triggers",
+                                  index, 1 << old_log2, 1 << new_log2, index));
+      old_log2 = random_range(1, 3);
+      index = random_range(1, (1 << old_log2) - 1);
+      new_log2 = random_range(old_log2 + 1, 5);
+      arm_under_readout(old_log2, index, new_log2, index << (new_log2 - old_log2), 1,
+                        $sformatf("reopen_more: readout of segment %0d of %0d, ARM into %0d and %0d triggers",
+                                  index, 1 << old_log2, 1 << new_log2, index << (new_log2 - old_log2)));
+
+      // more, smaller segments in the cycles around a later segment's record take
+      arm_edge(1, 0, 5, "arm_edge: search of segments 0 and 1 of 2, ARM into 32");
+      index = random_range(0, 2);
+      new_log2 = random_range(3, 5);
+      arm_edge(2, index, new_log2,
+               $sformatf("arm_edge: search of segments %0d and %0d of 4, ARM into %0d", index, index + 1,
+                         1 << new_log2));
       expect_no_overflow("reopen by ARM");
     endtask
 
