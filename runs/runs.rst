@@ -149,5 +149,10 @@ R20  closing run, release      +0.225    0       +0.066     0         0     734,
   NUM_CORES=12``: SIGNOFF PASS (29 checks), setup +0.271 ns at ss, hold +0.095 ns at ff, clock-pin
   slew 131.5 ps at tt, no pin over capacitance; ``signoff run --release -j 12`` on the same database: SIGNOFF PASS (30 checks); own checks pass but the
   listed ``core_clk`` insertion (3.902 ns). ``r46.rst``.
+* R47: the RTL after release 1.3 (reopen match by memory range and the registered size code,
+  review rows P4 and P5) laid out afresh, ``make eco NUM_CORES=12`` in a clean clone of
+  ``815c5a5`` with an empty build folder: routed clean, ECO closing at setup +0.068 ns and hold
+  +0.044 ns on its own extraction, touch-up with nothing to change; its sign-off had not ended when
+  it was recorded. ``r47.rst``.
 
 The RTL freeze is recorded in ``rtl_freeze.rst``.
