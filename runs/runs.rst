@@ -151,8 +151,9 @@ R20  closing run, release      +0.225    0       +0.066     0         0     734,
   listed ``core_clk`` insertion (3.902 ns). ``r46.rst``.
 * R47: the RTL after release 1.3 (reopen match by memory range and the registered size code,
   review rows P4 and P5) laid out afresh, ``make eco NUM_CORES=12`` in a clean clone of
-  ``815c5a5`` with an empty build folder: routed clean, ECO closing at setup +0.068 ns and hold
-  +0.044 ns on its own extraction, touch-up with nothing to change; its sign-off had not ended when
-  it was recorded. ``r47.rst``.
+  ``815c5a5`` with an empty build folder, then ``make signoff SIGNOFF_FLAGS=--record NUM_CORES=12``
+  at ``764db0b``: routed clean, touch-up with nothing to change, setup +0.065 ns at ss and hold
+  +0.073 ns at ff, SIGNOFF PASS (28 checks); own checks fail on the clock tree, ``core_clk``
+  insertion 4.174 ns and core skew 0.764 ns at ss. ``r47.rst``.
 
 The RTL freeze is recorded in ``rtl_freeze.rst``.

@@ -26,7 +26,7 @@ at ss against the specification's 3.5 ns (release 1.2: 3.976 ns, run R28), with 
 (0.529 ns at ss against 0.7 ns). Every other own check passes. By that rule neither release is
 signed off against all of its targets; the insertion stays listed in `signoff/pending` as unmet.
 
-**The RTL after release 1.3 is not yet laid out.** It mends two faults of release 1.3 in the
+**The RTL after release 1.3 is laid out (run R47) but not signed off.** It mends two faults of release 1.3 in the
 reopen and record ports (design review, rows P4 and P5). A reopen pulse now counts by memory range,
 so an `ARM` with fewer, larger segments flags a segment readout or a search of every earlier
 segment that its new segment covers, not only of segment 0. The segment-size code now reaches the
@@ -35,9 +35,13 @@ cycle after an `ARM` scans it in its own layout. The bench holds both (`reopen_a
 `reopen_fewer`, `reopen_more` and `arm_edge`), and fails on release 1.3's RTL. The RTL change
 reaches `segment_ctrl`, `search_fetch` and `readout`, so the design is laid out afresh by the full
 flow: run R47 (record *R47*), `make eco NUM_CORES=12` in a clean clone of `815c5a5` with an empty
-build folder, routed clean and ended its ECO at setup +0.068 ns and hold +0.044 ns on the ECO's own
-extraction, and its touch-up found nothing to change. Its sign-off had not ended when this commit
-was made, so R47 has no sign-off figure and no release is made from it. Until it passes, the layout, the hand-off views, the reports in `doc/` and every figure below are release
+build folder, routed clean, and its touch-up found nothing to change. Its `make signoff
+SIGNOFF_FLAGS=--record NUM_CORES=12` ends in SIGNOFF PASS (28 checks passed, setup +0.065 ns at ss
+and hold +0.073 ns at ff, DRC, LVS and routing clean; `signoff/power_sources.toml` and
+`runs/signoff.csv` are R47's). The own
+clock-tree check fails at ss on the `core_clk` insertion (4.174 ns, the listed miss) and on the
+core skew (0.764 ns against 0.7 ns), which release 1.3 met, so the mended RTL is not signed off
+and no release is made from R47. Until it is, the layout, the hand-off views, the reports in `doc/` and every figure below are release
 1.3's, whose RTL does not have these mends.
 
 **Release 1.3** is release 1.2's design with the trigger holdoff (`ACQ_HOLDOFF`; interface notes and
