@@ -260,8 +260,9 @@ are the ``ACQ_PRE + ACQ_POST`` words from the first address, wrapping inside the
 
 The generation counts every opening of the segment since core reset, so its first opening gives 1.
 Every opening, in either mode and the first after an ``ARM`` included, is a reopen for a search or a
-segment readout that reads any of the segment's words. A new acquisition's segments can be larger
-than the last one's, so one opening can cover the words of several earlier segments. The gap flag is set when a word that was not valid lies
+segment readout of every segment whose range it overlaps. A segment's range is all its words in its
+own layout, not only its record's. A new acquisition's segments can be larger than the last one's,
+so one opening can overlap the ranges of several earlier segments. The gap flag is set when a word that was not valid lies
 within the record's words. A segment that closes in the cycle of a ``STOP`` still closes valid, and
 the next segment does not open. In continuous mode with one segment, its closing and its reopening
 fall together and the opening wins, so its record is valid for one cycle at most. A search or a
@@ -288,8 +289,8 @@ the result table, and sets ``BUSY``. ``FIRST > LAST`` sets ``RANGE_ERROR`` and s
 segment of the range in turn is scanned as the specification describes. A segment whose record is
 not valid when its scan starts gets ``SCANNED = 0``. A segment gets ``OVERWRITTEN = 1`` when,
 between the start of its scan and its last read, it is reopened or a new acquisition opens a segment
-that covers any of its words, and its count and index describe whatever was
-read. For each scanned segment, the count is the number of windows ``(word, offset)`` that match and
+that overlaps the scanned segment's range (any of its words in its own layout, not only the
+record's), and its count and index describe whatever was read. For each scanned segment, the count is the number of windows ``(word, offset)`` that match and
 lie wholly inside the segment's ``pre + post`` words, saturating at 65535, and the index is the
 sample position of the first matching window from the segment's first sample (0 with a count of 0).
 ``BUSY`` falls and ``DONE`` rises after the last segment's result is written. ``DONE`` is set within
@@ -321,7 +322,8 @@ sets ``REFUSED`` and sends nothing. Every ``START`` that is not ignored clears `
 ``ro_valid`` stays high with the beat unchanged until it moves, and ``ro_last`` is high with the last
 beat. While ``ro_ready`` is held high, beats follow every cycle after the first. ``OVERWRITTEN`` of a
 segment transfer sets if, before its last read, the segment is reopened or a new acquisition opens
-a segment that covers any of its words, whatever the new segment count. A memory-range transfer
+a segment that overlaps the transfer's segment (any of its words in its own layout, not only the
+record's), whatever the new segment count. A memory-range transfer
 returns whatever the banks hold, including an open segment's words.
 
 Where requests meet
@@ -360,9 +362,9 @@ readout ``START`` while busy                 ignored, ``RO_STATUS.CMD_IGNORED``
 written while busy
 memory readout of an open segment            whatever the banks hold
 segment readout across a reopen              beats sent, ``OVERWRITTEN``
-``ARM`` with another segment count during    ``OVERWRITTEN`` where a new segment that covers
-a segment readout or a search                any of the transfer's or the searched segment's
-                                             words opens before its last read
+``ARM`` with another segment count during    ``OVERWRITTEN`` where a new segment that overlaps
+a segment readout or a search                the transfer's or the searched segment's range
+                                             opens before its last read
 record read across a reopen                  ``REC_W1`` and ``REC_W2`` give the copy taken at
                                              ``REC_W0``
 a write and a read of one register in one    the port takes one request at a time, so the

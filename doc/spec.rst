@@ -436,8 +436,11 @@ index. The index counts in the layout of the pulse's cycle, which an ``ARM`` has
 when its first opening is broadcast, so with the segment-size code of that cycle it names the
 opened segment's words (a base and a mask). ``readout`` keeps the base and mask of a segment
 transfer from its ``START``, and the search engine those of the scanned segment from its first
-read. Either is flagged overwritten when an opened segment's words overlap its own while it runs,
-so an ``ARM`` with fewer, larger segments flags every earlier segment that its new segment covers.
+read. Either is flagged overwritten when an opened segment's words overlap its segment's range
+while it runs. The range is all the segment's words in its own layout, not only its record's, so an
+``ARM`` with fewer, larger segments flags every earlier segment that its new segment covers, and
+one with more, smaller segments flags a segment whose range a new segment overlaps even where none
+of the record's words lie in it.
 Two aligned ranges overlap when their bases agree outside both masks. The gap flag is set at the close when fewer than pre + post valid words stand in a row
 up to the segment's last word.
 
