@@ -303,10 +303,17 @@ $(ECO_REPAIRED): $(RESULTS)/6_final.odb $(RESULTS)/5_route.odb scripts/eco.tcl s
 # The ECO repairs on its own estimates, and sign-off's extraction can still find a driver just over
 # its capacitance limit or a clock gate's pins just over the clock-pin slew limit (run R45: one
 # buf_1 at 81.73 fF against 81.49 fF, and ten clock pins at 155.8 ps behind one gate copy). The
-# repaired database is extracted at the slow and typical corners, the findings are listed from
-# those parasitics within these margins (percent), and the touch-up stage mends them by name.
+# repaired database is extracted at the three corners, the findings are listed from the slow and
+# typical parasitics within these margins (percent), and the touch-up stage mends them by name.
+# The slow findings also trim the core_clk tree's padding wherever a sink comes in later than
+# TOUCHUP_CLOCK_LATEST (ns at ss), keeping every sink within the core skew limit less
+# TOUCHUP_CLOCK_SKEW_MARGIN of that bound (scripts/eco_touchup_find.tcl), and the touch-up then
+# repairs hold with all three extractions. Run R47's tree reached 4.174 ns at ss behind padding
+# that the routed tree did not need; its latest sink without padding came in at 3.858 ns.
 TOUCHUP_CAP_MARGIN ?= 5
 TOUCHUP_SLEW_MARGIN ?= 10
+TOUCHUP_CLOCK_LATEST ?= 3.82
+TOUCHUP_CLOCK_SKEW_MARGIN ?= 0.05
 TOUCHUP_START := $(WORK)/touchup_start
 TOUCHUP_FINDINGS := $(TOUCHUP_START)/findings_slow.txt $(TOUCHUP_START)/findings_typical.txt
 TOUCHUP_ACCESS_PINS := $(TOUCHUP_START)/access_pins.txt
@@ -316,12 +323,15 @@ $(TOUCHUP_START)/findings_typical.txt: $(ECO_REPAIRED) scripts/eco_touchup_find.
 		$(call CHECK,scripts/views.tcl,touchup_start_ss) & ss=$$!; \
 	VIEW_DIR=$(TOUCHUP_START) VIEW_DB=$(ECO_REPAIRED) PROJECT_DIR=$(CURDIR) $(TT_VIEW) \
 		$(call CHECK,scripts/views.tcl,touchup_start_tt) & tt=$$!; \
-	status=0; wait $$ss || status=1; wait $$tt || status=1; exit $$status
+	VIEW_DIR=$(TOUCHUP_START) VIEW_DB=$(ECO_REPAIRED) PROJECT_DIR=$(CURDIR) $(FF_VIEW) \
+		$(call CHECK,scripts/views.tcl,touchup_start_ff) & ff=$$!; \
+	status=0; wait $$ss || status=1; wait $$tt || status=1; wait $$ff || status=1; exit $$status
 	rm -f $(TOUCHUP_FINDINGS)
 	for corner in slow typical; do \
 		$(MEASURE) MEASURE_DB=$(ECO_REPAIRED) MEASURE_CORNER=$$corner \
 			MEASURE_PARASITICS=$(TOUCHUP_START)/shelf_acq_%CORNER%.spef \
 			TOUCHUP_CAP_MARGIN=$(TOUCHUP_CAP_MARGIN) TOUCHUP_SLEW_MARGIN=$(TOUCHUP_SLEW_MARGIN) \
+			TOUCHUP_CLOCK_LATEST=$(TOUCHUP_CLOCK_LATEST) TOUCHUP_CLOCK_SKEW_MARGIN=$(TOUCHUP_CLOCK_SKEW_MARGIN) \
 			TOUCHUP_FINDINGS=$(TOUCHUP_START)/findings_$$corner.txt \
 			$(OPENROAD) scripts/eco_touchup_find.tcl > $(TOUCHUP_START)/findings_$$corner.log 2>&1 & \
 		pids="$$pids $$!"; \
@@ -338,6 +348,8 @@ $(ECO_RESULTS)/5_route.odb: $(TOUCHUP_START)/findings_typical.txt scripts/eco_to
 	for attempt in 1 2 3 4 5; do \
 		known=$$(wc -l < $(TOUCHUP_ACCESS_PINS)); \
 		ECO_IN=$(ECO_REPAIRED) ECO_OUT=$@ PROJECT_DIR=$(CURDIR) TOUCHUP_FINDINGS="$(TOUCHUP_FINDINGS)" \
+			TOUCHUP_SPEF_SLOW=$(TOUCHUP_START)/shelf_acq_ss_100C_1v60.spef TOUCHUP_SPEF_TYP=$(TOUCHUP_START)/shelf_acq_tt_025C_1v80.spef \
+			TOUCHUP_SPEF_FAST=$(TOUCHUP_START)/shelf_acq_ff_n40C_1v95.spef \
 			TOUCHUP_ACCESS_PINS=$(TOUCHUP_ACCESS_PINS) \
 			$(call CHECK,scripts/eco_touchup.tcl,eco_touchup_$$attempt) && exit 0; \
 		if [ $$(wc -l < $(TOUCHUP_ACCESS_PINS)) -le $$known ]; then exit 1; fi; \

@@ -149,6 +149,16 @@ We build the tree in four parts, all as flow hooks that find the root, gates and
   whose pins come within 10% of that limit at tt on the routed database's own extraction: a second
   copy of the gate takes the half of its registers farther from it, and each copy moves to the
   centre of its half. Run R46 split four copies so (worst 155.8, 143.7, 143.2 and 135.5 ps before).
+* The balance pass pads from placement estimates, and a padded tap or leaf can come out of routing
+  later than the latest sink without padding: run R47 reached 4.174 ns at ss behind a
+  ``clkdlybuf4s15_1`` ahead of a ``search_fetch`` gate, where the latest sink without padding came
+  in at 3.858 ns. The touch-up stage therefore also trims padding on the routed database's own ss
+  extraction (Makefile, touch-up): wherever a sink comes in later than 3.82 ns, it takes out a
+  tap's delay buffers (those nearest the feed, one buffer stage each) and a leaf's delay cells (the
+  first alone, else all), the combination that leaves the fewest leaves late with the fewest
+  cells, and takes none that would bring a sink earlier than 3.82 ns less the skew limit and a
+  0.05 ns margin. A trim brings the launch of its sinks' paths earlier, so the stage then repairs
+  hold at the three corners on the same extraction.
 
 The sink counts by tile column come from the database of run R11 after the tree.
 

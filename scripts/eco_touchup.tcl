@@ -4,7 +4,9 @@
 #   resize INSTANCE MASTER  the driver takes the larger cell of its family;
 #   split GATE              the clock gate gets a copy that shares its clock, enable and test
 #                           inputs, and its clock pins are halved along the longer side of their
-#                           spread, each half driven from its own centre.
+#                           spread, each half driven from its own centre;
+#   remove CELL             a core_clk padding cell (a tap's delay buffer or a leaf driver's delay
+#                           cell) is taken out and its input and output nets are joined.
 # Only the cells so changed may move in legalization; their nets alone are routed again, and the
 # antenna rule is repaired on them as in the ECO.
 source $::env(SCRIPTS_DIR)/util.tcl
@@ -26,7 +28,7 @@ foreach findings [split $::env(TOUCHUP_FINDINGS) " "] {
         if {[regexp {^\s*(#|$)} $line]} {
             continue
         }
-        if {[catch {llength $line}] || [lindex $line 0] ni {resize split}} {
+        if {[catch {llength $line}] || [lindex $line 0] ni {resize split remove}} {
             error "eco_touchup: unparsed line in $findings: $line"
         }
         lappend edits $line
@@ -34,6 +36,30 @@ foreach findings [split $::env(TOUCHUP_FINDINGS) " "] {
     close $channel
 }
 puts "eco_touchup: [llength $edits] edits read"
+
+# TIMING
+# A clock trim (remove) brings its sinks' clock earlier, and with it the launch of every path that
+# starts there, so hold is repaired after the edits, in function mode as sign-off times it (scan_en
+# held low), at the three corners with the extraction that the findings came from. The port
+# budgets count from the mean clock arrival, so the parasitics are read before the constraints
+# and again after their loads.
+set trims [llength [lsearch -all -index 0 $edits remove]]
+if {$trims > 0} {
+    set ::env(SCAN_PORTS) held
+    set spefs [list slow $::env(TOUCHUP_SPEF_SLOW) typ $::env(TOUCHUP_SPEF_TYP) fast $::env(TOUCHUP_SPEF_FAST)]
+    foreach {corner spef} $spefs {
+        read_spef -corner $corner $spef
+    }
+    set ::clock_tree_built 1
+    read_sdc $::env(FUNC_SDC)
+    set_propagated_clock [all_clocks]
+    foreach {corner spef} $spefs {
+        read_spef -corner $corner $spef
+    }
+    puts "eco_touchup: before the edits"
+    report_worst_slack -max -digits 3
+    report_worst_slack -min -digits 3
+}
 
 remove_fillers
 source $::env(PROJECT_DIR)/flow/global_route.tcl
@@ -130,7 +156,69 @@ foreach edit $edits {
             }
             puts "eco_touchup: [$inst getName] keeps [llength $first] clock pins, $name takes [llength $second]"
         }
+        remove {
+            # The joined net keeps the input net where that has other loads (a leaf driver's first
+            # delay cell hangs on a local tree net), else the output net, so that a tap net keeps
+            # its name and its loads and only its driver changes.
+            set input [$inst findITerm A]
+            set output [$inst findITerm X]
+            if {$input eq "NULL" || $output eq "NULL" || [$input getNet] eq "NULL" || [$output getNet] eq "NULL"} {
+                error "eco_touchup: [$inst getName] is not a connected buffer"
+            }
+            set in_net [$input getNet]
+            set out_net [$output getNet]
+            if {[$in_net getSigType] ne "CLOCK" && [$out_net getSigType] ne "CLOCK"} {
+                error "eco_touchup: [$inst getName] is not on a clock net"
+            }
+            set others 0
+            foreach iterm [$in_net getITerms] {
+                if {[[$iterm getInst] getName] ne [$inst getName]} {
+                    incr others
+                }
+            }
+            odb::dbInst_destroy $inst
+            if {$others > 1} {
+                set kept $in_net
+                set gone $out_net
+            } else {
+                set kept $out_net
+                set gone $in_net
+            }
+            foreach iterm [$gone getITerms] {
+                $iterm disconnect
+                $iterm connect $kept
+            }
+            if {[$gone getWire] ne "NULL"} {
+                odb::dbWire_destroy [$gone getWire]
+            }
+            dict unset touched_nets [$gone getName]
+            odb::dbNet_destroy $gone
+            dict set touched_nets [$kept getName] $kept
+            puts "eco_touchup: [lindex $edit 1] removed, [$kept getName] takes the loads of the joined net"
+        }
     }
+}
+# The nets that the edits changed keep the parasitics read above where the timing graph can still
+# use them; a pin that a trim joined to a net has no wire of its own there until it is routed.
+if {$trims > 0} {
+    puts "eco_touchup: after the edits"
+    report_worst_slack -max -digits 3
+    report_worst_slack -min -digits 3
+    set present [dict create]
+    foreach inst [$block getInsts] {
+        dict set present [$inst getName] [[$inst getMaster] getName]
+    }
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -match_cell_footprint -verbose
+    set added 0
+    foreach inst [$block getInsts] {
+        if {![dict exists $present [$inst getName]] || [dict get $present [$inst getName]] ne [[$inst getMaster] getName]} {
+            lappend changed $inst
+            incr added
+        }
+    }
+    puts "eco_touchup: $added cells added or resized by the hold repair"
+    report_worst_slack -max -digits 3
+    report_worst_slack -min -digits 3
 }
 foreach inst $changed {
     touch_nets $inst

@@ -132,7 +132,7 @@ the project's sign-off. Only a `signoff run` that ends in SIGNOFF PASS signs the
 | `make bench` | design rules and the twelve testbench runs on the RTL |
 | `make synth`, `make floorplan`, `make place` | the flow by stage into `build/flow`; each stage keeps its database |
 | `make cts`, `make grt`, `make route`, `make gds` | the later stages, each restartable |
-| `make eco` | slew, capacitance and timing repair on the routed database, then a touch-up stage that resizes drivers within 5% of their capacitance limit and splits clock gates whose pins come within 10% of the clock-pin slew limit (extracted at ss and tt), into the `eco` variant |
+| `make eco` | slew, capacitance and timing repair on the routed database, then a touch-up stage on its extraction at ss, tt and ff that resizes drivers within 5% of their capacitance limit, splits clock gates whose pins come within 10% of the clock-pin slew limit, takes out `core_clk` padding behind sinks later than 3.82 ns at ss and repairs hold after it, into the `eco` variant |
 | `make views` | hand-off views: GDS, LEF, netlist, SDC per mode, Liberty and SPEF per corner |
 | `make signoff` | everything from a clean checkout, the whole sign-off run and the own checks |
 | `make early` | the early sign-off (constraints and taps) on the placed database |
