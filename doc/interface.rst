@@ -192,8 +192,10 @@ readers and passed by others. Their attempt then ends in a hold timeout, and the
 ends long before the next marker, which every reader reaches, so the bound holds.
 
 When the core and every lane are released together, every pointer starts from zero. Lanes without
-skew then start their readers on the same word and reach one frame's marker, so the block aligns at
-its first attempt (``ATTEMPTS`` reads 1 and ``HOLD_TIMEOUT`` stays clear).
+skew whose edges of each word fall on one side of the release start their readers on the same word
+and align at the first attempt (``ATTEMPTS`` reads 1 and ``HOLD_TIMEOUT`` stays clear). Where the
+release falls between their edges of one word, a lane whose edge came first starts one word later,
+and a marker within 35 words of the release can end the first attempt in a hold timeout, as above.
 
 A lane's clock may stop while its reset is asserted, as when its PHY loses lock, and restart at
 another phase. The bound then counts from a release that follows at least 8 cycles of the

@@ -1910,9 +1910,10 @@ module shelf_acq_tb;
     endtask
 
     // With the core and every lane released together, every pointer starts from zero. Lanes
-    // without skew then start their readers on the same word and reach one frame's marker, so the
-    // block aligns at its first attempt. The release is placed up to 31 words before a marker,
-    // where a reader that started on another word would hold a marker that the others passed.
+    // without skew whose edges of each word fall on one side of the release start their readers on
+    // the same word and align at the first attempt. The release is placed up to 31 words before a
+    // marker, where a reader that started on another word would hold a marker that the others
+    // passed, and the check asks for one attempt and no error.
     task resets_together_unskewed();
       bit [31:0] status;
       longint word, seen;
