@@ -254,7 +254,7 @@ session when its input is missing or empty (``make views-missing-input``).
 What is not signed off
 ----------------------
 
-Release 1.2 (closing run R28) passes the sign-off run and its release bars in both modes at ss, tt
+Release 1.4 (closing run R48) passes the sign-off run and its release bars in both modes at ss, tt
 and ff. What the sign-off does not measure and the project's own checks find open is listed in the
 repository's pending list and in the README, each with its figure:
 

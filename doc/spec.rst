@@ -158,7 +158,10 @@ We build the tree in four parts, all as flow hooks that find the root, gates and
   first alone, else all), the combination that leaves the fewest leaves late with the fewest
   cells, and takes none that would bring a sink earlier than 3.82 ns less the skew limit and a
   0.05 ns margin. A trim brings the launch of its sinks' paths earlier, so the stage then repairs
-  hold at the three corners on the same extraction.
+  hold at the three corners on the same extraction. Run R48 took out 55 cells so and reached
+  3.902 ns at ss with a skew of 0.655 ns, 0.045 ns later than the findings' 3.858 ns: a leaf net
+  that takes the inputs of trimmed gates is routed again as a whole, and the findings do not
+  estimate that route (0.13 ns of wire ahead of the latest gate copy in R48).
 
 The sink counts by tile column come from the database of run R11 after the tree.
 

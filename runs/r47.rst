@@ -84,9 +84,9 @@ What failed or was not run
 --------------------------
 
 * The mended RTL is not signed off, although its sign-off passes: the own clock-tree check misses the core skew as well as the
-  listed insertion. The cause is not yet traced beyond the worst path above. The tree's balancing
-  (``flow/clock_balance.tcl``) padded other feeds than in R45, and the latest sink now ends
-  0.27 ns later than in R46.
+  listed insertion. The tree's balancing (``flow/clock_balance.tcl``) padded other feeds than in
+  R45 from placement estimates, and padded sinks came out of routing as the latest; R48 takes that
+  padding out in the touch-up stage (``r48.rst``).
 * ``signoff run --release`` was not run, and the hand-off views and the generated reports in
   ``doc/`` were not taken from R47.
 * The ECO closes with 0.2 ns less setup slack than R45's on its own extraction, on the path above.

@@ -155,5 +155,13 @@ R20  closing run, release      +0.225    0       +0.066     0         0     734,
   at ``764db0b``: routed clean, touch-up with nothing to change, setup +0.065 ns at ss and hold
   +0.073 ns at ff, SIGNOFF PASS (28 checks); own checks fail on the clock tree, ``core_clk``
   insertion 4.174 ns and core skew 0.764 ns at ss. ``r47.rst``.
+* R48: the closing run of release 1.4, R47's layout with the touch-up's clock trim: ``make eco
+  NUM_CORES=12`` in a clean clone of ``b4a57ba`` with an empty build folder (every stage up to the
+  repaired database as in R47; the trim took out 55 padding cells, and hold was repaired to
+  +0.101 ns), then ``make signoff SIGNOFF_FLAGS=--record NUM_CORES=12`` at ``831f7ea``: SIGNOFF
+  PASS (29 checks), setup +0.065 ns at ss, hold +0.102 ns at ff; own checks pass but the listed
+  ``core_clk`` insertion (3.902 ns at ss), with the core skew met (0.655 ns); ``signoff run
+  --release -j 12`` at ``16c526a`` on the same database: SIGNOFF PASS (30 checks). A trial that
+  also split the late gate copy came out at 4.072 and 0.816 ns. ``r48.rst``.
 
 The RTL freeze is recorded in ``rtl_freeze.rst``.

@@ -10,77 +10,64 @@ sky130 SRAM macros, taken through OpenROAD-flow-scripts to GDS.
 
 ![Routed design](doc/images/routed.png)
 
-The picture is the routed design of release 1.3 (run R46, `make picture`; metals and macro outlines): the eight
+The picture is the routed design of release 1.4 (run R48, `make picture`; metals and macro outlines): the eight
 banks in two columns by four rows with their facing channels, the lane buffers on the west edge,
 the pattern-match array and the two display banks in the east region, readout and registers by the
 east pins.
 
 ## Status
 
-**Release 1.3 is tag `v1.3` and passes sign-off; in both releases the design misses one target of its own, the
-`core_clk` insertion.** By the project's own rule a release is signed off only when `signoff run`
-ends in SIGNOFF PASS and every own check passes. Release 1.3's closing run R46 ends in SIGNOFF PASS
-(29 checks passed), and `signoff run signoff/shelf_acq.toml --release` on the same database ends in
-SIGNOFF PASS too (30 checks passed, the record's 18 figures among them). Its own clock-tree check fails on the listed `core_clk` insertion alone: 3.902 ns
-at ss against the specification's 3.5 ns (release 1.2: 3.976 ns, run R28), with the skew met
-(0.529 ns at ss against 0.7 ns). Every other own check passes. By that rule neither release is
-signed off against all of its targets; the insertion stays listed in `signoff/pending` as unmet.
+**Release 1.4 is tag `v1.4` and passes sign-off; like every release, it misses one target of its
+own, the `core_clk` insertion.** By the project's own rule a release is signed off only when
+`signoff run` ends in SIGNOFF PASS and every own check passes. Release 1.4's closing run R48 ends
+in SIGNOFF PASS (29 checks passed), and `signoff run signoff/shelf_acq.toml --release` on the same
+database ends in SIGNOFF PASS too (30 checks passed, the record's 18 figures among
+them). Its own clock-tree check fails on the listed `core_clk` insertion alone: 3.902 ns at ss
+against the specification's 3.5 ns, with the core skew met (0.655 ns at ss against 0.7 ns). Every
+other own check passes. By that rule no release is signed off against all of its targets; the
+insertion stays listed in `signoff/pending` as unmet.
 
-**The RTL after release 1.3 is laid out (run R47) but not signed off.** It mends two faults of release 1.3 in the
-reopen and record ports (design review, rows P4 and P5). A reopen pulse now counts by memory range,
-so an `ARM` with fewer, larger segments flags a segment readout or a search of every earlier
-segment that its new segment covers, not only of segment 0. The segment-size code now reaches the
-search engine and readout registered with the records, so a search that takes an old record in the
-cycle after an `ARM` scans it in its own layout. The bench holds both (`reopen_arm`, steps
-`reopen_fewer`, `reopen_more` and `arm_edge`), and fails on release 1.3's RTL. The RTL change
-reaches `segment_ctrl`, `search_fetch` and `readout`, so the design is laid out afresh by the full
-flow: run R47 (record *R47*), `make eco NUM_CORES=12` in a clean clone of `815c5a5` with an empty
-build folder, routed clean, and its touch-up found nothing to change. Its `make signoff
-SIGNOFF_FLAGS=--record NUM_CORES=12` ends in SIGNOFF PASS (28 checks passed, setup +0.065 ns at ss
-and hold +0.073 ns at ff, DRC, LVS and routing clean; `signoff/power_sources.toml` and
-`runs/signoff.csv` are R47's). The own
-clock-tree check fails at ss on the `core_clk` insertion (4.174 ns, the listed miss) and on the
-core skew (0.764 ns against 0.7 ns), which release 1.3 met, so the mended RTL is not signed off
-and no release is made from R47. Until it is, the layout, the hand-off views, the reports in `doc/` and every figure below are release
-1.3's, whose RTL does not have these mends.
+**Release 1.4** is release 1.3's design with two faults at the reopen and record ports mended
+(design review, rows P4 and P5). A reopen pulse counts by memory range, so an `ARM` with fewer,
+larger segments flags a segment readout or a search of every earlier segment whose range its new
+segments overlap. The segment-size code reaches the search engine and readout registered with the
+records, so a search that takes an old record in the cycle after an `ARM` scans it in its own
+layout. The bench holds both (`reopen_arm`, steps `reopen_fewer`, `reopen_more` and `arm_edge`).
+The design is laid out afresh by the full flow: run R48 (record *R48* in `runs/`), `make eco
+NUM_CORES=12` in a clean clone of `b4a57ba` with an empty build folder, whose touch-up stage takes
+out the `core_clk` padding that routing did not need (55 cells) and repairs hold after it, then
+`make signoff SIGNOFF_FLAGS=--record NUM_CORES=12` at `831f7ea` over that build folder (its later
+changes reach only documents and a bench comment). Setup and hold are met in both modes at ss, tt
+and ff, no pin is over slew or capacitance at any corner, and routing, antennas, DRC, LVS, IR
+drop, equivalence, the RTL check, the bench, coverage, mutants and gate-level simulation pass. The
+hand-off views (`make views`) and the three generated reports in `doc/` come from R48's database.
 
-**Release 1.3** is release 1.2's design with the trigger holdoff (`ACQ_HOLDOFF`; interface notes and
-the specification's trigger holdoff section), and with the reopen, gap and port-0 rules of the
-interface notes met (design review, rows P1 to P3). It is laid out afresh by the full flow from its
-RTL. Run R45 (record *R45* in `runs/`) built the flow and its ECO with `make eco NUM_CORES=12` in a
-clean checkout of `bf72836` with an empty build folder; its sign-off failed on one pin over its
-capacitance limit and ten clock pins over the clock-pin slew limit, each a near miss. Its closing
-run R46 (record *R46*) added the touch-up stage (`make eco`, below) on R45's repaired database in
-the same build folder at `70cbf78`, whose other changes reach only the testbench, documents and a
-written reason of the sign-off configuration, so that make kept every earlier stage; R45's ECO
-output was renamed by hand to the name that the ECO now writes. It then ran `make signoff
-SIGNOFF_FLAGS=--record NUM_CORES=12`. Setup and hold are met in both modes at ss, tt and ff, no pin
-is over slew or capacitance at any corner, and routing, antennas, DRC, LVS, IR drop, equivalence,
-the RTL check, the bench, coverage, mutants and gate-level simulation pass. The whole flow has not
-been run in one piece from an empty build folder at `70cbf78`. The hand-off views (`make views`)
-and the three generated reports in `doc/` come from R46's database.
+**Release 1.3** (tag `v1.3`, RTL of `bf72836`, closing run R46 at `70cbf78`) has those two
+faults: a segment readout is not flagged OVERWRITTEN when an `ARM` with fewer, larger segments
+writes over its words, and a search that takes an old record in the cycle after an `ARM` into more
+segments can write a wrong result without a flag. It stays buildable from its tag.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| period, both modes | 12.8 ns at ss_100C_1v60 with 5% OCV | setup slack +0.271 ns at ss (func), +0.625 ns (shift) | R46 sign-off |
-| hold | no violation | +0.095 ns at ff, +0.185 ns at tt | R46 sign-off |
-| slew and capacitance | Liberty's and the SDC's limits | no pin over at ss, tt or ff in either mode (R45: `wire18763/X` 81.73 fF against 81.49 fF at ss, mended by the touch-up) | R46 sign-off |
-| clock pins | 150 ps at tt | 131.5 ps (`readout/slot[6].word[120]`), 0 of 10,371 pins over (R45: 155.8 ps on 10, mended by the touch-up) | R46 sign-off and `make clock-tree` |
-| clock tree, lanes | insertion 3.0 ns, skew 0.5 ns | at most 2.150 and 0.200 ns at ss | R46, `make clock-tree` |
-| clock tree, core | insertion 3.5 ns, skew 0.7 ns | 3.902 ns (**miss**, listed) and 0.529 ns at ss, 1.415 and 0.180 ns at ff | R46, `make clock-tree` |
-| Gray bus delay and spread | 6.4 ns and 1.0 ns | at most 1.133 and 0.831 ns at ss | R46, `make gray-bus` |
-| SRAM input slew | 0.25 ns at both corners (estimate) | 0.121 ns at ss, 0.053 ns at ff | R46, `make sram-pins` |
-| static IR drop | 3% per rail | 0.21% (3.80 mV), at 135.6 mW | R46 sign-off |
-| routing, antennas, DRC, LVS | clean | clean | R46 sign-off |
-| utilization | no limit in the specification | 50.84% (the project's check allows 70%) | R46, `make utilization` |
-| instances | about 37,000 (PATTERN_LENGTH 8 to 16) | 47,379 cells after synthesis at 8 | R46 sign-off |
-| testbench | 90% lines and branches; mutants 85% and 70% | 100% and 100%; 27 of 30 (90%) and 20 of 20 | R46 sign-off |
-| timing models | pessimistic or within 50 ps of the block (read with the SDC's derates) | every port group, both modes, ss, tt and ff | R46, `make model-check` |
-| scan shift, four-state reset, fixed latencies | pass | pass (scan shift, four-state reset, fixed latencies, views and model checks); every -bad twin refused its damaged input | R46, own checks |
+| period, both modes | 12.8 ns at ss_100C_1v60 with 5% OCV | setup slack +0.065 ns at ss (func), +0.589 ns (shift) | R48 sign-off |
+| hold | no violation | +0.102 ns at ff, +0.167 ns at tt | R48 sign-off |
+| slew and capacitance | Liberty's and the SDC's limits | no pin over at ss, tt or ff in either mode | R48 sign-off |
+| clock pins | 150 ps at tt | 134.5 ps (`search_fetch/range_first[4]`), 0 of 10,369 pins over | R48 sign-off and `make clock-tree` |
+| clock tree, lanes | insertion 3.0 ns, skew 0.5 ns | at most 2.211 and 0.251 ns at ss | R48, `make clock-tree` |
+| clock tree, core | insertion 3.5 ns, skew 0.7 ns | 3.902 ns (**miss**, listed) and 0.655 ns at ss, 1.415 and 0.206 ns at ff | R48, `make clock-tree` |
+| Gray bus delay and spread | 6.4 ns and 1.0 ns | at most 1.162 and 0.787 ns at ss | R48, `make gray-bus` |
+| SRAM input slew | 0.25 ns at both corners (estimate) | 0.119 ns at ss, 0.052 ns at ff | R48, `make sram-pins` |
+| static IR drop | 3% per rail | 0.21% (3.78 mV), at 133.0 mW | R48 sign-off |
+| routing, antennas, DRC, LVS | clean | clean | R48 sign-off |
+| utilization | no limit in the specification | 50.77% (the project's check allows 70%) | R48, `make utilization` |
+| instances | about 37,000 (PATTERN_LENGTH 8 to 16) | 47,652 cells after synthesis at 8 | R48 sign-off |
+| testbench | 90% lines and branches; mutants 85% and 70% | 100% and 100%; 27 of 30 (90%) and 20 of 20 | R48 sign-off |
+| timing models | pessimistic or within 50 ps of the block (read with the SDC's derates) | every port group, both modes, ss, tt and ff | R48, `make model-check` |
+| scan shift, four-state reset, fixed latencies | pass | pass (scan shift, four-state reset, fixed latencies, views and model checks); every -bad twin refused its damaged input | R48, own checks |
 
 ![Core clock tree](doc/images/core_clk_tree.png)
 
-The picture is R46's `core_clk` tree (`make clock-picture`).
+The picture is R48's `core_clk` tree (`make clock-picture`).
 
 The earlier attempt at release 1.3, the trigger holdoff made as a functional ECO on release 1.2's
 routed database, is not part of the build or of CI. Its scripts, patches and sign-off
@@ -103,7 +90,7 @@ of runs R21 to R29, whose budget and trials are in the specification's clock sec
 after the port at 0.65 to 0.94 ns each set it. The port budgets count from the mean arrival, so the
 top must allow for that insertion. Release 1.2 stays buildable from its tag.
 
-The figures come from the runs recorded in `runs/` (R46, over R45's stages, for release 1.3; R28 at `8d57e6e` for
+The figures come from the runs recorded in `runs/` (R48 at `b4a57ba` and `831f7ea` for release 1.4; R46, over R45's stages, for release 1.3; R28 at `8d57e6e` for
 release 1.2; R20 at `bba6940`; R17 at `3ad9ccb`; R14 at `cfee43b` and `45e84ef`, R12 at `a107790`,
 R08 at `a480b56`); the table of runs is `runs/runs.rst`. The clock tree and Gray bus figures are
 also in `doc/clock_and_gray_figures.rst` (`make backend-report`), the timing model's check in
@@ -163,10 +150,13 @@ are:
 |---|---|---|
 | 1.2 | `v1.2` (`8d57e6e`), empty build folder | `make signoff SIGNOFF_FLAGS=--record NUM_CORES=12` |
 | 1.3 | `v1.3`, empty build folder | `make signoff SIGNOFF_FLAGS=--record NUM_CORES=12`, then `signoff run signoff/shelf_acq.toml --release -j 12 --out build/signoff-release` (R46 ran these over R45's build folder; not yet run in one piece from an empty folder) |
+| 1.4 | `v1.4`, empty build folder | `make signoff SIGNOFF_FLAGS=--record NUM_CORES=12`, then `signoff run signoff/shelf_acq.toml --release -j 12 --out build/signoff-release` (R48 ran the flow from an empty folder at `b4a57ba` and these at `831f7ea` and `16c526a` over it; not yet run in one piece from an empty folder at `v1.4`) |
 
 The full flow, the ECO, the whole sign-off run, the views and the own checks are run with `make signoff`, which took
 2 h 41 min on 12 threads in run R28 from an empty build folder (detailed routing 44 minutes, the ECO
-53, sign-off beside the views and own checks 42; R17 took 4 h 05 min on 8 threads). Every make
+53, sign-off beside the views and own checks 42; R17 took 4 h 05 min on 8 threads). In run R48,
+`make eco` took 2 h 14 min from an empty build folder (detailed routing with its antenna rounds
+32 minutes, the ECO 63, the touch-up with fill and GDS 22) and `make signoff` over it 31 minutes. Every make
 first runs `scripts/restamp.py`, which gives each committed file whose content the build folder has
 already seen that build's modification time back (a manifest in `build/flow`), so that over a kept
 build folder a fresh checkout redoes only the stages that its changes reach: 2 h 02 min in run R20,
