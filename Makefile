@@ -208,41 +208,43 @@ bench-ci: $(SRAM_VIEWS)
 # CONTINUOUS INTEGRATION
 # The README's test command. Each step fails the run on its own failure.
 ci: bench-ci
-	$(MAKE) --no-print-directory PLACED_STAGE=ci-flow early check-floorplan-bad
+	$(MAKE) --no-print-directory PLACED_STAGE=ci-flow early check-floorplan-bad own-checks-bad
 
 # SIGN-OFF
 # The whole sign-off run on the final database, and the project's own checks of what it does not
-# measure, each seen to fail once on a bad input. Every step runs, and the target fails if any did.
+# measure, each seen to fail once on a bad input. Every step runs. The target ends with the sign-off
+# run's verdict and the own checks' verdict, and fails when the views fail, the sign-off run ends in
+# FAIL or ERROR, or the own checks' verdict is FAIL. An own check that fails only on a listed miss
+# (signoff/own_misses, with its row and figure in the pending list) is OPEN, as the sign-off run's
+# own items on the pending list are: it is printed with its figures and does not fail the target.
 SIGNOFF_OUT ?= build/signoff/shelf_acq
 OWN_CHECKS = clock-tree gray-bus sram-pins utilization scan-shift four-state-reset fixed-latency \
 	views-check model-check model-check-shift \
 	clock-tree-bad gray-bus-bad sram-pins-bad utilization-bad scan-shift-bad four-state-reset-bad \
-	fixed-latency-bad views-check-bad model-check-bad views-missing-input
-.PHONY: signoff power-sources own-checks
+	fixed-latency-bad views-check-bad model-check-bad views-missing-input own-checks-bad
+.PHONY: signoff power-sources
 
 power-sources: floorplan
 	POWER_DB=$(RESULTS)/2_floorplan.odb POWER_SOURCES=signoff/power_sources.toml \
 		$(OPENROAD) scripts/power_sources.tcl
 
-own-checks: $(VARIANT_STAGE)
-	status=0; for check in $(OWN_CHECKS); do \
-		$(MAKE) --no-print-directory $$check || { echo "own check $$check FAILED"; status=1; }; \
-	done; exit $$status
-
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run, after a change that moved its figures.
 # The sign-off run (about 57 minutes in run R14) reads only the final database and GDS, so the
 # views and the own checks, which read the views' parasitics, run beside it; its log is printed
-# when both are done. The views are made three sessions at a time, since each timing model session
-# takes about 10 minutes on its own.
+# when both are done, and then the two verdicts. The views are made three sessions at a time, since
+# each timing model session takes about 10 minutes on its own.
 SIGNOFF_FLAGS ?=
 SIGNOFF_LOG = $(WORK)/signoff_run.log
 signoff: eco power-sources
 	status=0; \
 	signoff run signoff/shelf_acq.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOG) 2>&1 & run=$$!; \
-	$(MAKE) --no-print-directory -j3 views || status=1; \
+	$(MAKE) --no-print-directory -j3 views || { echo "make signoff: the views failed"; status=1; }; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	wait $$run || status=1; \
 	cat $(SIGNOFF_LOG); \
+	echo; echo "make signoff: the sign-off run's verdict and the own checks' verdict (each check's log in $(OWN_LOGS)):"; \
+	grep -h "^SIGNOFF [A-Z]*" $(SIGNOFF_LOG) | tail -1 | grep . || { echo "SIGNOFF verdict missing from $(SIGNOFF_LOG)"; status=1; }; \
+	grep -v "^own check [^ ]*: PASS$$" $(OWN_LOGS)/verdict.txt || { echo "OWN CHECKS verdict missing from $(OWN_LOGS)/verdict.txt"; status=1; }; \
 	exit $$status
 
 # HAND-OFF VIEWS

@@ -105,6 +105,17 @@ The checks that the sign-off command does not make are the project's own: the cl
 SRAM pin and utilization measurements, the scan shift simulation, the four-state reset check and
 the fixed latencies. Each has a `-bad` target that shows it failing on a damaged input.
 
+`make signoff` and `make own-checks` run every own check and `-bad` twin with its output in a log
+of its own (`build/flow/own_checks/`), print one line as each ends, and then judge them
+(`scripts/own_checks.py`): a check that exits 0 passes; one that fails only on an item listed in
+`signoff/own_misses`, whose row in `signoff/pending` gives its figure and reason, is OPEN and is
+printed with the figures of its FAIL lines; anything else, a crash or a missing log among them,
+fails. `make signoff` ends with the sign-off run's verdict line and the own checks' verdict, and
+exits 0 only when the views were made, the sign-off run ends in SIGNOFF PASS or OPEN and the own
+checks' verdict is PASS or OPEN. The only listed miss is the `core_clk` insertion (`clock-tree`).
+An exit 0 is therefore not a sign-off against every target: that needs SIGNOFF PASS and OWN CHECKS
+PASS.
+
 ## Tools
 
 The project needs, as installed on the build machine: OpenROAD and OpenROAD-flow-scripts
@@ -121,7 +132,8 @@ the project's sign-off. Only a `signoff run` that ends in SIGNOFF PASS signs the
 | `make cts`, `make grt`, `make route`, `make gds` | the later stages, each restartable |
 | `make eco` | slew, capacitance and timing repair on the routed database, then a touch-up stage on its extraction at ss, tt and ff that resizes drivers within 5% of their capacitance limit, splits clock gates whose pins come within 10% of the clock-pin slew limit, takes out `core_clk` padding behind sinks later than 3.82 ns at ss and repairs hold after it, into the `eco` variant |
 | `make views` | hand-off views: GDS, LEF, netlist, SDC per mode, Liberty and SPEF per corner |
-| `make signoff` | everything from a clean checkout, the whole sign-off run and the own checks |
+| `make signoff` | everything from a clean checkout, the whole sign-off run and the own checks; it ends with both verdicts (below) |
+| `make own-checks` | the own checks below and their `-bad` twins on the final database, each into a log of its own, and their verdict |
 | `make early` | the early sign-off (constraints and taps) on the placed database |
 | `make check-floorplan`, `make check-floorplan-bad` | the floorplan check, and its refusal of a damaged floorplan |
 | `make route-trial` | a global route of an earlier database, to judge a floorplan or placement change |
@@ -138,7 +150,8 @@ The test command, which CI runs through `.ci/run`, is:
 It runs `signoff run --only lock,design,bench,coverage,mutants` (`signoff/shelf_acq.toml`), the
 flow through global placement (failing on an unconstrained endpoint, a constraint that matches
 nothing, an illegal macro or an unconnected supply pin), `signoff run --early` on the placed
-database, and the floorplan check on a good and a damaged database.
+database, the floorplan check on a good and a damaged database, and the own checks' verdict on
+made-up logs (`make own-checks-bad`).
 
 Thread counts are pinned. The Makefile's default is 12 threads (`NUM_CORES`), the count of the
 release runs, since detailed routing and the ECOs repeat exactly only at the same count; placement
