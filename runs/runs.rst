@@ -163,5 +163,10 @@ R20  closing run, release      +0.225    0       +0.066     0         0     734,
   ``core_clk`` insertion (3.902 ns at ss), with the core skew met (0.655 ns); ``signoff run
   --release -j 12`` at ``16c526a`` on the same database: SIGNOFF PASS (30 checks). A trial that
   also split the late gate copy came out at 4.072 and 0.816 ns. ``r48.rst``.
+* R49: release 1.4's layout again from a clean checkout, ``make eco NUM_CORES=12`` at ``6710203``
+  with an empty build folder (every stage as in R48), then ``make signoff NUM_CORES=12`` at
+  ``199ec33``, the own checks' verdict: SIGNOFF PASS (30 checks, ``record``'s 18 figures equal to
+  R48's), OWN CHECKS OPEN (20 passed, ``clock-tree`` open on the listed ``core_clk`` insertion,
+  3.902 ns at ss), exit status 0. ``r49.rst``.
 
 The RTL freeze is recorded in ``rtl_freeze.rst``.

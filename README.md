@@ -90,7 +90,8 @@ of runs R21 to R29, whose budget and trials are in the specification's clock sec
 after the port at 0.65 to 0.94 ns each set it. The port budgets count from the mean arrival, so the
 top must allow for that insertion. Release 1.2 stays buildable from its tag.
 
-The figures come from the runs recorded in `runs/` (R48 at `b4a57ba` and `831f7ea` for release 1.4; R46, over R45's stages, for release 1.3; R28 at `8d57e6e` for
+The figures come from the runs recorded in `runs/` (R48 at `b4a57ba` and `831f7ea` for release 1.4,
+repeated by R49; R46, over R45's stages, for release 1.3; R28 at `8d57e6e` for
 release 1.2; R20 at `bba6940`; R17 at `3ad9ccb`; R14 at `cfee43b` and `45e84ef`, R12 at `a107790`,
 R08 at `a480b56`); the table of runs is `runs/runs.rst`. The clock tree and Gray bus figures are
 also in `doc/clock_and_gray_figures.rst` (`make backend-report`), the timing model's check in
@@ -114,7 +115,9 @@ fails. `make signoff` ends with the sign-off run's verdict line and the own chec
 exits 0 only when the views were made, the sign-off run ends in SIGNOFF PASS or OPEN and the own
 checks' verdict is PASS or OPEN. The only listed miss is the `core_clk` insertion (`clock-tree`).
 An exit 0 is therefore not a sign-off against every target: that needs SIGNOFF PASS and OWN CHECKS
-PASS.
+PASS. Run R49 (`make signoff NUM_CORES=12` at `199ec33` over release 1.4's layout made again from
+an empty build folder) ends in SIGNOFF PASS and in OWN CHECKS OPEN: 20 passed, and `clock-tree`
+open on `FAIL core_clk insertion: 3.902 ns at slow, limit 3.50`; make exits 0.
 
 ## Tools
 
@@ -169,7 +172,8 @@ The full flow, the ECO, the whole sign-off run, the views and the own checks are
 2 h 41 min on 12 threads in run R28 from an empty build folder (detailed routing 44 minutes, the ECO
 53, sign-off beside the views and own checks 42; R17 took 4 h 05 min on 8 threads). In run R48,
 `make eco` took 2 h 14 min from an empty build folder (detailed routing with its antenna rounds
-32 minutes, the ECO 63, the touch-up with fill and GDS 22) and `make signoff` over it 31 minutes. Every make
+32 minutes, the ECO 63, the touch-up with fill and GDS 22) and `make signoff` over it 31 minutes;
+in run R49 the same two took 3 h 47 min and 62 minutes on the same kind of machine. Every make
 first runs `scripts/restamp.py`, which gives each committed file whose content the build folder has
 already seen that build's modification time back (a manifest in `build/flow`), so that over a kept
 build folder a fresh checkout redoes only the stages that its changes reach: 2 h 02 min in run R20,
